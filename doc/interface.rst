@@ -1,0 +1,215 @@
+lamone-gat interface
+====================
+
+This note gives every port of ``gat_top`` and ``gat_tile``, the register map,
+and the transfer rules at each port, including what happens where two requests
+meet on one address or resource. Formats of the beats are in
+*lamone-gat specification*, section *Data formats*. Widths are for ``LANES`` = 8.
+
+Top ports
+---------
+
+All ports except ``hclk``, ``hrst_n`` and ``ahb_*`` belong to ``clk``.
+
+==================  ====  =====  ===============================================
+port                dir   width  meaning
+==================  ====  =====  ===============================================
+``clk``             in    1      core clock
+``rst_n``           in    1      core reset, active low, asynchronous assertion
+``hclk``            in    1      fabric clock
+``hrst_n``          in    1      fabric reset, active low, asynchronous assertion
+``in_valid``        in    1      ingress beat valid
+``in_ready``        out   1      ingress beat accepted when both are high
+``in_data``         in    256    ingress beat
+``out_valid``       out   1      result beat valid
+``out_ready``       in    1      result beat taken when both are high
+``out_data``        out   128    one destination's BF16 results
+``out_last``        out   1      the beat of destination 767
+``ahb_hsel``        in    1      AHB-Lite select
+``ahb_haddr``       in    12     byte address
+``ahb_htrans``      in    2      transfer type (IDLE 0, BUSY 1, NONSEQ 2, SEQ 3)
+``ahb_hwrite``      in    1      write
+``ahb_hsize``       in    3      transfer size; only 2 (word) is accepted
+``ahb_hwdata``      in    32     write data
+``ahb_hready``      in    1      previous transfer complete
+``ahb_hreadyout``   out   1      this slave's ready
+``ahb_hresp``       out   1      0 OKAY, 1 ERROR
+``ahb_hrdata``      out   32     read data
+``scan_en``         in    1      scan shift enable, also the clock gates' test enable
+``scan_in``         in    7      chains 0-3 through the tiles, 4-5 top ``clk``, 6 ``hclk``
+``scan_out``        out   7      chain outputs
+==================  ====  =====  ===============================================
+
+Ingress and egress
+~~~~~~~~~~~~~~~~~~
+
+Both are valid/ready streams: a beat moves in a cycle in which valid and ready
+are both high. ``in_ready`` may depend only on registers. ``out_valid`` stays
+high and ``out_data`` stable until the beat is taken. While the core is in
+reset or its tiles clear their macros, ``in_ready`` and ``out_valid`` are 0.
+
+AHB-Lite
+~~~~~~~~
+
+The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are high. Local registers answer with zero wait states.
+An error takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then
+both high. Read data is valid in the data phase's last cycle. BUSY and IDLE
+transfers get a zero-wait OKAY.
+
+Tile ports (``gat_tile``)
+-------------------------
+
+All tile ports are on the edge that faces the spine, in three groups: ``src_``
+toward the west, ``xbar_`` in the middle, ``res_`` toward the east, with
+clock, reset, batch, configuration and scan ports between them.
+
+======================  ====  =====  ==========================================
+port                    dir   width  meaning
+======================  ====  =====  ==========================================
+``clk``                 in    1      core clock
+``rst_n``               in    1      synchronous reset from the top's pipeline
+``src_valid``           in    1      dealer beat for this tile
+``src_kind``            in    2      0 record, 1 edges, 2 scores, 3 end
+``src_data``            in    243    dealer beat (below)
+``src_beat_credit``     out   1      one staging entry freed (pulse)
+``src_score_credit``    out   1      one score-buffer entry freed (pulse)
+``src_rec_credit``      out   1      one source-queue entry freed (pulse)
+``src_level``           out   10     edges queued (staging, edge queue, window)
+``xbar_req_valid``      out   1      crossbar request
+``xbar_req_dest``       out   3      destination tile of the request
+``xbar_req_data``       out   157    payload
+``xbar_grant``          in    1      grant for the request of two cycles ago
+``xbar_in_valid``       in    1      crossbar delivery to this tile
+``xbar_in_data``        in    157    payload
+``xbar_in_credit``      out   1      one input-buffer entry freed (pulse)
+``res_valid``           out   1      result beat (pulse, one per credit)
+``res_data``            out   128    BF16 results of one row
+``res_credit``          in    1      one result beat may be sent (pulse)
+``tile_idle``           out   1      batch swept, holding, no score pending
+``batch_go``            in    1      unit batch boundary (pulse)
+``cfg_valid``           in    1      configuration write (pulse)
+``cfg_addr``            in    5      0 slope, 16 to 31 relation entry 0 to 15
+``cfg_data``            in    32     write data
+``scan_en``             in    1      scan shift enable
+``scan_in``             in    4      scan chain inputs
+``scan_out``            out   4      scan chain outputs
+======================  ====  =====  ==========================================
+
+Every tile port is registered inside the tile, except that ``xbar_req_*``
+come straight from the issue register and ``xbar_grant`` goes straight into a
+flop.
+
+Dealer beat (``src_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======  ========  ===================================================
+kind    name      fields
+======  ========  ===================================================
+0       record    [127:0] features, [143:128] score,
+                  [239:144] up to six edges, [242:240] their number
+1       edges     [223:0] up to fourteen edges, [227:224] their number
+2       scores    [127:0] eight scores, [131:128] block, [132] batch parity
+3       end       none
+======  ========  ===================================================
+
+Edges are tagged as they are in the edge queue: a bad edge arrives as an
+empty slot (``11``). A record with ``LANES`` below 8 uses the low lanes.
+
+Credits
+~~~~~~~
+
+After reset every credit counter in the top starts full: 4 beat credits,
+2 score credits and 64 record credits per tile for the dealer, 8 input-buffer
+credits per tile for each crossbar output, and none for results. A tile
+returns no credit while it clears its macros, and the counters never go below
+zero or above their start value (an assertion in the top checks both).
+
+Crossbar request and grant
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile presents at most one request a cycle. The grant for the request of
+cycle t is registered in the spine at the end of t and reaches the tile's
+grant flop at the end of t+1, so the tile knows it in t+2. A refused request
+is withdrawn in t+1 and may be presented again from t+2.
+
+Register map
+------------
+
+Word registers at byte addresses; any other address, and any size but a word,
+gives ERROR. Core-bound registers cross to ``clk`` by the posted handshake.
+
+======  ============  ====  ==========  =========================================
+addr    name          type  reset       meaning
+======  ============  ====  ==========  =========================================
+0x000   ID            RO    0x47410800  [31:16] 0x4741, [15:8] ``LANES``,
+                                        [7:0] revision (0 base, 1 final)
+0x004   SCRATCH       RW    0           fabric-side scratch
+0x008   STATUS        RO    see below   [0] core in reset, [1] core-bound write
+                                        pending, [2] sticky error, [3] batch in
+                                        progress, [4] tiles clearing
+0x010   SLOPE         RW    0x00003e4d  [15:0] LeakyReLU slope (BF16, 0.2)
+0x014   CONTROL       WO    0           [0] write 1 to clear the counters and
+                                        the sticky error
+0x020   EDGES         RO    0           good edges dealt
+0x024   BAD_EDGES     RO    0           edges dropped for an index of 768 or more
+0x028   BAD_BEATS     RO    0           beats dropped (score beat for tile 6 or
+                                        7, late score beat, edge beat with no
+                                        source)
+0x02c   BATCHES       RO    0           batch boundaries passed
+0x030   RESULTS       RO    0           result beats sent on egress
+0x100   REL_TABLE[i]  RW    0x3f800000  final revision only, i = 0 to 15 at
+                                        0x100 + 4i: [15:0] bias, [31:16] gain
+======  ============  ====  ==========  =========================================
+
+SLOPE, CONTROL and REL_TABLE are core-bound. STATUS [2:0] and [4] and the
+counters are shadow copies that the core refreshes by the status handshake,
+at least once every 24 ``hclk`` cycles. STATUS [0] and [1] are local. Counters
+wrap at 2^32.
+
+A read of SLOPE or REL_TABLE returns the register block's own copy, the last
+value written since ``hrst_n`` (or the reset value). The core's copy returns to
+the reset value on ``rst_n``, so software writes the configuration again
+after a core reset.
+
+Where requests meet
+-------------------
+
+=====================================  =========================================
+case                                   outcome
+=====================================  =========================================
+two updates to one destination         both are added; their order is free and
+                                       the result interval covers it
+a score beat of batch b while batch    the dealer holds it (``in_ready`` falls)
+b-2 is not yet swept                   until the boundary after b-2's sweep
+two score beats for one row in one     the later one wins
+batch
+a score beat after the first source    dropped, counted in BAD_BEATS, sticky
+beat of its batch                      error set
+a configuration write during a batch   applied by every tile at the next
+                                       boundary; a write that completes on the
+                                       core side in the boundary's cycle is
+                                       applied at the following one
+two core-bound writes back to back     the second waits (HREADYOUT low) until
+                                       the first is acknowledged, at most 12
+                                       ``hclk`` cycles; both are applied in
+                                       order, and if both land before one
+                                       boundary the later value is used
+a core-bound read while a write is     answered at once from the block's copy,
+pending                                which already holds the new value
+any core-bound access while the core   ERROR, nothing is performed
+is in reset (STATUS [0])
+a core-bound write pending when        the write is dropped; the next access
+``rst_n`` falls                        waits until the hclk side sees the reset
+a transfer while ``hrst_n`` is low     not taken; HREADYOUT is high and HRESP
+                                       OKAY, as AHB-Lite requires in reset
+a transfer whose address phase comes   held with HREADYOUT low until the
+after ``hrst_n`` rises while the       synchronized reset ends, then performed
+block's synchronized reset is still
+asserted
+``batch_go`` and a ``cfg_valid`` in    the tile applies the configuration it
+the same cycle                         held before the write; the new value
+                                       waits for the next boundary
+an end beat and a record of the next   the record is queued behind the end
+batch in one tile                      entry and issues after ``batch_go``
+=====================================  =========================================

@@ -1,0 +1,502 @@
+lamone-gat specification
+========================
+
+lamone-gat is the graph-attention aggregation unit of a GNN inference
+accelerator. It takes a stream of source records and their edge lists,
+computes one attention weight per edge, scatter-adds the weighted source
+features into per-destination sums and returns, for every destination, the
+sums divided by the total weight. Six identical tiles (``gat_tile``) each own
+128 destinations. Shared top logic (``gat_top``) deals sources to the tiles,
+moves edge-slices between them through a 6x6 crossbar, collects the results
+and holds the AHB-Lite register block.
+
+The unit is built in ASAP7 for a core clock of 1.1 GHz. The ports, registers
+and transfer rules are in *lamone-gat interface*. The review findings and the
+tests that cover them are in *lamone-gat design review*.
+
+Parameters and names
+--------------------
+
+=================  =========  =====================================================
+name               value      meaning
+=================  =========  =====================================================
+``LANES``          8          BF16 feature lanes in a slice (accepted 4 to 8)
+``TILES``          6          tiles, each with 128 destinations
+destinations       768        global destination index 0 to 767
+``clk``            909 ps     core clock (1.1 GHz), tiles and top
+``hclk``           1250 ps    fabric clock (800 MHz), register block only
+shift period       10 ns      ``clk`` and ``hclk`` in scan shift mode
+=================  =========  =====================================================
+
+Every width below is given for ``LANES`` = 8. A slice is ``16*LANES`` bits.
+
+Operation
+---------
+
+A batch covers all 768 destinations. For each batch the load unit sends, in
+this order on the ingress stream:
+
+1. destination-score beats, eight BF16 scores per beat, for the destinations
+   that receive edges in the batch;
+2. source beats, each followed by the edge beats of that source, in any
+   number of sources;
+3. one end-of-batch beat.
+
+The next batch's beats may follow the end-of-batch beat at once. For every
+edge (source *s*, destination *d*, relation *r*) the unit computes
+
+    weight = exp(LeakyReLU(score(s) + score(d)))
+
+and adds ``weight * feature(s)`` to the eight lane sums of *d* and ``weight``
+to the total of *d*. After the batch each destination's result is
+``sum / total`` per lane, rounded to BF16. Results leave on the egress stream
+in destination order 0 to 767, one beat per destination.
+
+The order in which edges from different source tiles reach one destination is
+free, so the sums depend on arrival order at the last bit of FP32. The
+reference model gives an interval for each result (see *Checking results*).
+
+Data formats
+------------
+
+Numbers
+~~~~~~~
+
+* BF16: sign, 8-bit exponent (bias 127), 7-bit fraction. FP32 as IEEE 754
+  binary32.
+* An input with a zero exponent field (zero or subnormal) is taken as zero
+  of its sign. No result is ever subnormal: a result that would be is flushed
+  to zero of its sign.
+* Every rounding to FP32 or BF16 is to nearest, ties to even. A rounded
+  magnitude that reaches 2^128 gives infinity of its sign.
+* NaN inputs are any NaN. Every NaN that the unit produces is the quiet NaN
+  with a clear sign (FP32 ``0x7fc00000``, BF16 ``0x7fc0``).
+
+Edge
+~~~~
+
+==========  ======================================================
+bits        field
+==========  ======================================================
+[9:0]       global destination index (tile = index / 128)
+[13:10]     relation (used only by the final revision)
+[15:14]     reserved, ignored on ingress
+==========  ======================================================
+
+Indices 768 to 1023 are bad: the dealer drops such an edge, counts it and sets
+the sticky error bit.
+
+Inside a tile the edge queue keeps the edge with a tag in bits [15:14]:
+``00`` edge, ``01`` edge that starts the next source record, ``10`` end of
+batch, ``11`` empty slot (skipped without costing an issue cycle).
+
+Ingress beat (``in_data``, 256 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits [255:254] give the kind.
+
+======  ============  ======================================================
+kind    name          fields
+======  ============  ======================================================
+0       source        [127:0] feature slice (lane *l* at [16l+15:16l]),
+                      [143:128] source score (BF16),
+                      [239:144] up to six edges (edge *j* at [144+16j +: 16]),
+                      [242:240] number of edges in this beat (0 to 6)
+1       edges         [223:0] up to fourteen edges (edge *j* at [16j +: 16]),
+                      [227:224] number of edges (0 to 14), for the last
+                      source beat
+2       scores        [127:0] eight BF16 destination scores for local rows
+                      8k to 8k+7 (row 8k+i at [16i +: 16]),
+                      [130:128] tile (0 to 5; 6 and 7 are bad),
+                      [134:131] block k (0 to 15)
+3       end           end of batch; other bits ignored
+======  ============  ======================================================
+
+Unused bits are ignored. An edge count above the maximum is taken as the
+maximum. An edge beat before the first source beat after reset is dropped
+whole and counted as a bad beat. A score beat with tile 6 or 7, and a score
+beat that arrives after the first source beat of its batch, is dropped,
+counted and sets the sticky error bit.
+
+Crossbar payload (157 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ==========================================
+bits               field
+=================  ==========================================
+[127:0]            feature slice
+[143:128]          source score
+[150:144]          local destination row (0 to 127)
+[154:151]          relation
+[155]              end marker (all other fields ignored)
+[156]              batch parity
+=================  ==========================================
+
+For other ``LANES`` the fields move down by ``16*(8-LANES)`` bits.
+
+Egress beat (``out_data``, 128 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane *l* of one destination's result at [16l+15:16l], BF16. ``out_last``
+marks destination 767.
+
+Arithmetic
+----------
+
+Each step below is exact as written. The reference model implements the same
+steps, so weights and sweep results agree bit for bit for a given sum.
+
+Logit
+~~~~~
+
+Each BF16 score *v* is converted to a signed fixed-point value with 16
+fraction bits:
+
+* zero or subnormal gives 0;
+* if |v| >= 256 (infinity included) the magnitude is 256 * 2^16;
+* otherwise the magnitude is floor(|v| * 2^16), with the sign of *v*.
+
+The logit is ``x = a + b`` of the two converted scores (27-bit signed, range
++/-512). If either score is NaN, or the two scores are infinities of opposite
+sign, the weight is NaN and the steps below are skipped.
+
+Exp with LeakyReLU folded in
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LeakyReLU(x) = x for x >= 0 and slope * x for x < 0, and exp(z) =
+2^(z * log2 e), so both are one multiply by a constant that depends on the
+sign of *x*:
+
+* ``K_POS`` = round(log2(e) * 2^23) = 12102203 (unsigned, 24 bits);
+* ``K_NEG`` = floor(slope_eff * K_POS), where slope_eff is the BF16 slope
+  register taken as an exact value and clamped to [0, 1] (NaN and negative
+  values give 0, 1 and above give ``K_POS``).
+
+``K_NEG`` is computed when a new slope is applied at a batch boundary, not
+per edge.
+
+Then
+
+1. y = floor(x * K / 2^23), a signed value with 16 fraction bits
+   (arithmetic shift of the product, so rounding is toward minus infinity);
+2. n = y >> 16 (floor), f = y & 0xffff;
+3. if n >= 128 the weight is +infinity; if n <= -127 the weight is +0;
+4. otherwise, with i = f[15:10] and t = f[9:0],
+   c0[i] = round(2^23 * 2^(i/64)) for i = 0 to 64 (c0[64] = 2^24),
+   c1[i] = c0[i+1] - c0[i],
+   m = c0[i] + floor(c1[i] * t / 2^10),
+   and the weight is the FP32 value with sign 0, exponent field n + 127
+   and fraction m[22:0].
+
+The 65 values of c0 are generated by the reference model and written into
+the RTL as a constant table. The largest relative error of the weight
+against exp is about 1.5e-5.
+
+In the final revision the relation bias (BF16) is converted like a score and
+added to the logit before step 1, with the same saturation of each term.
+
+Lane multiply (edge)
+~~~~~~~~~~~~~~~~~~~~
+
+For each lane, ``p = weight * feature`` is formed exactly (a 24-bit by 8-bit
+significand product) and passed unrounded to the accumulator. NaN if either
+operand is NaN or infinity meets zero, otherwise infinity if either is
+infinite, with the sign of the feature. In the final revision the feature is
+first multiplied by the relation gain (BF16 by BF16, rounded to BF16, with the
+same special cases), and the total still takes the plain weight.
+
+Accumulate
+~~~~~~~~~~
+
+Each lane sum and the total is FP32 in the macros. An update adds the exact
+product to the sum and rounds once to FP32. Special values follow IEEE 754:
+NaN absorbs, +inf plus -inf is NaN, a finite overflow becomes infinity, an
+exact zero sum is +0.
+
+For back-to-back updates to one destination the hardware adds the next
+product to the previous sum before that sum is rounded (the unnormalized
+forward from the accumulate stage, see *Destination pipeline*). Such a pair
+is therefore rounded once instead of twice, which is at least as accurate.
+The reference model rounds after every update. The difference is covered by
+the result interval.
+
+Reciprocal
+~~~~~~~~~~
+
+For a total T with exponent field E (1 to 254) and significand 1.m:
+
+1. i = m[22:17], t = m[16:7];
+2. r0[i] = round(2^24 / (1 + i/64)) for i = 0 to 64 (r0[64] = 2^23),
+   r1[i] = r0[i] - r0[i+1];
+3. q = r0[i] - floor(r1[i] * t / 2^10), a 25-bit value in (2^23, 2^24];
+4. the reciprocal is q * 2^(-E + 127 - 24) kept as a significand q and a
+   signed 10-bit exponent, so no finite total makes it subnormal or zero.
+
+The largest relative error is about 6e-5.
+
+Normalize (sweep)
+~~~~~~~~~~~~~~~~~
+
+For each lane, ``result = round_BF16(S * R)`` with S the lane sum and R the
+reciprocal, from the exact product. Special cases, in order:
+
+1. T is NaN or infinite: every lane is NaN;
+2. T is zero: every lane is +0;
+3. S is NaN: NaN; S is infinite: infinity of its sign;
+4. otherwise the rounded product, flushed to zero of its sign below 2^-126
+   and infinity at or above 2^128.
+
+Checking results
+~~~~~~~~~~~~~~~~
+
+The model computes every weight bit for bit. It then computes, in binary64,
+``r = sum(w * f) / sum(w)`` and ``a = sum(w * |f|) / sum(w)`` per lane, and
+accepts a hardware result *y* when
+
+    |y - r| <= 2^-8 * |r| + 2^-16 * a + 2^-133
+
+The first term is half a BF16 unit in the last place plus the reciprocal's
+error, the second term bounds the FP32 rounding of up to 2,048 updates in
+any order (2^-24 each, relative to a), and the last is the flush limit.
+The special cases of *Normalize* are compared exactly.
+
+Units and pipeline
+------------------
+
+Top ingress and dealer
+~~~~~~~~~~~~~~~~~~~~~~
+
+A skid buffer registers ``in_valid``, ``in_data`` and ``in_ready``. The dealer
+turns each ingress beat into one or two beats on the dealer bus, which reaches
+all six tiles. A dealer beat is a record (with up to six edges of that
+record), an edge beat (up to fourteen edges), a score beat or an end beat
+(see *lamone-gat interface*).
+
+* A score beat goes to its tile.
+* A source beat becomes one record beat with its edges, to one tile.
+* An edge beat goes to one tile. If that tile does not hold the current
+  source (its last record is another source), the beat is preceded by a copy
+  of the record: as one record beat when the edge beat has at most six edges,
+  otherwise as a record beat with the first six edges and an edge beat with
+  the rest.
+* The end-of-batch beat goes to all six tiles in one cycle.
+
+The tile for a source beat or edge beat is chosen in this order:
+
+1. the tile that already holds the source, if it has a beat credit and its
+   queued-edge count exceeds the smallest count among tiles with credits by
+   no more than 32 edges;
+2. otherwise the tile with the fewest queued edges among those that have a
+   beat credit and, if a record must be sent, a record credit (ties go to the
+   lowest index).
+
+So the dealer takes one ingress beat a cycle, and needs a second cycle only
+when an edge beat of more than six edges moves to another tile. Rule 1 makes
+that rare: a source of 8 edges (a source beat of six and an edge beat of two)
+is dealt in two cycles, at the ingress rate of 4 edges a cycle. Bad edges are
+replaced by empty slots before dealing, and a beat left with no good edge is
+not dealt. The record of a source beat with no good edge is kept and sent
+with the first beat of that source that has one, so every record a tile
+receives has at least one edge.
+
+The dealer holds, for each tile, 4 beat credits for its staging buffer,
+2 score credits for its score buffer and 64 record credits for its source
+queue.
+
+Tile source side
+~~~~~~~~~~~~~~~~
+
+* Staging buffer, 4 beats. Records go to the source queue (three 64x64
+  macros, 192-bit words). Edge beats are packed into the edge queue (one
+  128x64 macro, four edges a word, 512 edges) at up to four edges a cycle.
+  The first edge written after a record is tagged as starting that record.
+  An end beat writes an end-of-batch entry.
+* Issue stage: reads the next source record ahead, so there is no bubble
+  between sources, and presents at most one crossbar request a cycle. It
+  sustains one edge a cycle whenever edges are queued.
+* Issue window, two entries. The request presented in cycle t learns its
+  grant in cycle t+2 (registered at the tile's grant input). A request whose
+  grant is unknown stays in the window; a refused request is presented again
+  before newer ones. No request is presented while an unresolved or refused
+  request to the same destination tile is in the window, so order holds for
+  each input and output pair.
+* End of batch: when the end-of-batch entry reaches the head and the window
+  is empty, the tile sends one end marker to each of the six tiles (through
+  the same window), then holds. It issues nothing of the next batch until
+  ``batch_go``.
+
+Top crossbar
+~~~~~~~~~~~~
+
+For each output, a round-robin arbiter over the six inputs and a credit
+counter of that tile's input buffer (8 credits). In cycle t the arbiter sees
+the tiles' requests and its credits, and the grant is registered at the end
+of t; the payloads of all requests are registered at the spine input in the
+same cycle. In cycle t+1 the registered grant selects the payload into the
+output register, and the grant bit goes back to the requesting tile. A grant
+takes a credit at once; ``xbar_in_credit`` from the tile returns it.
+
+Tile destination side
+~~~~~~~~~~~~~~~~~~~~~
+
+The input buffer (8 entries) registers the crossbar delivery and returns one
+credit for each entry that leaves it. The pipeline takes one entry a cycle
+with no stall when there is no score write pending.
+
+======  ==========================================================
+stage   work
+======  ==========================================================
+D0      input buffer head, credit return
+D1      read the total and score word of the destination (row read)
+D2      score and total registered, slot chosen by batch parity
+D3      logit in fixed point (plus relation bias in final)
+D4      x * K
+D5      table look-up and interpolation product
+D6      weight packed to FP32; partial-sum row read issued
+D7      row registered; lane multiply, first half
+D8      lane multiply, second half (relation gain applied in final)
+D9      accumulate: align and add into the unnormalized sum, with forward
+D10     normalize and round to FP32, write the row and the total
+======  ==========================================================
+
+From the crossbar output register to the partial-sum write is at most 14
+cycles without contention: one cycle of the tile's port register, the input
+buffer, D1 to D10 and the macro write. An assertion in the destination pipeline
+checks it on every entry that finds the buffer empty.
+
+Hazards. The total and row of a destination are read before earlier updates
+to it have been written. Every update in D3 to D10 and in the write cycle
+carries its destination, and a younger update takes the newest older value:
+
+* the total read in D1 is replaced by each retiring total write to the same
+  row until the update reaches D9;
+* the row read in D6 is replaced in D7 and D8 by any write of the same row
+  (window of four: D9, D10, and the two writes in flight);
+* in D9, an update whose predecessor to the same row is one cycle ahead in
+  D9 takes that predecessor's unnormalized sum, and one that is two cycles
+  ahead takes the rounded value from D10.
+
+The macros return undefined data when a row is read in the cycle it is
+written; the bypass covers every such case, so the pipeline never uses it.
+
+Score writes take the total macro's write port in cycles with no total write,
+as masked writes of one 16-bit slot. The score buffer holds two beats
+(sixteen writes).
+
+Tile sweep
+~~~~~~~~~~
+
+After six end markers of the batch and an empty pipeline the tile is ready to
+sweep. It reads rows 0 to 127 in order, one per cycle when the result credit
+allows, forms the reciprocal of the total, multiplies each lane through the
+lane multipliers, rounds to BF16 and sends one result beat per row. The row
+and the total are then written back as +0 with the score slots kept. At the
+end it raises ``tile_idle``.
+
+After reset the tile clears every row, total and score slot (128 cycles)
+before it raises ``tile_idle`` or returns any credit.
+
+Batch boundary
+~~~~~~~~~~~~~~
+
+The unit has one boundary between batches. The top raises ``batch_go`` for one
+cycle, to all tiles in the same cycle, when
+
+* all six tiles show ``tile_idle``,
+* every score credit has come back (all score beats written), and
+* the dealer has dealt a record or end beat of the next batch.
+
+At ``batch_go`` each tile applies its pending configuration (slope, and in the
+final revision the relation table) and starts issuing the new batch's edges.
+So every tile works on one batch at a time, under one configuration, and a
+batch's edges never meet another batch's sums.
+
+Score slots. A batch's scores use the slot of its parity. A score beat of
+batch b is dealt only once batch b-2 has passed its boundary's sweep (the
+dealer counts end beats dealt and boundaries), so a slot is never written
+while a batch that reads it is still in flight.
+
+Top egress
+~~~~~~~~~~
+
+The egress grants result credits to tile 0 until it has sent 128 beats, then
+to tile 1, and so on, and passes the beats through a skid buffer to
+``out_valid``, ``out_data`` and ``out_last``. It holds at most four credits
+outstanding, so the tile's sweep paces itself to ``out_ready``.
+
+Top register block
+~~~~~~~~~~~~~~~~~~
+
+AHB-Lite slave on ``hclk``, described in *lamone-gat interface*. A core-bound
+write is posted into a held register, which crosses to ``clk`` by a toggle
+request through a two-flop synchronizer, and is acknowledged the same way.
+While the held register is busy a further core-bound access waits with
+HREADYOUT low, at most 12 ``hclk`` cycles. Core-side status and counters are
+sent the other way by the same handshake into ``hclk`` shadow registers, which
+reads return at once.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``hclk`` are asynchronous. The crossings are the reset pins, the
+core-bound handshake and the status handshake, all through ``gat_sync2``
+(two flops) behind a wrapper.
+
+Each reset pin asserts asynchronously at its synchronizer (``gat_reset_sync``)
+and is released on the second clock edge after the pin rises. Its output is a
+synchronous reset, registered once more for each unit, and twice on its way
+to each tile (a pipeline of two flops in the top, two in the tile).
+
+A reset of one domain alone:
+
+* ``rst_n``: the core logic returns to its reset state, the tiles clear
+  their macros, and ``in_ready`` and ``out_valid`` stay 0 until the clear
+  ends. The register block keeps its registers. A pending core-bound write is
+  dropped, and further core-bound accesses complete with ERROR while the
+  core is in reset. The slope and the relation table in the core are reset
+  to their defaults and must be written again.
+* ``hrst_n``: the register block and its side of the handshakes reset. The
+  core logic keeps running. A transfer whose address phase comes while the
+  block's synchronized reset is still asserted is held with HREADYOUT low and
+  completed once it ends.
+
+Each side of a handshake also sees the other side's reset, synchronized, and
+holds its own handshake state in reset while it is asserted, so both sides
+start again from the same state.
+
+Minimum reset length: 16 cycles of ``clk`` and 8 cycles of ``hclk`` for
+either pin, whichever is longer (17.6 ns at the functional periods). This
+covers the synchronizer (2), the reset pipeline to the tiles (4 more), the
+other domain's view of the reset (2 cycles of the other clock plus one of
+this one) and a margin of two cycles.
+
+Clock gating and scan
+---------------------
+
+Pipeline stage registers of the destination side and the wide registers of
+the source side are clocked through ``gat_clock_gate`` (ASAP7 ICG), enabled by
+the stage's valid, with ``scan_en`` on the test enable. Every flop except the
+synchronizers' and the reset synchronizers' is a scan flop. Chains never mix
+``clk`` and ``hclk``. Each tile has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``). The RTL ties the scan outputs low; chains are stitched
+after placement.
+
+Memories
+--------
+
+=================================  =====  ===========  =============================
+use                                count  macro        word
+=================================  =====  ===========  =============================
+partial sums (lanes 2k, 2k+1)      4      128x64       two FP32 lane sums
+total and score slots              1      128x64       [31:0] total, [47:32] slot 0,
+                                                       [63:48] slot 1
+source queue                       3      64x64        [127:0] features,
+                                                       [143:128] score
+edge queue                         1      128x64       four tagged edges
+=================================  =====  ===========  =============================
+
+All are two-port (``fakeregfile_128x64``, ``fakeregfile_64x64``) with one read
+and one write port on the same clock, a bit write mask and a read latency of
+one cycle. The read data holds while ``ren_in`` is low. A read of a row in the
+cycle it is written returns undefined data. They are instantiated only
+through ``gat_rf128x64`` and ``gat_rf64x64``.

@@ -1,0 +1,16 @@
+// Integrated clock gate for pipeline stage registers.
+module gat_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,            // scan_en, so shift clocks every flop
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,66 @@
+kind = "block"
+kit = "asap7"
+cells = 54000                  # ceiling: twice the planned 27,000, tiles excluded
+
+[limits]
+ir_drop_pct = 2.3              # top share of the 3% static drop per rail; each tile takes 0.7
+
+# CORE CLOCK
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909              # 1.1 GHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0               # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.027]
+
+# FABRIC CLOCK
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 1.25               # 800 MHz, asynchronous to clk
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+# INGRESS, both directions of the interface
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+against = "mean"
+
+# EGRESS, both directions of the interface
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.409]
+output_ns = [0.0, 0.409]
+against = "mean"
+
+# AHB-LITE
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+against = "mean"
+
+# LAYERS
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_edges_per_kcycle"   # FIGURE edges_per_kcycle from the top bench's workload run
+min = 3500
