@@ -75,11 +75,11 @@ port                    dir   width  meaning
 ``src_beat_credit``     out   1      one staging entry freed (pulse)
 ``src_score_credit``    out   1      one score-buffer entry freed (pulse)
 ``src_rec_credit``      out   1      one source-queue entry freed (pulse)
-``src_level``           out   10     edges queued (staging, edge queue, window)
+``src_level``           out   10     edges queued (staging, edge queue, issue stage)
 ``xbar_req_valid``      out   1      crossbar request
 ``xbar_req_dest``       out   3      destination tile of the request
 ``xbar_req_data``       out   157    payload
-``xbar_grant``          in    1      grant for the request of two cycles ago
+``xbar_grant``          in    1      grant for the request of the previous cycle
 ``xbar_in_valid``       in    1      crossbar delivery to this tile
 ``xbar_in_data``        in    157    payload
 ``xbar_in_credit``      out   1      one input-buffer entry freed (pulse)
@@ -96,9 +96,10 @@ port                    dir   width  meaning
 ``scan_out``            out   4      scan chain outputs
 ======================  ====  =====  ==========================================
 
-Every tile port is registered inside the tile, except that ``xbar_req_*``
-come straight from the issue register and ``xbar_grant`` goes straight into a
-flop.
+Every tile input is registered at the port except ``scan_en``,
+``xbar_grant`` (which steers the issue register's input mux) and
+``xbar_in_*`` (registered in the destination side). Every output comes from a
+flop, and ``xbar_req_*`` come straight from the issue register.
 
 Dealer beat (``src_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,10 +129,13 @@ zero or above their start value (an assertion in the top checks both).
 Crossbar request and grant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tile presents at most one request a cycle. The grant for the request of
-cycle t is registered in the spine at the end of t and reaches the tile's
-grant flop at the end of t+1, so the tile knows it in t+2. A refused request
-is withdrawn in t+1 and may be presented again from t+2.
+A tile presents at most one request a cycle, straight from its issue
+register. The grant for the request of cycle t is registered in the spine at
+the end of t and reaches the tile during t+1, where it steers the choice of
+the request for t+2. So a refused request can be presented again from t+2.
+In t+1 the crossbar refuses any request of that input to the same output.
+The tile replays refused requests oldest first, with their payload
+unchanged.
 
 Register map
 ------------

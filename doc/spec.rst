@@ -88,7 +88,8 @@ the sticky error bit.
 
 Inside a tile the edge queue keeps the edge with a tag in bits [15:14]:
 ``00`` edge, ``01`` edge that starts the next source record, ``10`` end of
-batch, ``11`` empty slot (skipped without costing an issue cycle).
+batch. The code ``11`` marks an empty slot in dealer beats only, and the
+staging buffer drops such slots before the edge queue.
 
 Ingress beat (``in_data``, 256 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,18 +313,33 @@ Tile source side
   The first edge written after a record is tagged as starting that record.
   An end beat writes an end-of-batch entry.
 * Issue stage: reads the next source record ahead, so there is no bubble
-  between sources, and presents at most one crossbar request a cycle. It
-  sustains one edge a cycle whenever edges are queued.
-* Issue window, two entries. The request presented in cycle t learns its
-  grant in cycle t+2 (registered at the tile's grant input). A request whose
-  grant is unknown stays in the window; a refused request is presented again
-  before newer ones. No request is presented while an unresolved or refused
-  request to the same destination tile is in the window, so order holds for
-  each input and output pair.
-* End of batch: when the end-of-batch entry reaches the head and the window
-  is empty, the tile sends one end marker to each of the six tiles (through
-  the same window), then holds. It issues nothing of the next batch until
-  ``batch_go``.
+  between sources, and presents at most one crossbar request a cycle from its
+  issue register. With no refusals it issues one edge a cycle whenever edges
+  are queued, whatever their destinations.
+* Go-back replay. The result of the request presented in cycle t is known in
+  cycle t+1, and a refused request is presented again from t+2. Requests to
+  one destination tile may follow each other in consecutive cycles. The tile
+  keeps the request of the previous cycle until its result is known and every
+  refused request, and always presents the oldest refused request before any
+  newer one. Since the crossbar also refuses, in cycle t+1, a request of the
+  same input to the same output as a request refused in t, every younger
+  request of a refused pair is refused as well and replayed after it. So
+  order holds for each input and output pair, and nothing is lost or
+  duplicated. Requests to other destinations may be granted in between.
+* End of batch: when the end-of-batch entry reaches the head, the tile sends
+  one end marker to each of the six tiles as ordinary requests, which pair
+  order keeps behind the batch's edges. Once all six are granted it holds,
+  and issues nothing of the next batch until ``batch_go``.
+* ``src_rec_credit`` pulses once for each source-queue row read into the
+  issue stage's look-ahead. ``src_level`` counts the good edges and end
+  entries held in the staging buffer, edge queue and issue stage, an edge
+  until its grant.
+
+We chose go-back replay over a window that waits for each result, because
+such a window issues at most one request per destination every two or three
+cycles, and with six destinations drawn at random that alone keeps a tile well
+below one edge a cycle. The top bench's workload run measures the rate that
+the unit reaches.
 
 Top crossbar
 ~~~~~~~~~~~~
@@ -331,10 +347,16 @@ Top crossbar
 For each output, a round-robin arbiter over the six inputs and a credit
 counter of that tile's input buffer (8 credits). In cycle t the arbiter sees
 the tiles' requests and its credits, and the grant is registered at the end
-of t; the payloads of all requests are registered at the spine input in the
+of t. The payloads of all requests are registered at the spine input in the
 same cycle. In cycle t+1 the registered grant selects the payload into the
-output register, and the grant bit goes back to the requesting tile. A grant
-takes a credit at once; ``xbar_in_credit`` from the tile returns it.
+output register, and the grant bit goes back to the requesting tile, which
+uses it in the same cycle. A grant takes a credit at once, and
+``xbar_in_credit`` from the tile returns it.
+
+An input whose request to an output was refused in cycle t is refused at that
+output in cycle t+1, whatever the credits, because the tile cannot yet know
+of the refusal and may have presented a younger request to the same
+destination.
 
 Tile destination side
 ~~~~~~~~~~~~~~~~~~~~~
