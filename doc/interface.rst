@@ -166,10 +166,12 @@ addr    name          type  reset       meaning
                                         0x100 + 4i: [15:0] bias, [31:16] gain
 ======  ============  ====  ==========  =========================================
 
-SLOPE, CONTROL and REL_TABLE are core-bound. STATUS [2:0] and [4] and the
+SLOPE, CONTROL and REL_TABLE are core-bound. STATUS [4:2] and the
 counters are shadow copies that the core refreshes by the status handshake,
-at least once every 24 ``hclk`` cycles. STATUS [0] and [1] are local. Counters
-wrap at 2^32.
+at least once every 24 ``hclk`` cycles, and keep their last values while the
+core is in reset. STATUS [1:0] are local. Counters wrap at 2^32, and a clear
+wins over an event in the same cycle. A write to a read-only register is
+ignored and answered OKAY with no wait. CONTROL reads as 0.
 
 A read of SLOPE or REL_TABLE returns the register block's own copy, the last
 value written since ``hrst_n`` (or the reset value). The core's copy returns to
@@ -205,8 +207,13 @@ any core-bound access while the core   ERROR, nothing is performed
 is in reset (STATUS [0])
 a core-bound write pending when        the write is dropped; the next access
 ``rst_n`` falls                        waits until the hclk side sees the reset
-a transfer while ``hrst_n`` is low     not taken; HREADYOUT is high and HRESP
-                                       OKAY, as AHB-Lite requires in reset
+a transfer while ``hrst_n`` is low     not taken: the master drives IDLE in
+                                       reset, as AHB-Lite requires. A data
+                                       phase in progress when ``hrst_n`` falls
+                                       is abandoned, and HREADYOUT may stay low
+                                       for up to four ``hclk`` cycles before it
+                                       goes high. A core-bound write pending
+                                       then may or may not be applied
 a transfer whose address phase comes   held with HREADYOUT low until the
 after ``hrst_n`` rises while the       synchronized reset ends, then performed
 block's synchronized reset is still

@@ -298,7 +298,13 @@ is dealt in two cycles, at the ingress rate of 4 edges a cycle. Bad edges are
 replaced by empty slots before dealing, and a beat left with no good edge is
 not dealt. The record of a source beat with no good edge is kept and sent
 with the first beat of that source that has one, so every record a tile
-receives has at least one edge.
+receives has at least one edge. A record copy takes the first group of six
+slots (0-5, 6-11, 12-13) that holds a good edge, and the later slots follow
+as an edge beat. An end beat clears which tiles hold the source, so an edge
+beat after an end beat and before a new source beat is preceded by a record
+copy. The queued-edge count of a tile is its ``src_level``, which counts a
+beat from the third cycle after it is dealt, plus the edges dealt to it in
+the last four cycles.
 
 The dealer holds, for each tile, 4 beat credits for its staging buffer,
 2 score credits for its score buffer and 64 record credits for its source
@@ -424,7 +430,9 @@ Batch boundary
 The unit has one boundary between batches. The top raises ``batch_go`` for one
 cycle, to all tiles in the same cycle, when
 
-* all six tiles show ``tile_idle``,
+* all six tiles show ``tile_idle``, each having had it low at least once
+  since the last ``batch_go`` (``tile_idle`` falls within three cycles of
+  ``batch_go``),
 * every score credit has come back (all score beats written), and
 * the dealer has dealt a record or end beat of the next batch.
 
@@ -443,7 +451,9 @@ Top egress
 
 The egress grants result credits to tile 0 until it has sent 128 beats, then
 to tile 1, and so on, and passes the beats through a skid buffer to
-``out_valid``, ``out_data`` and ``out_last``. It holds at most four credits
+``out_valid``, ``out_data`` and ``out_last``. A credit stays outstanding
+until its beat leaves on ``out_*``, and no credit is granted until every tile
+has shown ``tile_idle`` once after reset. It holds at most four credits
 outstanding, so the tile's sweep paces itself to ``out_ready``.
 
 Top register block
@@ -452,8 +462,9 @@ Top register block
 AHB-Lite slave on ``hclk``, described in *lamone-gat interface*. A core-bound
 write is posted into a held register, which crosses to ``clk`` by a toggle
 request through a two-flop synchronizer, and is acknowledged the same way.
-While the held register is busy a further core-bound access waits with
-HREADYOUT low, at most 12 ``hclk`` cycles. Core-side status and counters are
+While the held register is busy a further core-bound write waits with
+HREADYOUT low, at most 12 ``hclk`` cycles. A core-bound read is answered at
+once from the block's copy. Core-side status and counters are
 sent the other way by the same handshake into ``hclk`` shadow registers, which
 reads return at once.
 
@@ -467,7 +478,7 @@ core-bound handshake and the status handshake, all through ``gat_sync2``
 Each reset pin asserts asynchronously at its synchronizer (``gat_reset_sync``)
 and is released on the second clock edge after the pin rises. Its output is a
 synchronous reset, registered once more for each unit, and twice on its way
-to each tile (a pipeline of two flops in the top, two in the tile).
+to each tile (a pipeline of two flops in the top and three in the tile).
 
 A reset of one domain alone:
 
@@ -522,3 +533,62 @@ and one write port on the same clock, a bit write mask and a read latency of
 one cycle. The read data holds while ``ren_in`` is low. A read of a row in the
 cycle it is written returns undefined data. They are instantiated only
 through ``gat_rf128x64`` and ``gat_rf64x64``.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is 155.520 um by 103.140 um (2880 sites by 382 rows of 0.27 um),
+and its core is its die. The height is an even number of rows, so the lower
+row of tiles can be mirrored. The width is a multiple of 1.728 um, the least
+common multiple of the site and the M5 and M7 pitches, so tile pins stay on
+the top's tracks.
+
+Tile utilization is standard-cell area (taps, fill and decap aside) over the
+core area less the macros. It must be at least 61% at base and 66% in the
+final revision, on the placed tile. The size follows from the first figure:
+the nine macros take 2,387.6 um2, the synthesized netlist with scan flops
+takes 8,334 um2 of standard cells, so the core less the macros must hold
+8,334 / 0.61 = 13,662 um2, and the core at 3:2 is 16,050 um2. These figures
+come from the placement run of the trial netlist (runs/).
+
+==========================  ======================  ===========================
+macro                       instances               place
+==========================  ======================  ===========================
+source queue                ``u_src`` record macros top-west corner and along
+                                                    the top edge, pins east
+edge queue                  ``u_src`` edge macro    west edge under the first
+                                                    source-queue macro
+partial sums 2 and 3        ``u_dst`` sum macros    east edge, pins west
+partial sums 0, 1 and total ``u_dst`` sum and total top edge, pins west
+==========================  ======================  ===========================
+
+A channel of at least 6 um lies in front of every macro pin edge for pin
+access and hold buffers. Ports sit on M5 on the bottom edge, which faces the
+spine, in groups by share of the width: ``src_`` (0.02 to 0.33), ``clk``,
+``rst_n`` and ``cfg_`` (0.335 to 0.385), ``xbar_`` (0.395 to 0.765),
+``batch_go``, ``tile_idle`` and ``scan_`` (0.77 to 0.80), and ``res_`` (0.81
+to 0.975).
+
+Top
+~~~
+
+The top is 487.296 um by 256.500 um: three tiles a row at a 165.888 um pitch
+with 10.368 um channels, a 50.22 um spine, and the upper row at
+y = 153.36 um. The upper row stands R0 with its ports facing down, and the
+lower row is mirrored (MX) with its ports facing up. Pins:
+
+* ``in_``, ``clk``, ``rst_n`` and ``scan_`` on M4 on the west edge, within the
+  spine;
+* ``out_`` on M4 on the east edge, within the spine;
+* ``ahb_``, ``hclk`` and ``hrst_n`` on M7 on the north edge, over the channel
+  between ``u_tile_0`` and ``u_tile_1``.
+
+The register block is held by a placement region in the upper half of that
+channel. The dealer, crossbar and egress settle west, middle and east of the
+spine through their pins and the tiles' port groups.
+
+Tiles own M1 to M6 and their supply straps end on M6. The top routes signals
+up to M7, and M8 and M9 carry power only.

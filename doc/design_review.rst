@@ -1,0 +1,132 @@
+lamone-gat design review
+========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, working concrete cases through it. A second
+reading of the plan found four more cases (S1 to S4). Every finding below was
+fixed in the plan or the specification, and names the test or run that covers
+it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
+``top:NAME`` for ``gat_top_tb``), the protocol models (``model:xbar``,
+``model:rmw``) and the flow runs recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The issue window lets a request overtake a refused one to the same
+       output, and an end marker overtake a lost edge, so a destination
+       sweeps before its last edge.
+     - serious
+     - No request is presented while an older one to the same destination
+       is unresolved or refused. End markers leave only from an empty window.
+     - model:xbar, tile:starve, top:starve
+   * - R2
+     - Next-batch scores written on arrival are read by current-batch edges.
+       Serial score loading and sweep cost about 1,500 cycles a batch.
+     - serious
+     - Two score slots chosen by batch parity. A score beat of batch b waits
+       until batch b-2 is swept. Throughput is measured over the edge phase
+       of back-to-back batches, with turnaround printed beside it.
+     - model:rmw, top:workload
+   * - R3
+     - A 64-edge source dealt to one tile is written at four edges a cycle,
+       and the in-order dealer waits behind it.
+     - serious
+     - Edges are dealt one beat at a time with record copies, a four-beat
+       staging buffer per tile, and the tile with the fewest queued edges.
+     - top:degree
+   * - R4
+     - Two back-to-back core-bound AHB writes tear the held register or lose
+       the second. A zero-wait read of a core counter cannot cross.
+     - serious
+     - Posted writes with HREADYOUT low while the held register is busy, at
+       most 12 ``hclk`` cycles. Core status and counters read from ``hclk``
+       shadow registers.
+     - top:ahb
+   * - R5
+     - The first AHB transfer after ``hrst_n`` rises gets OKAY while the
+       block is still in its synchronized reset, and is lost.
+     - serious
+     - Such a transfer is held with HREADYOUT low and performed once the
+       synchronized reset ends.
+     - top:reset
+   * - R6
+     - An edge to index 900 is never granted, so the unit hangs.
+     - serious
+     - The dealer drops and counts bad indices and bad score beats, and sets
+       a sticky error bit.
+     - top:errors
+   * - R7
+     - With macros counted, 8% more logic cannot move utilization from 61%
+       to 66%.
+     - serious
+     - Tile utilization is standard-cell area over the core area less the
+       macros.
+     - floorplan check on the placed tile (runs/)
+   * - R8
+     - A full FP32 add with a bypass mux does not fit 909 ps at SS.
+     - serious
+     - The accumulate loop only aligns and adds an unnormalized sum.
+       Normalizing and rounding follow in the next stage.
+     - unit trial at SS (runs/), model:rmw
+   * - R9
+     - At real stage depths the pipeline needs 16 cycles, above the bound
+       of 14.
+     - serious
+     - Fixed-point logit, LeakyReLU folded into the exp constant, relation
+       gain beside exp. An assertion in the destination pipeline checks the
+       bound on every uncontended entry.
+     - assertion in every tile and top run
+   * - R10
+     - Reading the partial-sum row in the stage before the add leaves too
+       little time after the macro's access.
+     - moderate
+     - The row is read a cycle earlier and registered, with a bypass window
+       of four.
+     - model:rmw, unit trial at SS (runs/)
+   * - R11
+     - The reciprocal of a large finite total is subnormal, so every lane
+       flushes to zero.
+     - moderate
+     - The reciprocal keeps a 10-bit exponent into the lane multiply.
+     - tile:specials, top:specials
+   * - R12
+     - The static IR-drop split starves the top level.
+     - moderate
+     - 0.7% for the tile and 2.3% for the top, bumps at most 45 um apart, a
+       dense M8/M9 mesh.
+     - sign-off ir check at both levels
+   * - S1
+     - A tile that finishes a batch early issues next-batch edges into a
+       tile that is still summing the current batch, which mixes batches or
+       fills the shared input buffer and hangs the unit.
+     - serious
+     - One unit boundary: ``batch_go`` to all tiles once every tile has swept
+       and every score beat is written. Tiles hold next-batch edges until
+       then.
+     - top:workload, top:degree, model:xbar
+   * - S2
+     - Scores two batches ahead overwrite the slot still in use when the
+       middle batch is short.
+     - serious
+     - The dealer holds a score beat of batch b until batch b-2 is swept.
+     - top:shortbatch, model:rmw
+   * - S3
+     - A configuration write during the sweep gives one batch two settings
+       in different tiles.
+     - serious
+     - Configuration is applied by every tile at ``batch_go`` only.
+     - top:config, tile:config
+   * - S4
+     - Sources of 7 to 10 edges need a record copy per beat, so the dealer
+       falls below 3.5 edges a cycle.
+     - serious
+     - A record beat carries six edges, and the next beat of a source stays
+       on the tile that holds its record unless that tile is 32 edges ahead.
+     - top:degree
