@@ -1,0 +1,60 @@
+// Round-robin arbiter and input-buffer credit counter of one crossbar output.
+module gat_xbar_arbiter
+  import gat_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [TILES-1:0] request,
+  input  logic             credit_return,    // xbar_in_credit of the output tile
+  output logic [TILES-1:0] grant_next,
+  output logic [TILES-1:0] grant             // registered
+);
+
+  localparam logic [3:0] CREDITS = 4'd8;
+
+  logic [3:0]       credits;
+  logic [TILES-1:0] above;                   // inputs after the last one granted
+  logic [TILES-1:0] masked;
+  logic [TILES-1:0] first_masked;
+  logic [TILES-1:0] first_any;
+  logic [TILES-1:0] mask_next;
+  logic [3:0]       credits_less;
+  logic [3:0]       credits_more;
+
+  // ROUND ROBIN
+  assign masked       = request & above;
+  assign first_masked = masked & (~masked + 1'b1);
+  assign first_any    = request & (~request + 1'b1);
+  assign grant_next   = credits == 4'd0 ? '0
+                      : masked != '0    ? first_masked
+                      :                   first_any;
+  assign mask_next    = ~((grant_next << 1) - 1'b1);
+
+  // CREDITS
+  // Both neighbours are formed ahead, so a grant only selects one of them.
+  assign credits_less = credits - 4'd1;
+  assign credits_more = credits + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant   <= '0;
+      above   <= '1;
+      credits <= CREDITS;
+    end else begin
+      grant   <= grant_next;
+      if (grant_next != '0)
+        above <= mask_next;
+      if (grant_next != '0 && !credit_return)
+        credits <= credits_less;
+      else if (grant_next == '0 && credit_return)
+        credits <= credits_more;
+    end
+  end
+
+  // CHECKS
+  one_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(grant));
+  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credits <= CREDITS);
+
+endmodule
