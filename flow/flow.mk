@@ -1,0 +1,158 @@
+# FLOORPLAN AND PLACEMENT
+# Included by the top Makefile. The place-and-route command and the viewer
+# come from the tool include; the fallbacks below serve a plain OpenROAD.
+OPENROAD_EXE ?= openroad
+OPENROAD_VIEW ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+VARIANT ?= base
+PNR_CORES ?= 4
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# Sub-make of the flow for one level: $(call flow_make,LEVEL,TARGETS)
+define flow_make
+cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_ROOT)/build/$(1)/pnr \
+	FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(PNR_CORES) \
+	OPENROAD_EXE=$(OPENROAD_EXE) \
+	$(2)
+endef
+
+# Stage stamps hold a hash of the stage's inputs and are rewritten only when
+# the hash changes, so a stage re-runs on changed content, never on a touch.
+# A stamp that hashes an earlier stamp is made after that stage has run.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "variant $(VARIANT)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+FLOORPLAN_SCRIPTS := flow/scripts/port_rows.tcl flow/scripts/swap_scan_flops.tcl \
+	flow/scripts/tapcell.tcl flow/scripts/save_floorplan.tcl
+
+# TILE
+TILE_NETLIST ?= build/gat_tile/synth/gat_tile.v
+TILE_SDC ?= constraints/gat_tile_func.sdc
+TILE_RESULTS := build/gat_tile/pnr/results/asap7/gat_tile/$(VARIANT)
+TILE_STAMPS := build/gat_tile/pnr/stamps/$(VARIANT)
+TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC) flow/gat_tile/config.mk \
+	flow/gat_tile/pins.tcl flow/gat_tile/straps.tcl flow/gat_tile/macros.tcl flow/gat_tile/pdn.tcl \
+	$(FLOORPLAN_SCRIPTS)
+TILE_PLACE_INPUTS := $(TILE_STAMPS)/floorplan.sha flow/gat_tile/config.mk \
+	flow/scripts/save_global_place.tcl flow/scripts/save_detail_place.tcl
+
+.PHONY: floorplan-tile place-tile check-floorplan-tile abstract-tile
+
+floorplan-tile: $(TILE_RESULTS)/2_floorplan.def
+
+place-tile: $(TILE_RESULTS)/3_place.def
+
+$(TILE_STAMPS)/floorplan.sha: FORCE
+	$(call content_stamp,$(TILE_FLOORPLAN_INPUTS))
+
+$(TILE_STAMPS)/place.sha: FORCE $(TILE_RESULTS)/2_floorplan.def
+	$(call content_stamp,$(TILE_PLACE_INPUTS))
+
+$(TILE_RESULTS)/2_floorplan.def: $(TILE_STAMPS)/floorplan.sha
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(call flow_make,gat_tile,do-1_synth do-floorplan)
+
+$(TILE_RESULTS)/3_place.def: $(TILE_STAMPS)/place.sha $(TILE_RESULTS)/2_floorplan.def
+	$(call flow_make,gat_tile,do-place)
+
+check-floorplan-tile: $(TILE_RESULTS)/3_place.def
+	$(call check_floorplan,gat_tile,$<,$(PLATFORM_LEFS))
+
+# TOP
+TOP_NETLIST ?= build/gat_top/synth/gat_top.v
+TOP_SDC ?= constraints/gat_top_func.sdc
+TOP_RESULTS := build/gat_top/pnr/results/asap7/gat_top/$(VARIANT)
+TOP_STAMPS := build/gat_top/pnr/stamps/$(VARIANT)
+TILE_ABSTRACT := $(TILE_RESULTS)/gat_tile.lef \
+	$(foreach corner,slow typical fast,$(TILE_RESULTS)/gat_tile_$(corner).lib)
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TILE_ABSTRACT) flow/gat_top/config.mk \
+	flow/gat_top/pins.tcl flow/gat_top/straps.tcl flow/gat_top/layout.tcl flow/gat_top/macros.tcl flow/gat_top/regions.tcl \
+	flow/gat_top/pdn.tcl $(FLOORPLAN_SCRIPTS)
+TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan.sha flow/gat_top/config.mk \
+	flow/scripts/save_global_place.tcl flow/scripts/save_detail_place.tcl
+
+.PHONY: floorplan-top place-top check-floorplan-top
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.def
+
+place-top: $(TOP_RESULTS)/3_place.def
+
+$(TOP_STAMPS)/floorplan.sha: FORCE $(TILE_ABSTRACT)
+	$(call content_stamp,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_STAMPS)/place.sha: FORCE $(TOP_RESULTS)/2_floorplan.def
+	$(call content_stamp,$(TOP_PLACE_INPUTS))
+
+$(TOP_RESULTS)/2_floorplan.def: $(TOP_STAMPS)/floorplan.sha
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call flow_make,gat_top,do-1_synth do-floorplan)
+
+$(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/2_floorplan.def
+	$(call flow_make,gat_top,do-place)
+
+check-floorplan-top: $(TOP_RESULTS)/3_place.def
+	$(call check_floorplan,gat_top,$<,$(PLATFORM_LEFS) $(TILE_RESULTS)/gat_tile.lef)
+
+# Floorplan and scan targets: $(call check_floorplan,LEVEL,DEF,LEFS)
+define check_floorplan
+CHECK_LEVEL=$(1) CHECK_VARIANT=$(VARIANT) CHECK_DEF=$(2) CHECK_LEFS="$(3)" \
+	  CHECK_CONFIG=flow/$(1)/config.mk \
+	  $(OPENROAD_VIEW) -exit -no_init -no_splash scripts/check_floorplan.tcl
+endef
+
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+# TILE ABSTRACT
+# One session a corner, from the placed tile and an SDC without its
+# set_driving_cell lines, so that no view carries another corner's or the
+# clock driver's delay.
+TILE_ABSTRACT_INPUTS := $(TILE_STAMPS)/place.sha flow/scripts/write_abstract.tcl
+
+$(TILE_STAMPS)/abstract.sha: FORCE $(TILE_RESULTS)/3_place.def
+	$(call content_stamp,$(TILE_ABSTRACT_INPUTS))
+
+abstract-tile: $(TILE_ABSTRACT)
+
+$(TILE_ABSTRACT) &: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/3_place.def
+	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
+	  CORNER=WC ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow)
+	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
+	  CORNER=TC ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical)
+	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
+	  CORNER=BC ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast)
+
+# PICTURES
+.PHONY: pictures
+
+pictures: build/gat_tile/place_$(VARIANT).png build/gat_top/place_$(VARIANT).png
+
+build/gat_tile/place_$(VARIANT).png: $(TILE_RESULTS)/3_place.def flow/scripts/picture.tcl
+	$(call picture,$<,$@)
+
+build/gat_top/place_$(VARIANT).png: $(TOP_RESULTS)/3_place.def flow/scripts/picture.tcl
+	$(call picture,$<,$@)
+
+define picture
+QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) IMAGE_FILE=$(2) LEF_FILES="$(PICTURE_LEFS)" \
+	  $(OPENROAD_VIEW) -exit -no_init -no_splash flow/scripts/picture.tcl
+endef
+
+PICTURE_LEFS = $(PLATFORM_LEFS) $(wildcard $(TILE_RESULTS)/gat_tile.lef)
+
+.PHONY: FORCE
+FORCE:
