@@ -1,0 +1,218 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+VARIANT ?= base
+SYNTH_THREADS ?= 4
+export FLOW_HOME
+export TMPDIR := /tmp
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := help
+
+.PHONY: help designs synth-tile synth-top synth-units bench bench-tile bench-top equiv-tile \
+	signoff-quick signoff-early signoff signoff-tile signoff-top unit-trial FORCE
+
+help:
+	@echo "targets: designs synth-tile synth-top synth-units bench equiv-tile unit-trial"
+	@echo "         model signoff-quick signoff-early signoff"
+	@echo "         floorplan-tile place-tile floorplan-top place-top abstract-tile pictures"
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so stages follow content and not file dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo "$(TOOL_VERSIONS)"; echo "variant $(VARIANT)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' designs/$(1).json)
+bench_runs = $(shell python3 -c 'import json, sys; print("|".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$(1).json)
+first_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/$(1).json)
+
+# DESIGN FILES
+# designs/*.json list the RTL in dependency order and a bench run for each
+# test case. They are written by designs/design_json.tcl.
+designs:
+	tclsh designs/design_json.tcl
+
+TILE_FILES := $(call design_files,gat_tile,files)
+TOP_FILES := $(call design_files,gat_top,files)
+
+# SYNTHESIS
+TILE_SYNTH := build/gat_tile/synth
+TOP_SYNTH := build/gat_top/synth
+TILE_LIBERTY := $(wildcard build/gat_tile/pnr/results/asap7/gat_tile/$(VARIANT)/gat_tile_slow.lib)
+
+synth-tile: $(TILE_SYNTH)/gat_tile.v $(TILE_SYNTH)/gat_tile.sdc
+
+synth-top: $(TOP_SYNTH)/gat_top.v $(TOP_SYNTH)/gat_top.sdc
+
+$(TILE_SYNTH)/inputs.sha: FORCE
+	$(call stamp,designs/gat_tile.json $(TILE_FILES) constraints/gat_tile_func.sdc tools/synth.tcl tools/tools.mk)
+
+$(TOP_SYNTH)/inputs.sha: FORCE
+	$(call stamp,designs/gat_top.json $(TOP_FILES) constraints/gat_top_func.sdc tools/synth.tcl tools/tools.mk $(TILE_LIBERTY))
+
+# The tile is built alone, its register files as black boxes with Liberty.
+$(TILE_SYNTH)/gat_tile.v: $(TILE_SYNTH)/inputs.sha
+	printf '%s\n' $(TILE_FILES) > $(TILE_SYNTH)/files.f
+	$(call synthesize,gat_tile,$(TILE_SYNTH)/files.f,constraints/gat_tile_func.sdc,$(TILE_SYNTH),-)
+
+# The top takes the tile as a black box, timed by the tile's slow view once
+# the flow has written it.
+$(TOP_SYNTH)/gat_top.v: $(TOP_SYNTH)/inputs.sha
+	printf '%s\n' $(TOP_FILES) > $(TOP_SYNTH)/files.f
+	$(call synthesize,gat_top,$(TOP_SYNTH)/files.f,constraints/gat_top_func.sdc,$(TOP_SYNTH),gat_tile,$(TILE_LIBERTY))
+
+$(TILE_SYNTH)/gat_tile.sdc: constraints/gat_tile_func.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_SYNTH)/gat_top.sdc: constraints/gat_top_func.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# Cell counts by unit come from a second build that keeps each module.
+synth-units: export SYNTH_BY_UNIT := 1
+synth-units: $(TILE_SYNTH)/gat_tile.v $(TOP_SYNTH)/gat_top.v
+	$(call synthesize,gat_tile,$(TILE_SYNTH)/files.f,constraints/gat_tile_func.sdc,$(TILE_SYNTH)/by_unit,-)
+	$(call synthesize,gat_top,$(TOP_SYNTH)/files.f,constraints/gat_top_func.sdc,$(TOP_SYNTH)/by_unit,gat_tile,$(TILE_LIBERTY))
+	cat $(TILE_SYNTH)/by_unit/units.txt $(TOP_SYNTH)/by_unit/units.txt
+
+# PLACE AND ROUTE
+TILE_NETLIST := $(TILE_SYNTH)/gat_tile.v
+TILE_SDC := $(TILE_SYNTH)/gat_tile.sdc
+TOP_NETLIST := $(TOP_SYNTH)/gat_top.v
+TOP_SDC := $(TOP_SYNTH)/gat_top.sdc
+-include flow/flow.mk
+
+# The flow's floorplan stamps hash the netlists, so these come first.
+$(TILE_STAMPS)/floorplan.sha: $(TILE_NETLIST) $(TILE_SDC)
+$(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) $(TOP_SDC)
+
+# EQUIVALENCE
+# Another netlist can be named, such as a damaged copy to see the check fail.
+TILE_EQ_NETLIST ?= $(TILE_SYNTH)/gat_tile.v
+TILE_EQ_DIR ?= build/gat_tile/equiv
+
+equiv-tile: $(TILE_SYNTH)/gat_tile.v
+	$(call equivalence,gat_tile,$(TILE_SYNTH)/files.f,$(TILE_EQ_NETLIST),$(TILE_SYNTH)/stages,tools/equiv_tile.yaml,$(TILE_EQ_DIR))
+
+# BENCHES
+# Each bench is built once by Verilator and run from the repository root for
+# every entry of its plusargs, as sign-off runs it. A run passes when its last
+# line before Verilator's own report is BENCH PASS and no error was printed.
+bench: bench-tile bench-top
+
+bench-tile: build/bench/gat_tile/Vgat_tile_tb
+	$(call run_bench,gat_tile)
+
+bench-top: build/bench/gat_top/Vgat_top_tb
+	$(call run_bench,gat_top)
+
+# Sign-off brings its own models of kit cells. The benches here need one for
+# the clock gate, the only kit cell that the RTL instantiates, and take the
+# latch and AND that the cell's Liberty describes.
+define clock_gate_model
+module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg open_latch;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      open_latch = ENA | SE;
+  assign GCLK = CLK & open_latch;
+endmodule
+endef
+
+build/bench/icg_model.v: Makefile
+	mkdir -p $(@D)
+	$(file >$@,$(clock_gate_model))
+
+define bench_rules
+build/bench/$(1)/inputs.sha: FORCE
+	$$(call stamp,designs/$(1).json $(call design_files,$(1),files) tb/$(1)_tb.sv rtl/models/*.v)
+
+build/bench/$(1)/V$(1)_tb: build/bench/$(1)/inputs.sha build/bench/icg_model.v
+	verilator --binary --timing -Wno-fatal -j 4 --top-module $(1)_tb -Mdir build/bench/$(1) -o V$(1)_tb \
+		$(call design_files,$(1),files) rtl/models/*.v build/bench/icg_model.v tb/$(1)_tb.sv > build/bench/$(1)/build.log 2>&1 \
+		|| { tail -30 build/bench/$(1)/build.log; exit 1; }
+endef
+$(foreach level,gat_tile gat_top,$(eval $(call bench_rules,$(level))))
+
+define run_bench
+@failed=0; runs='$(call bench_runs,$(1))'; IFS='|'; for run in $$runs; do IFS=' '; \
+	log=build/bench/$(1)/$$(echo "$$run" | tr -c 'A-Za-z0-9=\n' '_').log; \
+	timeout 300 build/bench/$(1)/V$(1)_tb $$run +period_ns=$(call first_period,$(1)) > $$log 2>&1; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then echo "pass $(1) $$run"; \
+	else echo "FAIL $(1) $$run ($$log)"; failed=1; fi; \
+done; exit $$failed
+endef
+
+# MODEL CHECKS
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
+else
+.PHONY: model
+model:
+	@echo "model/murphi/model.mk is missing, so no model was checked"
+	@exit 1
+endif
+
+# SIGN-OFF
+signoff-quick:
+	signoff run signoff/gat_tile.toml -D variant=$(VARIANT) --only lock,design,bench --out build/signoff/quick_tile
+	signoff run signoff/gat_top.toml -D variant=$(VARIANT) --only lock,design,bench --out build/signoff/quick_top
+
+# Early checks judge the placed layout where there is one, else the netlist.
+early_input = $(firstword $(wildcard build/$(1)/pnr/results/asap7/$(1)/$(VARIANT)/3_place.def) build/$(1)/synth/$(1).v)
+
+signoff-early: synth-tile synth-top
+	signoff run signoff/gat_tile.toml -D variant=$(VARIANT) --early $(call early_input,gat_tile)
+	signoff run signoff/gat_top.toml -D variant=$(VARIANT) --early $(call early_input,gat_top)
+
+signoff: signoff-tile signoff-top
+
+signoff-tile:
+	signoff run signoff/gat_tile.toml -D variant=$(VARIANT) -j 4
+
+signoff-top: signoff-tile
+	signoff run signoff/gat_top.toml -D variant=$(VARIANT) -j 4
+
+# UNIT TRIALS
+# The exponent, lane multiplier, accumulator and rounding, each synthesized alone at
+# the slow corner between registers, then placed.
+TRIAL_UNITS ?= gat_exp gat_lane_mul gat_accum gat_round
+
+unit-trial: $(foreach unit,$(TRIAL_UNITS),build/synth/$(unit)/placed)
+
+define unit_rules
+build/synth/$(1)/inputs.sha: FORCE
+	$$(call stamp,$(call unit_files,$(1)) constraints/gat_unit_trial.sdc tools/synth.tcl tools/tools.mk)
+
+build/synth/$(1)/$(1).v: build/synth/$(1)/inputs.sha
+	printf '%s\n' $(call unit_files,$(1)) > build/synth/$(1)/files.f
+	$$(call synthesize,$(1),build/synth/$(1)/files.f,constraints/gat_unit_trial.sdc,build/synth/$(1),-)
+
+build/synth/$(1)/placed: build/synth/$(1)/$(1).v
+	printf 'export %s\n' $(call unit_flow_settings,$(1)) > build/synth/$(1)/config.mk
+	mkdir -p build/synth/$(1)/flow/results/asap7/$(1)/base
+	cp build/synth/$(1)/$(1).v build/synth/$(1)/flow/results/asap7/$(1)/base/1_2_yosys.v
+	cp constraints/gat_unit_trial.sdc build/synth/$(1)/flow/results/asap7/$(1)/base/1_2_yosys.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/build/synth/$(1)/config.mk \
+		WORK_HOME=$(CURDIR)/build/synth/$(1)/flow NUM_CORES=4 OPENROAD_EXE=$(OPENROAD_EXE) \
+		do-1_synth do-floorplan do-place > build/synth/$(1)/place.log 2>&1 || { tail -20 build/synth/$(1)/place.log; exit 1; }
+	touch $$@
+endef
+
+# A loose square core with room for repair, so that the trial shows the
+# logic and not the floorplan.
+unit_flow_settings = "DESIGN_NAME = $(1)" "PLATFORM = asap7" \
+	"SYNTH_NETLIST_FILES = $(CURDIR)/build/synth/$(1)/$(1).v" \
+	"SDC_FILE = $(CURDIR)/constraints/gat_unit_trial.sdc" \
+	"ASAP7_USE_VT = LVT RVT SLVT" "CORNER = WC" \
+	"CORE_UTILIZATION = 50" "CORE_ASPECT_RATIO = 1" "PLACE_DENSITY = 0.65"
+unit_files = rtl/gat_pkg.sv $(filter-out rtl/$(1).sv,$(wildcard rtl/gat_fp_*.sv rtl/gat_clock_gate.sv)) rtl/$(1).sv
+$(foreach unit,$(TRIAL_UNITS),$(eval $(call unit_rules,$(unit))))
+
+FORCE:
