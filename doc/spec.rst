@@ -214,12 +214,17 @@ product to the sum and rounds once to FP32. Special values follow IEEE 754:
 NaN absorbs, +inf plus -inf is NaN, a finite overflow becomes infinity, an
 exact zero sum is +0.
 
-For back-to-back updates to one destination the hardware adds the next
-product to the previous sum before that sum is rounded (the unnormalized
-forward from the accumulate stage, see *Destination pipeline*). Such a pair
-is therefore rounded once instead of twice, which is at least as accurate.
-The reference model rounds after every update. The difference is covered by
-the result interval.
+A sum that cancels exactly is +0, and two zeros of one sign keep that sign.
+
+For updates to one destination one or two cycles apart the hardware adds the
+next product to the previous sum before that sum is rounded (the
+unnormalized forward, see *Tile destination side*). The unnormalized sum
+keeps 34 bits below its anchor exponent and a sticky bit. An update without
+a forward is exactly rounded, and a forwarded update errs by less than 2^-33
+of its larger operand. When a forwarded predecessor rounded to infinity or
+NaN, the update's result is that value combined with its own product under
+IEEE rules. The reference model rounds after every update, and the result
+interval covers the difference.
 
 Reciprocal
 ~~~~~~~~~~
@@ -393,23 +398,41 @@ buffer, D1 to D10 and the macro write. An assertion in the destination pipeline
 checks it on every entry that finds the buffer empty.
 
 Hazards. The total and row of a destination are read before earlier updates
-to it have been written. Every update in D3 to D10 and in the write cycle
+to it have been written. Every update in D1 to D10 and in the write cycle
 carries its destination, and a younger update takes the newest older value:
 
-* the total read in D1 is replaced by each retiring total write to the same
-  row until the update reaches D9;
-* the row read in D6 is replaced in D7 and D8 by any write of the same row
-  (window of four: D9, D10, and the two writes in flight);
-* in D9, an update whose predecessor to the same row is one cycle ahead in
-  D9 takes that predecessor's unnormalized sum, and one that is two cycles
-  ahead takes the rounded value from D10.
+* the total and score word read in D1 misses the writes of up to ten
+  updates ahead. A read that collides with a write takes total and score
+  from a one-entry write history in D2, and the carried total is refreshed
+  from the write register from D2 to D8;
+* the row read in D6 misses the writes of the five updates ahead of it. The
+  one five places ahead writes in the cycle of the read, and D7 takes its
+  value from the write history; the one four ahead comes from the write
+  register in D7, the one three ahead in D8, and the two nearest by forward;
+* in D8, an update whose predecessor to the same row is in D10 takes that
+  predecessor's unnormalized sum from the D9 register, and in D9 an update
+  whose predecessor is one cycle ahead takes its unnormalized sum directly.
+  Either pair is rounded once instead of twice. The rounded value from D10
+  is never forwarded, because that would put the FP32 conversion inside the
+  loop.
 
 The macros return undefined data when a row is read in the cycle it is
-written; the bypass covers every such case, so the pipeline never uses it.
+written, and the bypasses cover every such case, so the pipeline never uses
+it. End markers pass through the input buffer and are taken at D0 without
+entering D1. Entries that arrive during the reset clear, or after the sweep
+and before ``batch_go``, wait in the buffer.
 
-Score writes take the total macro's write port in cycles with no total write,
-as masked writes of one 16-bit slot. The score buffer holds two beats
-(sixteen writes).
+Score writes are masked writes of one 16-bit slot. A score write takes a cycle
+with no row write and no read of its row (in D1 or in the sweep's read
+stage). When D1 to D10 all hold updates, D0 holds for one cycle, and when
+that bubble reaches D10 an update to the score's row is held one more cycle.
+So under saturated traffic each score write costs about one cycle, up to 128
+cycles a batch. The score buffer holds two beats (sixteen writes).
+
+The work is balanced as follows, with the latency of 13 cycles from the
+cycle on ``xbar_in_data`` to the macro write: the LeakyReLU constant is
+chosen in D3, so D4 holds only x * K; the exp range check is in D5; the lane
+multiply forms three 24-by-8 products in D7 and their sum in D8.
 
 Tile sweep
 ~~~~~~~~~~
@@ -420,6 +443,11 @@ allows, forms the reciprocal of the total, multiplies each lane through the
 lane multipliers, rounds to BF16 and sends one result beat per row. The row
 and the total are then written back as +0 with the score slots kept. At the
 end it raises ``tile_idle``.
+
+The sweep pipeline reads the row and total in S0, writes +0 back in S1,
+loads the multipliers in S2, multiplies in S3 and S4, rounds to BF16 in S5,
+and ``res_valid`` follows in the next cycle. The reciprocal's table look-up
+is in S1 and its interpolation in S2.
 
 After reset the tile clears every row, total and score slot (128 cycles)
 before it raises ``tile_idle`` or returns any credit.
@@ -527,6 +555,10 @@ source queue                       3      64x64        [127:0] features,
                                                        [143:128] score
 edge queue                         1      128x64       four tagged edges
 =================================  =====  ===========  =============================
+
+For other ``LANES`` there are ceil(``LANES``/2) partial-sum macros (half of
+the last is unused for odd ``LANES``) and ceil((16 ``LANES`` + 16)/64)
+source-queue macros.
 
 All are two-port (``fakeregfile_128x64``, ``fakeregfile_64x64``) with one read
 and one write port on the same clock, a bit write mask and a read latency of
