@@ -132,10 +132,16 @@ Crossbar request and grant
 A tile presents at most one request a cycle, straight from its issue
 register. The grant for the request of cycle t is registered in the spine at
 the end of t and reaches the tile during t+1, where it steers the choice of
-the request for t+2. So a refused request can be presented again from t+2.
-In t+1 the crossbar refuses any request of that input to the same output.
-The tile replays refused requests oldest first, with their payload
-unchanged.
+the request for t+2 without a register. In t+1 the crossbar refuses any
+request of that input to the same output as a request that lost arbitration
+in t, whatever the credits.
+
+The tile presents a refused request again, with its payload unchanged, in
+t+2. When the request of t+1 goes to the same tile as a refused request of
+t, and so is refused as well, the tile presents no request in t+2 and
+presents the two again in t+3 and t+4, in their order. So no request reaches
+the crossbar ahead of an older refused request to its tile, and end markers
+follow the edges of their pair.
 
 Register map
 ------------
@@ -218,6 +224,11 @@ a transfer whose address phase comes   held with HREADYOUT low until the
 after ``hrst_n`` rises while the       synchronized reset ends, then performed
 block's synchronized reset is still
 asserted
+two requests of one tile to one       the second is refused too; the tile
+destination in consecutive cycles,     presents nothing in the next cycle, then
+the first refused                      both again in their order
+requests of one tile to different      their order at the crossbar is free
+destinations
 ``batch_go`` and a ``cfg_valid`` in    the tile applies the configuration it
 the same cycle                         held before the write; the new value
                                        waits for the next boundary

@@ -324,30 +324,37 @@ Tile source side
   The first edge written after a record is tagged as starting that record.
   An end beat writes an end-of-batch entry.
 * Issue stage: reads the next source record ahead, so there is no bubble
-  between sources, and presents at most one crossbar request a cycle from its
-  issue register. With no refusals it issues one edge a cycle whenever edges
-  are queued, whatever their destinations.
-* Go-back replay. The result of the request presented in cycle t is known in
-  cycle t+1, and a refused request is presented again from t+2. Requests to
-  one destination tile may follow each other in consecutive cycles. The tile
-  keeps the request of the previous cycle until its result is known and every
-  refused request, and always presents the oldest refused request before any
-  newer one. Since the crossbar also refuses, in cycle t+1, a request of the
-  same input to the same output as a request refused in t, every younger
-  request of a refused pair is refused as well and replayed after it. So
-  order holds for each input and output pair, and nothing is lost or
-  duplicated. Requests to other destinations may be granted in between.
-* End of batch: when the end-of-batch entry reaches the head, the tile sends
-  one end marker to each of the six tiles as ordinary requests, which pair
-  order keeps behind the batch's edges. Once all six are granted it holds,
-  and issues nothing of the next batch until ``batch_go``.
+  between sources, and forms requests two entries ahead of its issue
+  register, so that the queues are read by decisions taken from registers.
+  It presents at most one crossbar request a cycle, straight from the issue
+  register. With no refusals it issues one edge a cycle whenever edges are
+  queued, whatever their destinations.
+* Go-back replay. The result of the request presented in cycle t arrives
+  during t+1 and selects the request for t+2. The tile keeps the request of
+  the previous cycle until its result is known. A refused request is
+  presented again, unchanged, in t+2, ahead of every newer request. Requests
+  to one destination tile may follow each other in consecutive cycles.
+* Refused pair. The crossbar refuses in t+1 a request of the same input to
+  the same output as a request that lost arbitration in t, so when the
+  requests of t and t+1 go to one tile and the first is refused, both are.
+  The tile then presents nothing in t+2 and presents the two again in t+3
+  and t+4, in their order.
+* So order holds for each input and output pair, nothing is lost or
+  duplicated, and a refused request is presented again two or three cycles
+  after it was refused. Requests to other destinations may be granted in
+  between.
+* End of batch: when the end-of-batch entry reaches the head, the tile forms
+  one end marker for each of the six tiles as ordinary requests behind the
+  batch's edges, so pair order keeps every marker behind its pair's edges.
+  Once all six are granted it holds, and issues nothing of the next batch
+  until ``batch_go``.
 * ``src_rec_credit`` pulses once for each source-queue row read into the
   issue stage's look-ahead. ``src_level`` counts the good edges and end
   entries held in the staging buffer, edge queue and issue stage, an edge
   until its grant.
 
 We chose go-back replay over a window that waits for each result, because
-such a window issues at most one request per destination every two or three
+such a window issues at most one request per destination every three
 cycles, and with six destinations drawn at random that alone keeps a tile well
 below one edge a cycle. The top bench's workload run measures the rate that
 the unit reaches.
@@ -364,10 +371,10 @@ output register, and the grant bit goes back to the requesting tile, which
 uses it in the same cycle. A grant takes a credit at once, and
 ``xbar_in_credit`` from the tile returns it.
 
-An input whose request to an output was refused in cycle t is refused at that
-output in cycle t+1, whatever the credits, because the tile cannot yet know
-of the refusal and may have presented a younger request to the same
-destination.
+An input whose request to an output lost arbitration in cycle t is refused at
+that output in cycle t+1, whatever the credits, because the tile cannot yet
+know of the refusal and may have presented a younger request to the same
+destination. A request refused by this rule does not itself count as lost.
 
 Tile destination side
 ~~~~~~~~~~~~~~~~~~~~~

@@ -45,13 +45,14 @@ module gat_issue
   // NEW REQUESTS
   // Formed requests wait in two entries, so that the edge queue is popped by
   // a decision taken from flops alone. The grant only decides whether the
-  // first entry moves on.
-  logic          fresh_valid;
-  logic [2:0]    fresh_dest;
-  logic [PW-1:0] fresh_data;
-  logic          spare_valid;
-  logic [2:0]    spare_dest;
-  logic [PW-1:0] spare_data;
+  // first entry moves on. The second entry keeps no record, because nothing
+  // is formed while it is full, so current_rec is still the record it needs.
+  logic                   fresh_valid;
+  logic [2:0]             fresh_dest;
+  logic [PW-1:0]          fresh_data;
+  logic                   spare_valid;
+  logic [2:0]             spare_dest;
+  logic [PW-RECORD_W-1:0] spare_fields;          // parity, marker, relation, row
 
   // WINDOW
   logic          last_valid;                     // presented in the last cycle
@@ -103,19 +104,32 @@ module gat_issue
   // ISSUE DECISION
   // A request that follows a request to the same tile is refused whenever
   // that one is, so both are replayed after a cycle without a request. A
-  // replay in the very next cycle would meet the same rule again, and the
-  // pair would lock each other out of the arbiter for good.
+  // replay in the very next cycle would be refused by the same rule again,
+  // and the pair would never reach the arbiter.
   logic refused;
-  logic same_dest;
+  logic same_dest;                               // the current request follows one to its tile
+  logic repeat_ok;                               // the last request comes back if refused
   logic repeat_last;
   logic take_fresh;
   logic issue_load;
 
   assign refused     = last_valid && !grant;
   assign same_dest   = last_valid && req_valid && req_dest == last_dest;
-  assign repeat_last = !replay_valid && refused && !same_dest;
+  assign repeat_ok   = !replay_valid && last_valid && !same_dest;
+  assign repeat_last = repeat_ok && !grant;
   assign take_fresh  = fresh_valid && !replay_valid && !refused;
   assign issue_load  = replay_valid || last_valid || fresh_valid;
+
+  // Both choices are formed from flops, and the grant picks one of them.
+  logic [2:0]    held_dest;
+  logic [2:0]    refused_dest;
+  logic [PW-1:0] held_data;
+  logic [PW-1:0] refused_data;
+
+  assign held_dest    = replay_valid ? replay_dest : fresh_dest;
+  assign refused_dest = repeat_ok ? last_dest : held_dest;
+  assign held_data    = replay_valid ? replay_data : fresh_data;
+  assign refused_data = repeat_ok ? last_data : held_data;
 
   logic replay_load;
 
@@ -142,12 +156,7 @@ module gat_issue
       parity       <= 1'b0;
     end else begin
       req_valid <= replay_valid || repeat_last || take_fresh;
-      if (repeat_last)
-        req_dest <= last_dest;
-      else if (replay_valid)
-        req_dest <= replay_dest;
-      else
-        req_dest <= fresh_dest;
+      req_dest  <= grant ? held_dest : refused_dest;
 
       last_valid <= req_valid;
       last_dest  <= req_dest;
@@ -191,16 +200,13 @@ module gat_issue
 
   // PAYLOAD REGISTERS
   logic fresh_load;
-  logic spare_load;
   logic req_clk;
   logic last_clk;
   logic replay_clk;
   logic fresh_clk;
-  logic spare_clk;
   logic rec_clk;
 
-  assign fresh_load  = fresh_valid ? take_fresh : fill;
-  assign spare_load  = fresh_valid && fill;
+  assign fresh_load = fresh_valid ? take_fresh : fill;
 
   gat_clock_gate u_req_gate (
     .clk         (clk),
@@ -230,13 +236,6 @@ module gat_issue
     .gclk        (fresh_clk)
   );
 
-  gat_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gclk        (spare_clk)
-  );
-
   gat_clock_gate u_rec_gate (
     .clk         (clk),
     .enable      (consume),
@@ -244,13 +243,8 @@ module gat_issue
     .gclk        (rec_clk)
   );
 
-  // The grant reaches only the last select of this multiplexer.
-  logic [PW-1:0] held_data;
-
-  assign held_data = replay_valid ? replay_data : fresh_data;
-
   always_ff @(posedge req_clk)
-    req_data <= repeat_last ? last_data : held_data;
+    req_data <= grant ? held_data : refused_data;
 
   always_ff @(posedge last_clk)
     last_data <= req_data;
@@ -259,10 +253,11 @@ module gat_issue
     replay_data <= last_data;
 
   always_ff @(posedge fresh_clk)
-    fresh_data <= spare_valid ? spare_data : formed_data;
+    fresh_data <= spare_valid ? {spare_fields, current_rec} : formed_data;
 
-  always_ff @(posedge spare_clk)
-    spare_data <= formed_data;
+  always_ff @(posedge clk)
+    if (fresh_valid && fill)
+      spare_fields <= formed_data[PW-1:RECORD_W];
 
   always_ff @(posedge rec_clk)
     current_rec <= rec_data;
