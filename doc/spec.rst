@@ -488,8 +488,10 @@ The egress grants result credits to tile 0 until it has sent 128 beats, then
 to tile 1, and so on, and passes the beats through a skid buffer to
 ``out_valid``, ``out_data`` and ``out_last``. A credit stays outstanding
 until its beat leaves on ``out_*``, and no credit is granted until every tile
-has shown ``tile_idle`` once after reset. It holds at most four credits
-outstanding, so the tile's sweep paces itself to ``out_ready``.
+has shown ``tile_idle`` once after reset. It holds at most fifteen credits
+outstanding, which cover the loop from a credit to its beat (about twelve
+cycles), so the tile's sweep sends one beat a cycle and paces itself to
+``out_ready``.
 
 Top register block
 ~~~~~~~~~~~~~~~~~~

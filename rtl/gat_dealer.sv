@@ -520,11 +520,11 @@ module gat_dealer
   credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit_fault == '0);
   one_tile_or_all: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(deal) || (deal == '1 && deal_kind == KIND_END));
+    (deal & (deal - 1'b1)) == '0 || (deal == '1 && deal_kind == KIND_END));
   record_has_edge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    deal_record |-> deal_data[15+144] == 1'b0 || deal_data[15+160] == 1'b0 || deal_data[15+176] == 1'b0
+    !deal_record || deal_data[15+144] == 1'b0 || deal_data[15+160] == 1'b0 || deal_data[15+176] == 1'b0
                     || deal_data[15+192] == 1'b0 || deal_data[15+208] == 1'b0 || deal_data[15+224] == 1'b0);
   take_needs_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    beat_take |-> beat_valid);
+    !beat_take || beat_valid);
 
 endmodule

@@ -1,4 +1,4 @@
-// Egress: result credits in destination order and a four-beat output queue.
+// Egress: result credits in destination order, a result queue and the output register.
 module gat_egress
   import gat_pkg::*;
 #(
@@ -20,7 +20,10 @@ module gat_egress
   output logic                       result_sent
 );
 
-  localparam int DEPTH = 4;
+  // Fifteen credits cover the loop from a credit to its beat's arrival (about
+  // twelve cycles), so the sweep sends one beat a cycle while out_ready is
+  // high. The tile counts at most fifteen credits.
+  localparam int DEPTH = 15;
 
   // CREDITS
   // A credit stays taken until its beat has left on out_*, so the queue
@@ -30,7 +33,7 @@ module gat_egress
   logic [2:0] tile;
   logic [7:0] granted;                       // credits to the current tile, up to 128
   logic [6:0] received;
-  logic [2:0] taken;                         // credits whose beat has not left
+  logic [4:0] taken;                         // credits whose beat has not left
   logic       give;
   logic       send;
   logic       arrive;
@@ -49,7 +52,7 @@ module gat_egress
   end
 
   assign send      = out_valid && out_ready;
-  assign give      = tiles_ready && !granted[7] && (taken != 3'(DEPTH) || send);
+  assign give      = tiles_ready && !granted[7] && (taken != 5'(DEPTH) || send);
   assign arrive    = (res_valid & current) != '0;
   assign tile_done = arrive && received == 7'd127;
 
@@ -69,71 +72,79 @@ module gat_egress
       end
       if (arrive)
         received <= received + 7'd1;
-      taken <= taken + 3'(give) - 3'(send);
+      taken <= taken + 5'(give) - 5'(send);
       res_credit <= give ? current : '0;
     end
   end
 
-  // OUTPUT QUEUE
-  // Entry 0 drives the port. Beats shift towards it as they leave.
-  logic [RES_W-1:0] entry_data [DEPTH];
-  logic [DEPTH-1:0] entry_last;
-  logic [DEPTH-1:0] entry_valid;
-  logic [RES_W-1:0] shift_data [DEPTH];
-  logic [DEPTH-1:0] shift_last;
-  logic [DEPTH-1:0] shift_valid;
-  logic [DEPTH-1:0] put;
+  // RESULT QUEUE
+  // Beats wait in a circular queue, and the output register takes the oldest
+  // one whenever it is empty or its beat leaves.
+  logic [RES_W-1:0] queue_data [16];
+  logic [15:0]      queue_last;
+  logic [3:0]       write_index;
+  logic [3:0]       read_index;
+  logic [4:0]       queued;
   logic             arrive_last;
+  logic             load;
 
   assign arrive_last = tile == 3'(TILES - 1) && received == 7'd127;
+  assign load        = queued != 5'd0 && (!out_valid || out_ready);
 
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (send && k < DEPTH - 1) begin
-        shift_data[k]  = entry_data[k + 1];
-        shift_last[k]  = entry_last[k + 1];
-        shift_valid[k] = entry_valid[k + 1];
-      end else begin
-        shift_data[k]  = entry_data[k];
-        shift_last[k]  = entry_last[k];
-        shift_valid[k] = entry_valid[k] && !send;
-      end
+  always_ff @(posedge clk) begin
+    if (arrive) begin
+      queue_data[write_index] <= arrive_data;
+      queue_last[write_index] <= arrive_last;
     end
-    for (int k = 0; k < DEPTH; k++)
-      put[k] = arrive && !shift_valid[k] && (k == 0 || shift_valid[k - 1]);
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (put[k]) begin
-        entry_data[k] <= arrive_data;
-        entry_last[k] <= arrive_last;
-      end else begin
-        entry_data[k] <= shift_data[k];
-        entry_last[k] <= shift_last[k];
-      end
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      queued      <= '0;
+    end else begin
+      if (arrive)
+        write_index <= write_index + 4'd1;
+      if (load)
+        read_index <= read_index + 4'd1;
+      queued <= queued + 5'(arrive) - 5'(load);
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic [RES_W-1:0] data_q;
+  logic             last_q;
+  logic             valid_q;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      data_q <= queue_data[read_index];
+      last_q <= queue_last[read_index];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      entry_valid <= '0;
-    else
-      entry_valid <= shift_valid | put;
+      valid_q <= 1'b0;
+    else if (load)
+      valid_q <= 1'b1;
+    else if (send)
+      valid_q <= 1'b0;
   end
 
-  assign out_valid   = entry_valid[0];
-  assign out_data    = entry_data[0];
-  assign out_last    = entry_last[0];
+  assign out_valid   = valid_q;
+  assign out_data    = data_q;
+  assign out_last    = last_q;
   assign result_sent = send;
 
   // CHECKS
   credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    taken <= 3'(DEPTH));
+    taken <= 5'(DEPTH));
   queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    arrive |-> !shift_valid[DEPTH-1]);
+    !arrive || queued != 5'(DEPTH));
   current_tile_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (res_valid & ~current) == '0);
-  valid_in_reset: assert property (@(posedge clk) rst_n === 1'b0 |=> !out_valid);
+  valid_in_reset: assert property (@(posedge clk) $past(rst_n) !== 1'b0 || !out_valid);
 
 endmodule

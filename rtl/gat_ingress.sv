@@ -58,7 +58,7 @@ module gat_ingress
   assign beat_data  = head_data;
 
   // CHECKS
-  ready_in_reset: assert property (@(posedge clk) rst_n === 1'b0 |=> !in_ready);
+  ready_in_reset: assert property (@(posedge clk) $past(rst_n) !== 1'b0 || !in_ready);
   no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(skid_valid && !take && accept));
 

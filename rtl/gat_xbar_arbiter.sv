@@ -53,7 +53,7 @@ module gat_xbar_arbiter
 
   // CHECKS
   one_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(grant));
+    (grant & (grant - 1'b1)) == '0);
   credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credits <= CREDITS);
 
