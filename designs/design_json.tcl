@@ -90,7 +90,15 @@ proc runs {pattern} {
     }]
     if {![llength $names]} { error "no case files match tests/cases/$pattern" }
     set names [concat [lsearch -all -inline $names workload] [lsearch -all -inline -not $names workload]]
-    return [lmap name $names { string cat "+test=" $name }]
+    # The randomised case runs under a second seed as well.
+    set runs {}
+    foreach name $names {
+        lappend runs "+test=$name"
+        if {$name eq "random"} {
+            lappend runs "+test=random +seed=2"
+        }
+    }
+    return $runs
 }
 
 proc write_design {units top files clocks resets bench runs {blocks {}}} {

@@ -41,8 +41,11 @@
     "plusargs": [
       "+test=workload",
       "+test=backtoback",
+      "+test=collide",
+      "+test=exact",
       "+test=powerlaw",
       "+test=random",
+      "+test=random +seed=2",
       "+test=reset_mid",
       "+test=reset_min",
       "+test=specials",

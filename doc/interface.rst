@@ -120,7 +120,9 @@ empty slot (``11``). A record with ``LANES`` below 8 uses the low lanes.
 Credits
 ~~~~~~~
 
-After reset every credit counter in the top starts full: 4 beat credits,
+A tile takes no dealer beat, result credit, configuration write or
+``batch_go`` from the cycle its ``rst_n`` falls until it raises ``tile_idle``
+after the reset, and the top sends none in that time. After reset every credit counter in the top starts full: 4 beat credits,
 2 score credits and 64 record credits per tile for the dealer, 8 input-buffer
 credits per tile for each crossbar output, and none for results. A tile
 returns no credit while it clears its macros, and the counters never go below

@@ -68,24 +68,32 @@ module gat_regs_core
   // CORE-BOUND WRITE
   // The held word on the hclk side is stable from its toggle until the
   // acknowledge returns, so it is sampled once the synchronized toggle moves.
+  // A configuration write that lands while the tiles still clear their
+  // macros after reset is kept and sent once they are ready, because a tile
+  // takes no configuration write before it raises tile_idle.
   logic write_new;
+  logic cfg_waiting;
+  logic cfg_send;
 
   assign write_new = write_toggle_sync != write_ack;
+  assign cfg_send  = !tiles_clearing && (cfg_waiting || (write_new && !write_control));
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
-      write_ack <= 1'b0;
-      cfg_valid <= 1'b0;
-      clear     <= 1'b0;
+      write_ack   <= 1'b0;
+      cfg_valid   <= 1'b0;
+      cfg_waiting <= 1'b0;
+      clear       <= 1'b0;
     end else begin
-      write_ack <= write_toggle_sync;
-      cfg_valid <= write_new && !write_control;
-      clear     <= write_new && write_control && write_data[0];
+      write_ack   <= write_toggle_sync;
+      cfg_valid   <= cfg_send;
+      cfg_waiting <= tiles_clearing && (cfg_waiting || (write_new && !write_control));
+      clear       <= write_new && write_control && write_data[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_new)
+    if (write_new && !write_control)
       cfg_data <= write_data;
   end
 
