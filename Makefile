@@ -9,6 +9,11 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := help
 
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 .PHONY: help designs synth-tile synth-top synth-units bench bench-tile bench-top equiv-tile \
 	signoff-quick signoff-early signoff signoff-tile signoff-top unit-trial FORCE
 

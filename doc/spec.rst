@@ -29,6 +29,21 @@ shift period       10 ns      ``clk`` and ``hclk`` in scan shift mode
 =================  =========  =====================================================
 
 Every width below is given for ``LANES`` = 8. A slice is ``16*LANES`` bits.
+``LANES`` is set once, as ``SIZE_LANES`` in the RTL's shared package, and the
+benches and the case generators read it from there.
+
+Size
+~~~~
+
+The first synthesis of the whole design (runs/, *First synthesis of the
+tile and the top*) gave 52,303 cells for the tile and 16,509 for the top at
+``LANES`` = 8, so 330,327 cells in all against about 310,000 planned. The
+same tile at ``LANES`` = 7 gave 47,036 cells, about 298,000 in all, which is
+nearer by count. We keep ``LANES`` = 8 because at 7 a source record
+(16 x 7 + 16 = 128 bits) fits two 64x64 macros, so the unit would have 48
+macros instead of the required 54, with two source-queue macros a tile
+instead of three. The planned tile size is corrected to 52,300 cells and the
+top's to 16,500.
 
 Operation
 ---------

@@ -39,6 +39,8 @@ case generators avoid such inputs.
 """
 
 import itertools
+import os
+import re
 from fractions import Fraction
 
 import gat_arith as ar
@@ -310,3 +312,13 @@ def run_batch(batch, lanes=8):
                                      % (d.model[lane], d.lo[lane], d.hi[lane]))
         dests.append(d)
     return BatchResult(dests, lanes)
+
+
+def size_lanes():
+    """Feature lanes of the unit as built, read from the RTL's shared package."""
+    package = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "gat_pkg.sv")
+    with open(package) as handle:
+        match = re.search(r"parameter int SIZE_LANES\s*=\s*(\d+);", handle.read())
+    if not match:
+        raise RuntimeError("SIZE_LANES not found in rtl/gat_pkg.sv")
+    return int(match.group(1))

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gat_arith as ar                         # noqa: E402
 import gat_model as gm                         # noqa: E402
 
-LANES = 8
+LANES = gm.size_lanes()
 TILE = 2                                       # index of the tile under test
 ROWS = 128
 VIRTUAL = [0, 1, 3, 4, 5]                      # the other tiles, played by the bench

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gat_model as gm                         # noqa: E402
 
-LANES = 8
+LANES = gm.size_lanes()
 DESTS = 768
 ROWS = 128
 NONE = 0xFFFFFFFF

@@ -2,6 +2,7 @@
 package gat_pkg;
 
   // SIZES
+  parameter int SIZE_LANES  = 8;                  // feature lanes of the unit as built
   parameter int LANES_MAX   = 8;
   parameter int TILES       = 6;
   parameter int ROWS        = 128;                  // destinations per tile

@@ -2,7 +2,7 @@
 module gat_top
   import gat_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = SIZE_LANES
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -4,7 +4,7 @@
 module gat_tile_tb;
 
   // SIZES AND LIMITS
-  localparam int LANES          = 8;
+  localparam int LANES          = gat_pkg::SIZE_LANES;
   localparam int PAYLOAD_W      = 16 * LANES + 29;
   localparam int END_BIT        = 16 * LANES + 27;
   localparam int TILE           = 2;                    // index of the tile under test

@@ -4,7 +4,7 @@
 module gat_top_tb;
 
   // SIZES AND LIMITS
-  localparam int LANES        = 8;
+  localparam int LANES        = gat_pkg::SIZE_LANES;
   localparam int DESTS        = 768;
   localparam int MAX_BEATS    = 16384;
   localparam int MAX_BLOCKS   = 8;
@@ -49,7 +49,7 @@ module gat_top_tb;
   logic [255:0] in_data;
   logic         out_valid;
   logic         out_ready;
-  logic [127:0] out_data;
+  logic [16*LANES-1:0] out_data;
   logic         out_last;
   logic         ahb_hsel;
   logic [11:0]  ahb_haddr;
@@ -256,7 +256,7 @@ module gat_top_tb;
     return order16(low) <= order16(got) && order16(got) <= order16(high);
   endfunction
 
-  function automatic bit beat_fits(logic [127:0] got, int block, int dest);
+  function automatic bit beat_fits(logic [16*LANES-1:0] got, int block, int dest);
     logic [255:0] bounds;
     bounds = expected[block * DESTS + dest];
     for (int lane = 0; lane < LANES; lane++)
@@ -265,7 +265,7 @@ module gat_top_tb;
     return 1'b1;
   endfunction
 
-  function automatic string beat_text(logic [127:0] got, int block, int dest);
+  function automatic string beat_text(logic [16*LANES-1:0] got, int block, int dest);
     logic [255:0] bounds;
     string text;
     bounds = expected[block * DESTS + dest];
@@ -438,7 +438,7 @@ module gat_top_tb;
   int     first_primary_miss;
   int     first_alternative_miss;
   bit     held_valid;
-  logic [128:0] held_beat;
+  logic [16*LANES:0] held_beat;
   longint first_valid_cycle [0:MAX_BATCHES-1];
   longint last_taken_cycle [0:MAX_BATCHES-1];
   real    last_taken_ns [0:MAX_BATCHES-1];
@@ -485,7 +485,7 @@ module gat_top_tb;
     alternative_miss = 1'b0;
   endfunction
 
-  function automatic void take_beat(logic [127:0] data, logic last);
+  function automatic void take_beat(logic [16*LANES-1:0] data, logic last);
     int block;
     int alternative;
     int batch;
@@ -1017,8 +1017,8 @@ module gat_top_tb;
 
     // IDENTITY AND RESET VALUES
     ahb_read(REG_ID, data, resp);
-    if (resp !== 1'b0 || data[31:8] !== 24'h4741_08)
-      fail($sformatf("ID reads %h (resp %b), expected 474108xx", data, resp));
+    if (resp !== 1'b0 || data[31:8] !== {16'h4741, 8'(LANES)})
+      fail($sformatf("ID reads %h (resp %b), expected 4741 and the lane count", data, resp));
     revision = int'(data[7:0]);
     if (revision > 1)
       fail($sformatf("ID revision %0d is neither base nor final", revision));
@@ -1082,7 +1082,7 @@ module gat_top_tb;
                      log_rdata[id[3] % AHB_LOG], log_waits[id[3] % AHB_LOG], slope_final));
     if (log_rdata[id[4] % AHB_LOG] !== model_scratch || log_waits[id[4] % AHB_LOG] != 0)
       fail("SCRATCH read behind a pending write was not answered at once");
-    if (log_rdata[id[5] % AHB_LOG][31:8] !== 24'h4741_08 || log_waits[id[5] % AHB_LOG] != 0)
+    if (log_rdata[id[5] % AHB_LOG][31:8] !== {16'h4741, 8'(LANES)} || log_waits[id[5] % AHB_LOG] != 0)
       fail("ID read behind a pending write was not answered at once");
     if (log_rdata[id[8] % AHB_LOG] !== slope_final)
       fail($sformatf("SLOPE reads %h, expected %h", log_rdata[id[8] % AHB_LOG], slope_final));
@@ -1128,7 +1128,7 @@ module gat_top_tb;
     id[2] = ahb_push(1'b1, REG_STATUS, 32'h1f, HSIZE_WORD);
     id[3] = ahb_push(1'b0, REG_CONTROL, 32'h0, HSIZE_WORD);
     ahb_wait(id[3]);
-    read_check(REG_ID, 32'h4741_0800 | 32'(revision), 32'hffff_ffff, "ID after a write");
+    read_check(REG_ID, {16'h4741, 8'(LANES), 8'(revision)}, 32'hffff_ffff, "ID after a write");
     check_counters("after writes to read-only registers");
 
     // RELATION TABLE
@@ -1322,7 +1322,7 @@ module gat_top_tb;
     #(reset_min_ns);
     fabric_release_with(1'b0, REG_ID, 32'h0, id);
     ahb_wait(id);
-    if (log_resp[id % AHB_LOG] !== 1'b0 || log_rdata[id % AHB_LOG][31:8] !== 24'h4741_08)
+    if (log_resp[id % AHB_LOG] !== 1'b0 || log_rdata[id % AHB_LOG][31:8] !== {16'h4741, 8'(LANES)})
       fail($sformatf("ID read in the first cycle after hrst_n: %h, resp %b",
                      log_rdata[id % AHB_LOG], log_resp[id % AHB_LOG]));
     read_check(REG_SCRATCH, 32'h0, 32'hffff_ffff, "SCRATCH after hrst_n");
@@ -1375,7 +1375,7 @@ module gat_top_tb;
       if (log_resp[id % AHB_LOG] !== 1'b0)
         fail($sformatf("SCRATCH write after reset kind %0d got ERROR", kind));
       read_check(REG_SCRATCH, value, 32'hffff_ffff, "SCRATCH after a minimum-length reset");
-      read_check(REG_ID, 32'h4741_0800, 32'hffff_ff00, "ID after a minimum-length reset");
+      read_check(REG_ID, {16'h4741, 8'(LANES), 8'h00}, 32'hffff_ff00, "ID after a minimum-length reset");
       if (kind != 1)
         wait_in_ready("after a minimum-length core reset");
       read_check(REG_STATUS, 32'h0, 32'h1, "STATUS[0] after a minimum-length reset");
