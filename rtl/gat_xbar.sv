@@ -44,22 +44,25 @@ module gat_xbar
   logic [TILES-1:0][TILES-1:0] grant_next;
   logic [TILES-1:0][TILES-1:0] granted;
 
-  // An input refused at an output last cycle is refused there again, because
-  // its tile did not yet know and may have sent a younger request to the same
-  // destination, which must not pass the refused one.
-  logic [TILES-1:0]      lost;
-  logic [TILES-1:0][2:0] lost_dest;
-  logic [TILES-1:0]      blocked;
-
-  always_comb begin
-    for (int i = 0; i < TILES; i++)
-      blocked[i] = lost[i] && lost_dest[i] == req_dest[i];
-  end
+  // An input that lost arbitration at an output last cycle is refused there
+  // again, because its tile did not yet know and may have sent a younger
+  // request to the same destination, which must not pass the refused one.
+  // The losses are kept per output, so the rule costs the request one gate.
+  logic [TILES-1:0][TILES-1:0] lost;          // [output][input]
+  logic [TILES-1:0]            blocked;
 
   always_comb begin
     for (int o = 0; o < TILES; o++)
       for (int i = 0; i < TILES; i++)
-        request[o][i] = req_valid[i] && !blocked[i] && req_dest[i] == 3'(o);
+        request[o][i] = req_valid[i] && !lost[o][i] && req_dest[i] == 3'(o);
+  end
+
+  always_comb begin
+    for (int i = 0; i < TILES; i++) begin
+      blocked[i] = 1'b0;
+      for (int o = 0; o < TILES; o++)
+        blocked[i] = blocked[i] || (lost[o][i] && req_dest[i] == 3'(o));
+    end
   end
 
   for (genvar o = 0; o < TILES; o++) begin : g_output
@@ -88,12 +91,10 @@ module gat_xbar
       lost  <= '0;
     end else begin
       grant <= input_granted;
-      lost  <= req_valid & ~blocked & ~input_granted;
+      for (int o = 0; o < TILES; o++)
+        lost[o] <= request[o] & ~grant_next[o];
     end
   end
-
-  always_ff @(posedge clk)
-    lost_dest <= req_dest;
 
   // SWITCH
   for (genvar o = 0; o < TILES; o++) begin : g_switch

@@ -25,13 +25,20 @@ module gat_xbar_arbiter
   assign masked       = request & above;
   assign first_masked = masked & (~masked + 1'b1);
   assign first_any    = request & (~request + 1'b1);
-  assign grant_next   = credits == 4'd0 ? '0
-                      : masked != '0    ? first_masked
-                      :                   first_any;
+  assign grant_next   = !available   ? '0
+                      : masked != '0 ? first_masked
+                      :                first_any;
   assign mask_next    = ~((grant_next << 1) - 1'b1);
 
   // CREDITS
-  // Both neighbours are formed ahead, so a grant only selects one of them.
+  // The counter takes last cycle's grant from the grant register, so no
+  // arithmetic follows the arbitration in the request cycle. The credit that
+  // grant used is taken off here, from registers alone.
+  logic granted_last;
+  logic available;
+
+  assign granted_last = grant != '0;
+  assign available    = credits != {3'd0, granted_last};
   assign credits_less = credits - 4'd1;
   assign credits_more = credits + 4'd1;
 
@@ -44,9 +51,9 @@ module gat_xbar_arbiter
       grant   <= grant_next;
       if (grant_next != '0)
         above <= mask_next;
-      if (grant_next != '0 && !credit_return)
+      if (granted_last && !credit_return)
         credits <= credits_less;
-      else if (grant_next == '0 && credit_return)
+      else if (!granted_last && credit_return)
         credits <= credits_more;
     end
   end
