@@ -42,7 +42,7 @@ step tile-synthesis make synth-tile
 step tile-placement make place-tile
 step tile-floorplan-check make check-floorplan-tile
 step tile-early judge signoff/gat_tile.toml --early build/gat_tile/pnr/results/asap7/gat_tile/base/3_place.def --out "$LOGS/gat_tile.early"
-step tile-equivalence make equiv-tile
+step tile-equivalence make equiv-tile TILE_EQ_NETLIST=build/gat_tile/pnr/results/asap7/gat_tile/base/3_place.v TILE_EQ_DIR=build/gat_tile/equiv_placed
 step tile-abstract make abstract-tile
 
 # TOP FLOW
