@@ -3,11 +3,11 @@ lamone-gat design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, working concrete cases through it. A second
-reading of the plan found four more cases (S1 to S4). Every finding below was
+reading of the plan found four more cases (S1 to S4), and the protocol model found a fifth (S5). Every finding below was
 fixed in the plan or the specification, and names the test or run that covers
 it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
-``top:NAME`` for ``gat_top_tb``), the protocol models (``model:xbar``,
-``model:rmw``) and the flow runs recorded in runs/.
+``top:NAME`` for ``gat_top_tb``), the protocol models (``model:xbar`` and
+``model:rmw`` for the crossbar and destination models of *Protocol models*) and the flow runs recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,10 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
        output, and an end marker overtake a lost edge, so a destination
        sweeps before its last edge.
      - serious
-     - No request is presented while an older one to the same destination
-       is unresolved or refused. End markers leave only from an empty window.
+     - Go-back replay: the crossbar refuses, for one cycle, an input at an
+       output where it just lost, so a younger request to the same
+       destination never passes a refused one, and refused requests are
+       replayed oldest first. End markers follow their pair's edges.
      - model:xbar, tile:starve, top:starve
    * - R2
      - Next-batch scores written on arrival are read by current-batch edges.
@@ -33,7 +35,7 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
      - Two score slots chosen by batch parity. A score beat of batch b waits
        until batch b-2 is swept. Throughput is measured over the edge phase
        of back-to-back batches, with turnaround printed beside it.
-     - model:rmw, top:workload
+     - model:rmw, tile:backtoback, tile:collide, top:workload
    * - R3
      - A 64-edge source dealt to one tile is written at four edges a cycle,
        and the in-order dealer waits behind it.
@@ -55,7 +57,9 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
      - serious
      - Such a transfer is held with HREADYOUT low and performed once the
        synchronized reset ends.
-     - top:reset
+     - top:reset_fabric, which holds and performs the transfer; the run is
+       listed as a miss for a different case (a transfer started while
+       ``hrst_n`` is low)
    * - R6
      - An edge to index 900 is never granted, so the unit hangs.
      - serious
@@ -68,7 +72,7 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
      - serious
      - Tile utilization is standard-cell area over the core area less the
        macros.
-     - floorplan check on the placed tile (runs/)
+     - floorplan check on the placed tile, in CI
    * - R8
      - A full FP32 add with a bypass mux does not fit 909 ps at SS.
      - serious
@@ -95,13 +99,14 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
        flushes to zero.
      - moderate
      - The reciprocal keeps a 10-bit exponent into the lane multiply.
-     - tile:specials, top:specials
+     - tile:specials, top:special
    * - R12
      - The static IR-drop split starves the top level.
      - moderate
      - 0.7% for the tile and 2.3% for the top, bumps at most 45 um apart, a
        dense M8/M9 mesh.
-     - sign-off ir check at both levels
+     - sign-off ir check at both levels (not yet run: the design is not
+       routed)
    * - S1
      - A tile that finishes a batch early issues next-batch edges into a
        tile that is still summing the current batch, which mixes batches or
@@ -116,13 +121,13 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
        middle batch is short.
      - serious
      - The dealer holds a score beat of batch b until batch b-2 is swept.
-     - top:shortbatch, model:rmw
+     - model:rmw, tile:backtoback
    * - S3
      - A configuration write during the sweep gives one batch two settings
        in different tiles.
      - serious
      - Configuration is applied by every tile at ``batch_go`` only.
-     - top:config, tile:config
+     - top:config, tile:backtoback
    * - S4
      - Sources of 7 to 10 edges need a record copy per beat, so the dealer
        falls below 3.5 edges a cycle.
@@ -130,3 +135,12 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
      - A record beat carries six edges, and the next beat of a source stays
        on the tile that holds its record unless that tile is 32 edges ahead.
      - top:degree
+   * - S5
+     - With the one-cycle refusal rule, a refused request whose follower goes
+       to the same tile is refused again when replayed in the next cycle, and
+       the pair is refused in turn for ever.
+     - serious
+     - A refusal by the rule itself is not a loss, and the tile leaves one
+       empty cycle before replaying such a pair in order.
+     - model:xbar (both rules off gives the lock-up), the issue stage's
+       assertions in every run

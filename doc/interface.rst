@@ -73,7 +73,8 @@ port                    dir   width  meaning
 ``src_kind``            in    2      0 record, 1 edges, 2 scores, 3 end
 ``src_data``            in    243    dealer beat (below)
 ``src_beat_credit``     out   1      one staging entry freed (pulse)
-``src_score_credit``    out   1      one score-buffer entry freed (pulse)
+``src_score_credit``    out   1      one score-buffer entry freed after its
+                                             last write (pulse)
 ``src_rec_credit``      out   1      one source-queue entry freed (pulse)
 ``src_level``           out   10     edges queued (staging, edge queue, issue stage)
 ``xbar_req_valid``      out   1      crossbar request
@@ -226,11 +227,14 @@ a transfer whose address phase comes   held with HREADYOUT low until the
 after ``hrst_n`` rises while the       synchronized reset ends, then performed
 block's synchronized reset is still
 asserted
-two requests of one tile to one       the second is refused too; the tile
+two requests of one tile to one        the second is refused too; the tile
 destination in consecutive cycles,     presents nothing in the next cycle, then
 the first refused                      both again in their order
 requests of one tile to different      their order at the crossbar is free
 destinations
+several tiles requesting one output    one round-robin grant if a credit is
+in one cycle                           free; the rest are refused and presented
+                                       again
 ``batch_go`` and a ``cfg_valid`` in    the tile applies the configuration it
 the same cycle                         held before the write; the new value
                                        waits for the next boundary

@@ -11,7 +11,8 @@ moves edge-slices between them through a 6x6 crossbar, collects the results
 and holds the AHB-Lite register block.
 
 The unit is built in ASAP7 for a core clock of 1.1 GHz. The ports, registers
-and transfer rules are in *lamone-gat interface*. The review findings and the
+and transfer rules are in *lamone-gat interface*, and the protocol models in
+*Protocol models*. The review findings and the
 tests that cover them are in *lamone-gat design review*.
 
 Parameters and names
@@ -169,8 +170,8 @@ Each BF16 score *v* is converted to a signed fixed-point value with 16
 fraction bits:
 
 * zero or subnormal gives 0;
-* if |v| >= 256 (infinity included) the magnitude is 256 * 2^16;
-* otherwise the magnitude is floor(|v| * 2^16), with the sign of *v*.
+* if abs(v) >= 256 (infinity included) the magnitude is 256 * 2^16;
+* otherwise the magnitude is floor(abs(v) * 2^16), with the sign of *v*.
 
 The logit is ``x = a + b`` of the two converted scores (27-bit signed, range
 +/-512). If either score is NaN, or the two scores are infinities of opposite
@@ -253,7 +254,7 @@ For a total T with exponent field E (1 to 254) and significand 1.m:
 4. the reciprocal is q * 2^(-E + 127 - 24) kept as a significand q and a
    signed 10-bit exponent, so no finite total makes it subnormal or zero.
 
-The largest relative error is about 6e-5.
+The largest relative error is about 7.5e-5.
 
 Normalize (sweep)
 ~~~~~~~~~~~~~~~~~
@@ -271,15 +272,21 @@ Checking results
 ~~~~~~~~~~~~~~~~
 
 The model computes every weight bit for bit. It then computes, in binary64,
-``r = sum(w * f) / sum(w)`` and ``a = sum(w * |f|) / sum(w)`` per lane, and
-accepts a hardware result *y* when
+``r = sum(w * f) / sum(w)``, ``a = sum(w * abs(f)) / sum(w)`` and
+``t = sum(w)`` per lane, with *n* the number of updates of the destination,
+and accepts a hardware result *y* when::
 
-    |y - r| <= 2^-8 * |r| + 2^-16 * a + 2^-133
+    abs(y - r) <= (2^-8 + 2^-13) * abs(r) + n * 2^-23 * a + n * 2^-126 / t + 2^-126
 
 The first term is half a BF16 unit in the last place plus the reciprocal's
-error, the second term bounds the FP32 rounding of up to 2,048 updates in
-any order (2^-24 each, relative to a), and the last is the flush limit.
-The special cases of *Normalize* are compared exactly.
+error, the second bounds the FP32 rounding of every update in any order and
+the forwards, and the last two cover sums and results flushed to zero.
+Every rounding is to the format's precision first, and a rounded magnitude
+below 2^-126 is then flushed. With at most four updates the model bounds
+every arrival order and forward exactly, and where no partial sum can round
+or the order is known the result is compared bit for bit. The special cases
+of *Normalize* are compared exactly. The first batch after reset has
+parity 0.
 
 Units and pipeline
 ------------------
@@ -359,8 +366,8 @@ Tile source side
   after it was refused. Requests to other destinations may be granted in
   between.
 * End of batch: when the end-of-batch entry reaches the head, the tile forms
-  one end marker for each of the six tiles as ordinary requests behind the
-  batch's edges, so pair order keeps every marker behind its pair's edges.
+  one end marker for each of the six tiles, one a cycle to tiles 0 to 5 in
+  order, as ordinary requests behind the batch's edges, so pair order keeps every marker behind its pair's edges.
   Once all six are granted it holds, and issues nothing of the next batch
   until ``batch_go``.
 * ``src_rec_credit`` pulses once for each source-queue row read into the
@@ -385,8 +392,13 @@ same cycle. In cycle t+1 the registered grant selects the payload into the
 output register, and the grant bit goes back to the requesting tile, which
 uses it in the same cycle. A grant takes a credit at once, and
 ``xbar_in_credit`` from the tile returns it.
+The credit round trip is six cycles: ``xbar_in_credit`` rises the cycle
+after an entry leaves the input buffer and the arbiter uses it the next
+cycle, so a credit taken in cycle t is free again in t+6. Six credits keep a
+grant every cycle, and the eight entries leave two spare.
 
-An input whose request to an output lost arbitration in cycle t is refused at
+An input whose request to an output lost arbitration in cycle t, for want of a
+credit or to another input, is refused at
 that output in cycle t+1, whatever the credits, because the tile cannot yet
 know of the refusal and may have presented a younger request to the same
 destination. A request refused by this rule does not itself count as lost.
@@ -460,7 +472,8 @@ Tile sweep
 ~~~~~~~~~~
 
 After six end markers of the batch and an empty pipeline the tile is ready to
-sweep. It reads rows 0 to 127 in order, one per cycle when the result credit
+sweep, in the cycle after the sixth marker has left the buffer and D1 to D10
+and the write register are empty. It reads rows 0 to 127 in order, one per cycle when the result credit
 allows, forms the reciprocal of the total, multiplies each lane through the
 lane multipliers, rounds to BF16 and sends one result beat per row. The row
 and the total are then written back as +0 with the score slots kept. At the
@@ -610,16 +623,16 @@ takes 8,334 um2 of standard cells, so the core less the macros must hold
 8,334 / 0.61 = 13,662 um2, and the core at 3:2 is 16,050 um2. These figures
 come from the placement run of the trial netlist (runs/).
 
-==========================  ======================  ===========================
-macro                       instances               place
-==========================  ======================  ===========================
-source queue                ``u_src`` record macros top-west corner and along
-                                                    the top edge, pins east
-edge queue                  ``u_src`` edge macro    west edge under the first
-                                                    source-queue macro
-partial sums 2 and 3        ``u_dst`` sum macros    east edge, pins west
-partial sums 0, 1 and total ``u_dst`` sum and total top edge, pins west
-==========================  ======================  ===========================
+===========================  =========================  ================================
+macro                        instances                  place
+===========================  =========================  ================================
+source queue                 ``u_src`` record macros    top-west corner and along the
+                                                        top edge, pins east
+edge queue                   ``u_src`` edge macro       west edge under the first
+                                                        source-queue macro
+partial sums 2 and 3         ``u_dst`` sum macros       east edge, pins west
+partial sums 0, 1 and total  ``u_dst`` sum and total    top edge, pins west
+===========================  =========================  ================================
 
 A channel of at least 6 um lies in front of every macro pin edge for pin
 access and hold buffers. Ports sit on M5 on the bottom edge, which faces the
