@@ -336,6 +336,10 @@ def starved_batch(rnd, hot_tile, normal_edges, tail_sources):
 def case_starve(rnd):
     case = Case("starve")
     case.add(starved_batch(rnd, 4, 3000, 60))
+    # A one-source batch of six edges, so the scores of the batch after it,
+    # which use the first batch's slot, arrive while that batch still runs.
+    case.add(plain_batch(rnd, uniform_dests(rnd, 6), [6]))
+    case.add(plain_batch(rnd, uniform_dests(rnd, 1000), [20] * 50))
     case.add(starved_batch(rnd, 1, 2000, 60))
     case.add(plain_batch(rnd, uniform_dests(rnd, 1000), [20] * 50))
     return case
