@@ -27,10 +27,10 @@ SS_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/l
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
-# $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,JOB_TEMPLATE,RUN_DIR)
+# $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,JOB_TEMPLATE,RUN_DIR[,BLACKBOX])
 define equivalence
 rm -rf $(6) && mkdir -p $(6)/in
-$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIBERTY)) --findings $(6)/in/findings.txt \
+$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIBERTY)) $(addprefix --blackbox ,$(7)) --findings $(6)/in/findings.txt \
 	-o $(6)/in/ref.v $$(cat $(2)) > $(6)/ref.log 2>&1 || { tail -20 $(6)/ref.log; exit 1; }
 cp $(3) $(6)/in/$(1).v
 cp -r $(4) $(6)/in/stages
