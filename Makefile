@@ -14,7 +14,7 @@ include tools/tools.mk
 ci:
 	scripts/ci.sh
 
-.PHONY: help designs synth-tile synth-top synth-units bench bench-tile bench-top equiv-tile \
+.PHONY: help designs synth-tile synth-top synth-units bench bench-tile bench-top equiv-tile equiv-top \
 	signoff-quick signoff-early signoff signoff-tile signoff-top unit-trial FORCE
 
 help:
@@ -103,6 +103,14 @@ TILE_EQ_DIR ?= build/gat_tile/equiv
 
 equiv-tile: $(TILE_SYNTH)/gat_tile.v
 	$(call equivalence,gat_tile,$(TILE_SYNTH)/files.f,$(TILE_EQ_NETLIST),$(TILE_SYNTH)/stages,tools/equiv_tile.yaml,$(TILE_EQ_DIR))
+
+# The top is proved with the tiles as boxes compared at their pins; each tile
+# has its own proof.
+TOP_EQ_NETLIST ?= $(TOP_SYNTH)/gat_top.v
+TOP_EQ_DIR ?= build/gat_top/equiv
+
+equiv-top: $(TOP_SYNTH)/gat_top.v
+	$(call equivalence,gat_top,$(TOP_SYNTH)/files.f,$(TOP_EQ_NETLIST),$(TOP_SYNTH)/stages,tools/equiv_top.yaml,$(TOP_EQ_DIR),gat_tile)
 
 # BENCHES
 # Each bench is built once by Verilator and run from the repository root for

@@ -20,6 +20,8 @@ module gat_xbar_arbiter
   logic [TILES-1:0] mask_next;
   logic [3:0]       credits_less;
   logic [3:0]       credits_more;
+  logic             granted_last;
+  logic             available;
 
   // ROUND ROBIN
   assign masked       = request & above;
@@ -34,9 +36,6 @@ module gat_xbar_arbiter
   // The counter takes last cycle's grant from the grant register, so no
   // arithmetic follows the arbitration in the request cycle. The credit that
   // grant used is taken off here, from registers alone.
-  logic granted_last;
-  logic available;
-
   assign granted_last = grant != '0;
   assign available    = credits != {3'd0, granted_last};
   assign credits_less = credits - 4'd1;

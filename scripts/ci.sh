@@ -50,6 +50,7 @@ step top-synthesis make synth-top
 step top-placement make place-top
 step top-floorplan-check make check-floorplan-top
 step top-early judge signoff/gat_top.toml --early build/gat_top/pnr/results/asap7/gat_top/base/3_place.def --out "$LOGS/gat_top.early"
+step top-equivalence make equiv-top TOP_EQ_NETLIST=build/gat_top/pnr/results/asap7/gat_top/base/3_place.v TOP_EQ_DIR=build/gat_top/equiv_placed
 
 echo
 if [ "$failed" -gt 0 ]; then
