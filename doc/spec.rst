@@ -568,6 +568,43 @@ covers the synchronizer (2), the reset pipeline to the tiles (4 more), the
 other domain's view of the reset (2 cycles of the other clock plus one of
 this one) and a margin of two cycles.
 
+Tile port budgets
+-----------------
+
+Tile ports are timed against the mean clock arrival at the tile's registers,
+which the top's tree balances with its own. Each boundary path has one
+909 ps cycle less the 27 ps setup uncertainty, and the budget is the top's
+part of that cycle, given to the tile as its port delay.
+
+==========================================  ====  ===========  ============
+ports                                       dir   top's part   tile's part
+==========================================  ====  ===========  ============
+every input, ``xbar_grant`` included        in    600 ps       282 ps
+every output except ``xbar_req_*``          out   600 ps       282 ps
+``xbar_req_valid``, ``_dest``, ``_data``    out   632 ps       250 ps
+==========================================  ====  ===========  ============
+
+Minimum delays are 0 both ways, the driver is ``BUFx2`` and the load 4 fF.
+Shift mode keeps the same figures.
+
+* A registered input needs a port buffer, up to about 40 um of wire and the
+  flop's setup inside the tile, about 80 ps at SS with derates. The top needs
+  its register's clock-to-output (about 60 ps), up to about 300 um of
+  repeated spine wire (about 150 ps) and buffers. A registered output needs
+  about 120 ps in the tile.
+* The grant goes from the spine's grant register through about 240 ps of
+  logic in the tile that picks the next request, which the tile's share
+  covers with about 40 ps to spare in the synthesis estimate.
+* The request path is one cycle from the tile's issue register, over up to
+  about 175 um to the middle of the spine, through round-robin allocation
+  over six inputs into the spine's grant register. The top's 632 ps covers
+  about 80 ps of wire, about 300 ps of logic and the setup. The tile's
+  250 ps covers the issue register and its drive to the pin.
+
+These shares are estimates until flat timing across both levels confirms
+them. At the trial placement the top's worst path was a tile output into the
+egress, at -18.73 ps, with the tile's slow view standing for the tile.
+
 Clock gating and scan
 ---------------------
 

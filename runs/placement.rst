@@ -70,6 +70,15 @@ WNS (ps)           -69.64      -18.73
 TNS (ps)           -1,147.0    -25.5
 =================  ==========  ==========
 
+The floorplan check passed at both levels. It was seen to fail on two bad
+copies of the placed tile's DEF, one with ``res_valid`` moved to the west
+edge (the pin-side and port-group checks failed, exit 1) and one with the
+edge-queue macro turned from S to N (its 6 um channel left the core, exit 1).
+
+Both placed netlists are proved equal to the RTL with ``scan_en`` held at 0:
+the tile in 17 s, the top in 8 s with the tiles compared at their pins. A
+copy of the top netlist with one AND2 changed to OR2 was found not
+equivalent.
+
 Not checked here: the fast corner, routing and its congestion, the clock
-tree, scan stitching, and IR drop. The placed tile netlist is proved equal to
-the RTL (with ``scan_en`` held at 0); the top's netlist is not yet checked.
+tree, scan stitching, and IR drop.
