@@ -121,7 +121,8 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
        middle batch is short.
      - serious
      - The dealer holds a score beat of batch b until batch b-2 is swept.
-     - model:rmw, tile:backtoback
+     - top:starve (a one-source middle batch; fails with the hold taken
+       out), model:rmw
    * - S3
      - A configuration write during the sweep gives one batch two settings
        in different tiles.
@@ -134,7 +135,8 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
      - serious
      - A record beat carries six edges, and the next beat of a source stays
        on the tile that holds its record unless that tile is 32 edges ahead.
-     - top:degree
+     - top:degree, which measures 3,494 edges a thousand cycles for sources
+       of 7 to 10 edges, listed as pending
    * - S5
      - With the one-cycle refusal rule, a refused request whose follower goes
        to the same tile is refused again when replayed in the next cycle, and
