@@ -55,11 +55,18 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
      - The first AHB transfer after ``hrst_n`` rises gets OKAY while the
        block is still in its synchronized reset, and is lost.
      - serious
-     - Such a transfer is held with HREADYOUT low and performed once the
-       synchronized reset ends.
-     - top:reset_fabric, which holds and performs the transfer; the run is
-       listed as a miss for a different case (a transfer started while
-       ``hrst_n`` is low)
+     - While the synchronized reset is asserted every transfer completes at
+       once with OKAY, as AHB requires of a slave in reset. The last write
+       so completed is kept and performed as the reset ends, ahead of other
+       transfers, if its address phase came on the first ``hclk`` edge after
+       ``hrst_n`` rises or on the edge before. The window is two cycles
+       because the synchronizer can take the pin an edge late, so a write
+       made against AHB-Lite in the reset's last cycle may be performed. Of
+       two writes in the window only the later is performed.
+     - top:reset_fabric, which writes while ``hrst_n`` is low and on the
+       first edge after it rises, and top:reset_min, which writes right
+       after each minimum-length reset. The synchronizer taking the pin an
+       edge late is not simulated.
    * - R6
      - An edge to index 900 is never granted, so the unit hangs.
      - serious

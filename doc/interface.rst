@@ -57,6 +57,37 @@ An error takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then
 both high. Read data is valid in the data phase's last cycle. BUSY and IDLE
 transfers get a zero-wait OKAY.
 
+Around a fabric reset we count ``hclk`` edges from edge 0, the first rising
+edge after ``hrst_n`` rises. The reset synchronizer takes the pin on edge 0,
+its output rises after edge 1 and the register block leaves reset after
+edge 2. While the synchronizer output is low, which covers the whole time
+that the pin is low, every transfer completes at once with
+``ahb_hreadyout`` high and OKAY:
+
+* A read returns what the block holds. A read that completes on the third
+  edge after the pin falls, or later, returns the reset values, except in
+  STATUS [1:0], which follow the handshake and the core reset.
+* A write is not performed then. The block keeps the last such write, and
+  performs it after edge 2, ahead of any other transfer, if its address
+  phase came on edge -1 or edge 0. An older one is dropped.
+
+Edge -1 is the last cycle of the reset, in which AHB-Lite requires the
+master to drive IDLE, so a write made there against that rule may be
+performed. A write whose address phase came on edge -2 or earlier never is.
+A kept write is performed as a bus write would be. A core-bound one goes
+through the handshake, and one to a bad address or size, or a core-bound one
+while the core is in reset, is dropped with no error, because OKAY was
+already given. A transfer whose data phase comes after the synchronizer
+output rises, but before the block is out of reset and has performed the
+kept write, waits with ``ahb_hreadyout`` low (at most two cycles) and then
+completes as usual.
+
+The synchronizer can take the pin an edge late when it rises close to edge
+0, and every edge above then moves one later, so writes on edges 0 and 1
+both complete at once. Of two writes that complete at once in these cycles
+only the later is performed, so a master that writes on both edges can lose
+the first write.
+
 Tile ports (``gat_tile``)
 -------------------------
 
@@ -216,17 +247,26 @@ any core-bound access while the core   ERROR, nothing is performed
 is in reset (STATUS [0])
 a core-bound write pending when        the write is dropped; the next access
 ``rst_n`` falls                        waits until the hclk side sees the reset
-a transfer while ``hrst_n`` is low     not taken: the master drives IDLE in
-                                       reset, as AHB-Lite requires. A data
-                                       phase in progress when ``hrst_n`` falls
-                                       is abandoned, and HREADYOUT may stay low
-                                       for up to four ``hclk`` cycles before it
-                                       goes high. A core-bound write pending
-                                       then may or may not be applied
-a transfer whose address phase comes   held with HREADYOUT low until the
-after ``hrst_n`` rises while the       synchronized reset ends, then performed
-block's synchronized reset is still
-asserted
+a transfer while ``hrst_n`` is low     completed at once: HREADYOUT goes high
+                                       as the pin falls, and from the next
+                                       ``hclk`` edge every response is OKAY.
+                                       A read returns the reset value from the
+                                       third edge on. A write is not
+                                       performed, unless it came in the
+                                       reset's last cycle (edge -1, as counted
+                                       under AHB-Lite above). A data phase in
+                                       progress when ``hrst_n`` falls completes
+                                       the same way, and a core-bound write
+                                       pending then may or may not be applied
+a transfer whose address phase comes   on edge 0: completed at once with OKAY.
+after ``hrst_n`` rises while the       A read returns the reset value, and a
+block's synchronized reset is still    write is performed after edge 2. On
+asserted                               edge 1 or 2: waits with HREADYOUT low
+                                       until the block is out of reset and
+                                       the edge 0 write, if any, is
+                                       performed, then completes as usual.
+                                       Every edge is one later if the
+                                       synchronizer takes the pin late
 two requests of one tile to one        the second is refused too; the tile
 destination in consecutive cycles,     presents nothing in the next cycle, then
 the first refused                      both again in their order

@@ -554,9 +554,15 @@ A reset of one domain alone:
   core is in reset. The slope and the relation table in the core are reset
   to their defaults and must be written again.
 * ``hrst_n``: the register block and its side of the handshakes reset. The
-  core logic keeps running. A transfer whose address phase comes while the
-  block's synchronized reset is still asserted is held with HREADYOUT low and
-  completed once it ends.
+  core logic keeps running. While the block's synchronizer output is low,
+  which it is from the pin's fall, every AHB transfer completes at once with
+  OKAY, as AHB requires of a slave in reset, and reads return the reset
+  values. The last write to complete in that time is kept and performed as
+  the block leaves reset, ahead of any other transfer, if its address phase
+  was taken on the first ``hclk`` edge after the pin rose or on the edge
+  before. Transfers in the cycles between the synchronizer's release and that
+  write wait with HREADYOUT low. *lamone-gat interface*, section *AHB-Lite*,
+  gives the edges.
 
 Each side of a handshake also sees the other side's reset, synchronized, and
 holds its own handshake state in reset while it is asserted, so both sides

@@ -104,57 +104,94 @@ module gat_regs
   assign core_bound = index == REG_SLOPE || index == REG_CONTROL;
 
   // DATA PHASE
-  // The data phase registers have no reset of their own. A transfer taken
-  // while the block's reset is still asserted after hrst_n rises is held
-  // here until the reset ends. The pin itself is not visible, so a data
-  // phase is dropped instead once three cycles have passed since the last
-  // transfer was taken with the synchronizer output still low. That clears
-  // power-up state and a transfer cut off by hrst_n, while a transfer from
-  // the first cycles after the pin rises sees the output rise in time. The
-  // age shifts in ones so that it is known from any start state.
   logic       phase_valid;
   logic       phase_write;
   logic [3:0] phase_index;
   logic       phase_bad;
   logic       phase_core;
-  logic [2:0] phase_age;
-  logic       phase_drop;
   logic       error_second;
 
-  assign phase_drop = !rst_sync_n && &phase_age;
-
   always_ff @(posedge hclk) begin
-    if (ahb_hready && accept)
-      phase_valid <= 1'b1;
-    else if (phase_drop || ahb_hready)
-      phase_valid <= 1'b0;
+    if (ahb_hready)
+      phase_valid <= accept;
     if (ahb_hready && accept) begin
       phase_write <= ahb_hwrite;
       phase_index <= index;
       phase_bad   <= !mapped || ahb_hsize != 3'd2;
       phase_core  <= core_bound;
-      phase_age   <= '0;
-    end else begin
-      phase_age   <= {phase_age[1:0], 1'b1};
+    end
+  end
+
+  // RESET STATES
+  // The bus side follows the synchronizer output, which falls with the pin,
+  // so every transfer completes at once while the pin is low. In the cycle
+  // after the output rises and before rst_n does, the pin is known to be
+  // high, so a transfer there waits for the registers instead.
+  logic quiet;
+  logic settling;
+  logic active;
+
+  assign quiet    = !rst_sync_n;
+  assign settling = rst_sync_n && !rst_n;
+  assign active   = rst_sync_n && rst_n;
+
+  // DEFERRED WRITE
+  // A write completed while the bus side is in reset is kept here, because a
+  // master may make one in the first cycle after the pin rises. In the first
+  // active cycle the age reads 1 or 3 for a write whose data phase was in one
+  // of the last two cycles before rst_sync_n rose, and only such a write is
+  // performed. It takes two cycles because the synchronizer can take the pin
+  // an edge late. The age shifts in ones so that it is known from any start
+  // state.
+  logic        deferred_capture;
+  logic [3:0]  deferred_index;
+  logic        deferred_bad;
+  logic        deferred_core;
+  logic [31:0] deferred_data;
+  logic [2:0]  deferred_age;
+  logic        deferred_live;
+  logic        deferred_drop;
+  logic        deferred_wait;
+  logic        deferred_perform;
+  logic        busy;
+  logic        core_in_reset;
+
+  assign busy          = write_toggle != write_ack_sync;
+  assign core_in_reset = !core_seen_n;
+
+  assign deferred_capture = quiet && phase_valid && phase_write && ahb_hready;
+  assign deferred_live    = active && !deferred_age[2];
+  assign deferred_drop    = deferred_live && (deferred_bad || (deferred_core && core_in_reset));
+  assign deferred_wait    = deferred_live && !deferred_drop && deferred_core && busy;
+  assign deferred_perform = deferred_live && !deferred_drop && !deferred_wait;
+
+  always_ff @(posedge hclk) begin
+    if (deferred_capture) begin
+      deferred_index <= phase_index;
+      deferred_bad   <= phase_bad;
+      deferred_core  <= phase_core;
+      deferred_data  <= ahb_hwdata;
+      deferred_age   <= '0;
+    end else if (deferred_drop || deferred_perform) begin
+      deferred_age   <= '1;
+    end else if (!deferred_wait) begin
+      deferred_age   <= {deferred_age[1:0], 1'b1};
     end
   end
 
   // RESPONSE
-  logic busy;
-  logic core_in_reset;
   logic held;
   logic error_first;
   logic wait_write;
   logic perform;
 
-  assign busy          = write_toggle != write_ack_sync;
-  assign core_in_reset = !core_seen_n;
-  assign held          = phase_valid && !rst_n;
-  assign error_first   = phase_valid && rst_n && !error_second
-                         && (phase_bad || (phase_core && core_in_reset));
-  assign wait_write    = phase_valid && rst_n && !error_second && !error_first
-                         && phase_core && phase_write && busy;
-  assign perform       = phase_valid && rst_n && !error_second && !error_first && !wait_write;
+  assign held        = phase_valid && (settling || deferred_live);
+  assign error_first = phase_valid && active && !deferred_live && !error_second
+                       && (phase_bad || (phase_core && core_in_reset));
+  assign wait_write  = phase_valid && active && !deferred_live && !error_second && !error_first
+                       && phase_core && phase_write && busy;
+  assign perform     = phase_valid && active && !deferred_live && !error_second && !error_first
+                       && !wait_write;
 
   always_ff @(posedge hclk)
     error_second <= error_first;
@@ -163,15 +200,23 @@ module gat_regs
   assign ahb_hresp     = error_first || (phase_valid && error_second);
 
   // LOCAL REGISTERS
+  logic        write_any;
+  logic [3:0]  write_index;
+  logic [31:0] write_word;
   logic [31:0] scratch;
   logic [15:0] slope;
   logic        write_scratch;
   logic        write_slope;
   logic        write_core;
 
-  assign write_scratch = perform && phase_write && phase_index == REG_SCRATCH;
-  assign write_slope   = perform && phase_write && phase_index == REG_SLOPE;
-  assign write_core    = perform && phase_write && phase_core;
+  // The slot is selected whenever it is live, which keeps the select off the
+  // long response logic, because no bus transfer is performed then.
+  assign write_any     = deferred_perform || (perform && phase_write);
+  assign write_index   = deferred_live ? deferred_index : phase_index;
+  assign write_word    = deferred_live ? deferred_data : ahb_hwdata;
+  assign write_scratch = write_any && write_index == REG_SCRATCH;
+  assign write_slope   = write_any && write_index == REG_SLOPE;
+  assign write_core    = write_any && (write_index == REG_SLOPE || write_index == REG_CONTROL);
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
@@ -179,9 +224,9 @@ module gat_regs
       slope   <= SLOPE_RESET;
     end else begin
       if (write_scratch)
-        scratch <= ahb_hwdata;
+        scratch <= write_word;
       if (write_slope)
-        slope <= ahb_hwdata[15:0];
+        slope <= write_word[15:0];
     end
   end
 
@@ -195,8 +240,8 @@ module gat_regs
 
   always_ff @(posedge hclk) begin
     if (write_core) begin
-      write_control <= phase_index == REG_CONTROL;
-      write_data    <= phase_index == REG_CONTROL ? ahb_hwdata : {16'd0, ahb_hwdata[15:0]};
+      write_control <= write_index == REG_CONTROL;
+      write_data    <= write_index == REG_CONTROL ? write_word : {16'd0, write_word[15:0]};
     end
   end
 
