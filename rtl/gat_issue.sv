@@ -202,8 +202,6 @@ module gat_issue
   logic fresh_load;
   logic req_clk;
   logic last_clk;
-  logic replay_clk;
-  logic fresh_clk;
   logic rec_clk;
 
   assign fresh_load = fresh_valid ? take_fresh : fill;
@@ -222,20 +220,6 @@ module gat_issue
     .gclk        (last_clk)
   );
 
-  gat_clock_gate u_replay_gate (
-    .clk         (clk),
-    .enable      (replay_load),
-    .test_enable (scan_en),
-    .gclk        (replay_clk)
-  );
-
-  gat_clock_gate u_fresh_gate (
-    .clk         (clk),
-    .enable      (fresh_load),
-    .test_enable (scan_en),
-    .gclk        (fresh_clk)
-  );
-
   gat_clock_gate u_rec_gate (
     .clk         (clk),
     .enable      (consume),
@@ -249,11 +233,17 @@ module gat_issue
   always_ff @(posedge last_clk)
     last_data <= req_data;
 
-  always_ff @(posedge replay_clk)
-    replay_data <= last_data;
+  // The replay and fresh registers load on enables that follow the grant
+  // in the same cycle. A clock gate would see them at its own clock pin,
+  // about half the tree's insertion delay ahead of the registers, so these
+  // two take the enable as a multiplexer at the flop instead.
+  always_ff @(posedge clk)
+    if (replay_load)
+      replay_data <= last_data;
 
-  always_ff @(posedge fresh_clk)
-    fresh_data <= spare_valid ? {spare_fields, current_rec} : formed_data;
+  always_ff @(posedge clk)
+    if (fresh_load)
+      fresh_data <= spare_valid ? {spare_fields, current_rec} : formed_data;
 
   always_ff @(posedge clk)
     if (fresh_valid && fill)
