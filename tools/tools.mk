@@ -9,6 +9,10 @@ EQCHECK ?= eqcheck
 OPENROAD_EXE := $(shell command -v $(LAYPNR))
 OPENROAD_VIEW ?= openroad
 
+# Settings of the place-and-route tool's own, per level (tools/pnr_*.tcl),
+# which the floorplan stage sources by LAMONE_TOOL_SETTINGS.
+TOOL_SETTINGS_gat_top := $(abspath tools/pnr_top.tcl)
+
 TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version)
 
 # SYNTHESIS
@@ -27,12 +31,16 @@ SS_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/l
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
+# Scan is compared with scan_en held low (the job's constants). The scan
+# outputs leave the reference and become wires in the netlist's copy, and
+# the lockup latches in front of the tiles become plain connections, so that
+# the tiles' scan pins see the reference's chain.
 # $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,JOB_TEMPLATE,RUN_DIR[,BLACKBOX])
 define equivalence
 rm -rf $(6) && mkdir -p $(6)/in
 $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIBERTY)) $(addprefix --blackbox ,$(7)) --findings $(6)/in/findings.txt \
-	-o $(6)/in/ref.v $$(cat $(2)) > $(6)/ref.log 2>&1 || { tail -20 $(6)/ref.log; exit 1; }
-cp $(3) $(6)/in/$(1).v
+	--remove-port scan_out -o $(6)/in/ref.v $$(cat $(2)) > $(6)/ref.log 2>&1 || { tail -20 $(6)/ref.log; exit 1; }
+python3 scripts/equivalence_netlist.py --internal scan_out --bypass 'scan_lockup_*:D:Q' $(3) $(6)/in/$(1).v
 cp -r $(4) $(6)/in/stages
 sed -e "s|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SS_LIBERTY),'$(lib)')))]|" $(5) > $(6)/job.yaml
 cd $$(realpath $(6)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
@@ -41,3 +49,14 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# GATE-LEVEL SIMULATION
+# A netlist runs from X with the kit's cell models, their timing off.
+# $(call gate_sim,FILE_LIST,INCLUDE_DIR,TOP,LOG)
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+
+define gate_sim
+$(POPPY) sim -f $(1) +incdir+$(2) --top $(3) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	-nospecify --timescale 1ns/1ps > $(4) 2>&1
+endef
