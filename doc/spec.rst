@@ -569,10 +569,30 @@ holds its own handshake state in reset while it is asserted, so both sides
 start again from the same state.
 
 Minimum reset length: 16 cycles of ``clk`` and 8 cycles of ``hclk`` for
-either pin, whichever is longer (17.6 ns at the functional periods). This
+either pin, whichever is longer (14.5 ns at the functional periods: 16 cycles
+of 909 ps). This
 covers the synchronizer (2), the reset pipeline to the tiles (4 more), the
 other domain's view of the reset (2 cycles of the other clock plus one of
 this one) and a margin of two cycles.
+
+Clock trees
+-----------
+
+The tile's tree is built from its ``clk`` pin with BUFx12, BUFx8 and BUFx4
+and routed on M4 to M6. The SRAM clock pins are taken off the net before the
+tree is built and hung afterwards on the nearest leaf of the register tree
+below the net they came from, so that no macro tree of its own clocks them
+ahead of the registers. The tile's insertion delay is budgeted at 480 ps at
+SS from its clock pin to its latest register, late derate included, which
+keeps what the 5% derates take from paths between a tile and the top to
+about 48 ps, 5% of the period. The tile's timing views give the tree as
+``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+At the top, one tree on ``clk`` reaches the top's registers and the six
+tiles' clock pins, with each tile's own tree counted from its view, and one
+tree on ``hclk`` reaches the register block. The port budgets count from the
+mean clock arrival at the registers, so a tile's registers should see the
+clock within 30 ps of the top registers' mean at each corner.
 
 Tile port budgets
 -----------------

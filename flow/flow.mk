@@ -17,6 +17,7 @@ cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(PNR_CORES) \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
+	LAMONE_TOOL_SETTINGS=$(TOOL_SETTINGS_$(1)) \
 	$(2)
 endef
 
@@ -105,6 +106,47 @@ $(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/2_floorplan.d
 check-floorplan-top: $(TOP_RESULTS)/3_place.def
 	$(call check_floorplan,gat_top,$<,$(PLATFORM_LEFS) $(TILE_RESULTS)/gat_tile.lef)
 
+# CLOCK TREE, ROUTING, FINISH
+# $(call later_stages,LEVEL,PREFIX,RESULTS,STAMPS,EXTRA_ROUTE_INPUTS)
+# Each stage re-runs when the stamp of its inputs changes: the stamp of the
+# stage before it (itself rewritten only on changed content) and the scripts
+# that the stage sources.
+CTS_SCRIPTS := flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/set_rc.tcl
+ROUTE_SCRIPTS := flow/scripts/set_rc.tcl flow/scripts/eco_route.tcl flow/scripts/write_stage_def.tcl
+FINISH_SCRIPTS := flow/scripts/set_rc.tcl
+
+define later_stages
+.PHONY: cts-$(2) route-$(2) finish-$(2)
+cts-$(2): $(3)/4_cts.odb
+route-$(2): $(3)/5_route.def
+finish-$(2): $(3)/6_final.gds
+
+$(4)/cts.sha: FORCE $(3)/3_place.def
+	$$(call content_stamp,$(4)/place.sha $(CTS_SCRIPTS))
+
+$(3)/4_cts.odb: $(4)/cts.sha $(3)/3_place.def
+	$$(call flow_make,$(1),do-cts)
+
+$(4)/route.sha: FORCE $(3)/4_cts.odb
+	$$(call content_stamp,$(4)/cts.sha $(ROUTE_SCRIPTS))
+
+$(3)/5_route.def: $(4)/route.sha $(3)/4_cts.odb
+	$$(call flow_make,$(1),do-route)
+	$$(call flow_make,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$$(call flow_make,$(1),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_stage_def.tcl \
+	  STAGE_NAME=5_route RUN_LOG_NAME_STEM=write_5_route)
+
+$(4)/finish.sha: FORCE $(3)/5_route.def
+	$$(call content_stamp,$(4)/route.sha $(FINISH_SCRIPTS) $(5))
+
+$(3)/6_final.gds: $(4)/finish.sha $(3)/5_route.def
+	$$(call flow_make,$(1),do-finish)
+	$$(call flow_make,$(1),do-gds)
+endef
+
+$(eval $(call later_stages,gat_tile,tile,$(TILE_RESULTS),$(TILE_STAMPS)))
+$(eval $(call later_stages,gat_top,top,$(TOP_RESULTS),$(TOP_STAMPS),$(TILE_RESULTS)/6_final.gds))
+
 # Floorplan and scan targets: $(call check_floorplan,LEVEL,DEF,LEFS)
 define check_floorplan
 CHECK_LEVEL=$(1) CHECK_VARIANT=$(VARIANT) CHECK_DEF=$(2) CHECK_LEFS="$(3)" \
@@ -118,23 +160,24 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
 # TILE ABSTRACT
-# One session a corner, from the placed tile and an SDC without its
-# set_driving_cell lines, so that no view carries another corner's or the
-# clock driver's delay.
-TILE_ABSTRACT_INPUTS := $(TILE_STAMPS)/place.sha flow/scripts/write_abstract.tcl
+# One session a corner (CORNERS emptied, so only that corner's Liberty is
+# read), from the final tile with its extracted parasitics and the
+# functional SDC without its set_driving_cell lines, so that no view carries
+# another corner's or the clock driver's delay.
+TILE_ABSTRACT_INPUTS := $(TILE_STAMPS)/finish.sha flow/scripts/write_abstract.tcl
 
-$(TILE_STAMPS)/abstract.sha: FORCE $(TILE_RESULTS)/3_place.def
+$(TILE_STAMPS)/abstract.sha: FORCE $(TILE_RESULTS)/6_final.gds
 	$(call content_stamp,$(TILE_ABSTRACT_INPUTS))
 
 abstract-tile: $(TILE_ABSTRACT)
 
-$(TILE_ABSTRACT) &: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/3_place.def
+$(TILE_ABSTRACT) &: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/6_final.gds
 	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
-	  CORNER=WC ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow)
+	  CORNERS= CORNER=WC ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow)
 	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
-	  CORNER=TC ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical)
+	  CORNERS= CORNER=TC ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical)
 	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
-	  CORNER=BC ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast)
+	  CORNERS= CORNER=BC ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast)
 
 # PICTURES
 .PHONY: pictures

@@ -49,3 +49,34 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SHARED_DIR)/save_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SHARED_DIR)/save_detail_place.tcl
+
+# CORNERS
+# Repair sees the slow and the fast corner at once; the register files have
+# one typical view, which serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SHARED_DIR)/set_rc.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# CLOCK TREE
+# The SRAM clock pins are taken off the tree and hung on its register
+# leaves after it (cts_pre.tcl, cts_post.tcl). Timing repair runs in the
+# post hook, after the SDC is read again with the tree built, so that the
+# port budgets count from the registers' mean clock arrival.
+export PRE_CTS_TCL            = $(FLOW_SHARED_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SHARED_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAMONE_SDC             = $(abspath $(FLOW_LEVEL_DIR)../../constraints/gat_tile_func.sdc)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export SRAM_MASTERS           = fakeregfile_*
+
+# ROUTING
+export SKIP_REPORT_METRICS = 1
+
+# SCAN STITCHING
+# One clock, four chains, stitched by location once the cells are placed.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SHARED_DIR)/stitch_scan.tcl
+export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1] \
+                     clk:scan_in[2]:scan_out[2] clk:scan_in[3]:scan_out[3]

@@ -9,6 +9,9 @@ set channel 6.0                         ;# logic channel in front of every pin e
 set site_width 0.054
 set m4_offset 0.012                     ;# macro pins are on M4, which runs horizontally
 set m4_pitch 0.048
+set m5_offset 0.012                     ;# vertical M5 tracks, which reach the pins by V4
+set m5_pitch 0.048
+set m5_phase 0.018                      ;# an M5 track this far outside a west pin edge
 
 # Macros of one master under one instance path, sorted by name.
 proc find_macros_by {block master pattern {exclude ""}} {
@@ -58,6 +61,21 @@ proc place_on_grid {inst x y orient {snap west}} {
     set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
   } else {
     set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+  }
+  # A west pin edge (MX) moves by whole sites, in the snap direction, until
+  # an M5 track lies m5_phase outside it. With a track just inside the edge
+  # instead, the router's vias to the edge pins met the macro's own M4 and
+  # left spacing faults at every pin of that macro.
+  if {$orient eq "MX"} {
+    upvar m5_offset m5_offset m5_pitch m5_pitch m5_phase m5_phase
+    set step [expr {$snap eq "west" ? -$site_width : $site_width}]
+    for {set i 0} {$i < 8} {incr i} {
+      set phase [expr {fmod($x - $m5_offset - $m5_phase + 100 * $m5_pitch, $m5_pitch)}]
+      if {$phase < 0.001 || $phase > $m5_pitch - 0.001} {
+        break
+      }
+      set x [expr {$x + $step}]
+    }
   }
   set track [expr {floor(($y + $pin_y - $origin_y - $m4_offset) / $m4_pitch + 1e-6)}]
   set y [expr {$m4_offset + $track * $m4_pitch - ($pin_y - $origin_y)}]

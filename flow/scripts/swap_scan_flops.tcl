@@ -1,3 +1,9 @@
+# Settings of the place-and-route tool's own for this level, if any; they
+# are kept in the database for the later stages.
+if {[info exists ::env(LAMONE_TOOL_SETTINGS)] && $::env(LAMONE_TOOL_SETTINGS) ne ""} {
+  source $::env(LAMONE_TOOL_SETTINGS)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
