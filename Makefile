@@ -91,6 +91,8 @@ TILE_SDC := $(TILE_SYNTH)/gat_tile.sdc
 TOP_NETLIST := $(TOP_SYNTH)/gat_top.v
 TOP_SDC := $(TOP_SYNTH)/gat_top.sdc
 -include flow/flow.mk
+-include flow/scan.mk
+-include scripts/checks.mk
 
 # The flow's floorplan stamps hash the netlists, so these come first.
 $(TILE_STAMPS)/floorplan.sha: $(TILE_NETLIST) $(TILE_SDC)

@@ -54,6 +54,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in, and chains stitched through the tiles with lockup latches, after placement"
 
+# Lockup latches, added where each of the four chains through the tiles
+# enters a tile.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches in front of each tile's scan inputs, transparent while the clock is low, so that a chain may cross from one tile's tree to the next"
+
 # PORT BUDGETS
 # Ingress, egress and AHB-Lite come from the specification's limits in
 # functional mode, and shift keeps the same figures. Scan pins and the
