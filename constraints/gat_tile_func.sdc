@@ -4,6 +4,7 @@
 # from the issue register and passes the spine arbiter before the grant
 # register, so its external share holds allocation and the credit check.
 set input_budget   600                  ;# top register, spine wire, tile pin
+set grant_budget   500                  ;# top grant register and its spine wire, measured at 212 ps
 set output_budget  600                  ;# tile pin, spine wire, top register setup
 set request_budget 632                  ;# tile pin, spine wire, arbiter, grant register setup
 
@@ -32,11 +33,13 @@ set_load 4 [all_outputs]
 # PORTS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set data_inputs [delete_from_list [all_inputs] [get_ports {clk xbar_grant}]]
 set registered_outputs [delete_from_list [all_outputs] [get_ports {xbar_req_*}]]
 
 set_input_delay {*}$outside -max $input_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -max $grant_budget [get_ports xbar_grant]
+set_input_delay {*}$outside -min 0 [get_ports xbar_grant]
 set_output_delay {*}$outside -max $output_budget $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 set_output_delay {*}$outside -max $request_budget [get_ports {xbar_req_*}]

@@ -1,6 +1,7 @@
 # PORT BUDGETS (ps)
 # Shift keeps the functional budgets, which the slow clock meets with room.
 set input_budget   600                  ;# top register, spine wire, tile pin
+set grant_budget   500                  ;# top grant register and its spine wire, measured at 212 ps
 set output_budget  600                  ;# tile pin, spine wire, top register setup
 set request_budget 632                  ;# tile pin, spine wire, arbiter, grant register setup
 
@@ -30,11 +31,13 @@ set_load 4 [all_outputs]
 # PORTS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set data_inputs [delete_from_list [all_inputs] [get_ports {clk xbar_grant}]]
 set registered_outputs [delete_from_list [all_outputs] [get_ports {xbar_req_*}]]
 
 set_input_delay {*}$outside -max $input_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -max $grant_budget [get_ports xbar_grant]
+set_input_delay {*}$outside -min 0 [get_ports xbar_grant]
 set_output_delay {*}$outside -max $output_budget $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 set_output_delay {*}$outside -max $request_budget [get_ports {xbar_req_*}]

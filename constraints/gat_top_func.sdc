@@ -1,11 +1,14 @@
 # PORT BUDGETS (ps)
 # Ingress, egress and AHB-Lite budgets are the specification's, for both
-# directions of each interface. Scan pins get half a period.
+# directions of each interface. In functional mode the scan pins carry
+# nothing that the chip reads (shift is timed in its own mode), so they keep
+# only a small outside share: the chains end in the farthest tile, up to
+# 480 um from the scan pins on the west edge.
 set ingress_budget 364
 set egress_budget  409
 set ahb_budget     625
-set core_scan_budget   455
-set fabric_scan_budget 625
+set core_scan_budget   100
+set fabric_scan_budget 100
 set crossing_bound 909                  ;# one core period, the shorter of the two
 
 # CORE CLOCK

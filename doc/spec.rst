@@ -605,7 +605,8 @@ part of that cycle, given to the tile as its port delay.
 ==========================================  ====  ===========  ============
 ports                                       dir   top's part   tile's part
 ==========================================  ====  ===========  ============
-every input, ``xbar_grant`` included        in    600 ps       282 ps
+every input except ``xbar_grant``          in    600 ps       282 ps
+``xbar_grant``                              in    500 ps       382 ps
 every output except ``xbar_req_*``          out   600 ps       282 ps
 ``xbar_req_valid``, ``_dest``, ``_data``    out   632 ps       250 ps
 ==========================================  ====  ===========  ============
@@ -619,8 +620,12 @@ Shift mode keeps the same figures.
   repeated spine wire (about 150 ps) and buffers. A registered output needs
   about 120 ps in the tile.
 * The grant goes from the spine's grant register through about 240 ps of
-  logic in the tile that picks the next request, which the tile's share
-  covers with about 40 ps to spare in the synthesis estimate.
+  logic in the tile that picks the next request and loads the issue
+  registers. At 600 ps for the top the tile missed by 5.3 ps at sign-off
+  (run tile-signoff-2), while the top's part of the path, the grant
+  register's clock-to-output, an inverter and the spine wire, took 212 ps at
+  SS in the routed top (run top-route-5). The grant alone is therefore split
+  500 ps to the top and 382 ps to the tile.
 * The request path is one cycle from the tile's issue register, over up to
   about 175 um to the middle of the spine, through round-robin allocation
   over six inputs into the spine's grant register. The top's 632 ps covers
@@ -707,9 +712,9 @@ to 0.975).
 Top
 ~~~
 
-The top is 487.296 um by 256.500 um: three tiles a row at a 165.888 um pitch
-with 10.368 um channels, a 50.22 um spine, and the upper row at
-y = 153.36 um. The upper row stands R0 with its ports facing down, and the
+The top is 487.296 um by 271.080 um: three tiles a row at a 165.888 um pitch
+with 10.368 um channels, a 64.8 um spine, and the upper row at
+y = 167.94 um. The upper row stands R0 with its ports facing down, and the
 lower row is mirrored (MX) with its ports facing up. Pins:
 
 * ``in_``, ``clk``, ``rst_n`` and ``scan_`` on M4 on the west edge, within the
@@ -718,9 +723,17 @@ lower row is mirrored (MX) with its ports facing up. Pins:
 * ``ahb_``, ``hclk`` and ``hrst_n`` on M7 on the north edge, over the channel
   between ``u_tile_0`` and ``u_tile_1``.
 
-The register block is held by a placement region in the upper half of that
-channel. The dealer, crossbar and egress settle west, middle and east of the
-spine through their pins and the tiles' port groups.
+The spine was first 50.22 um, for the 1,150 wires that the plan counted at
+its busiest cut. Global routing of the top (run top-route-1 in the table of
+runs) overflowed between the tile columns, where the dealer's buses to four
+tiles, the crossbar buses of the two outer tiles and the result buses of the
+western tiles pass together, about 1,660 wires; at 64.8 um it routes. The
+register block is held by a placement region 40 um wide in the upper
+24.3 um of the spine, under the channel that brings its pins' wires, and
+soft placement blockages keep logic out of the four channels. (Held in the
+channel at first, it filled it, and global routing overflowed there.) The
+dealer, crossbar and egress settle west, middle and east of the spine
+through their pins and the tiles' port groups.
 
 Tiles own M1 to M6 and their supply straps end on M6. The top routes signals
 up to M7, and M8 and M9 carry power only.

@@ -75,7 +75,7 @@ TOP_SDC ?= constraints/gat_top_func.sdc
 TOP_RESULTS := build/gat_top/pnr/results/asap7/gat_top/$(VARIANT)
 TOP_STAMPS := build/gat_top/pnr/stamps/$(VARIANT)
 TILE_ABSTRACT := $(TILE_RESULTS)/gat_tile.lef \
-	$(foreach corner,slow typical fast,$(TILE_RESULTS)/gat_tile_$(corner).lib)
+	$(foreach corner,slow typical fast,$(TILE_RESULTS)/gat_tile_$(corner).lib $(TILE_RESULTS)/gat_tile_insertion_$(corner).txt)
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TILE_ABSTRACT) flow/gat_top/config.mk \
 	flow/gat_top/pins.tcl flow/gat_top/straps.tcl flow/gat_top/layout.tcl flow/gat_top/macros.tcl flow/gat_top/regions.tcl \
 	flow/gat_top/pdn.tcl $(FLOORPLAN_SCRIPTS)
@@ -142,6 +142,8 @@ $(4)/finish.sha: FORCE $(3)/5_route.def
 $(3)/6_final.gds: $(4)/finish.sha $(3)/5_route.def
 	$$(call flow_make,$(1),do-finish)
 	$$(call flow_make,$(1),do-gds)
+
+$(3)/6_final.def $(3)/6_final.v $(3)/6_final.spef: $(3)/6_final.gds ;
 endef
 
 $(eval $(call later_stages,gat_tile,tile,$(TILE_RESULTS),$(TILE_STAMPS)))
@@ -182,12 +184,19 @@ $(TILE_ABSTRACT) &: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/6_final.gds
 # PICTURES
 .PHONY: pictures
 
-pictures: build/gat_tile/place_$(VARIANT).png build/gat_top/place_$(VARIANT).png
+pictures: build/gat_tile/place_$(VARIANT).png build/gat_top/place_$(VARIANT).png \
+	build/gat_tile/final_$(VARIANT).png build/gat_top/final_$(VARIANT).png
 
 build/gat_tile/place_$(VARIANT).png: $(TILE_RESULTS)/3_place.def flow/scripts/picture.tcl
 	$(call picture,$<,$@)
 
 build/gat_top/place_$(VARIANT).png: $(TOP_RESULTS)/3_place.def flow/scripts/picture.tcl
+	$(call picture,$<,$@)
+
+build/gat_tile/final_$(VARIANT).png: $(TILE_RESULTS)/6_final.def flow/scripts/picture.tcl
+	$(call picture,$<,$@)
+
+build/gat_top/final_$(VARIANT).png: $(TOP_RESULTS)/6_final.def flow/scripts/picture.tcl
 	$(call picture,$<,$@)
 
 define picture

@@ -46,6 +46,13 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 # The tile's own budgets, derived in the specification from the one-cycle
 # paths across the tile boundary.
 [[timing.port]]
+name = "xbar_grant"
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
 name = "xbar_req_*"
 output_ns = [0.0, 0.632]
 driver = "BUFx2_ASAP7_75t_R"

@@ -86,8 +86,8 @@ modes = ["shift"]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 modes = ["func"]
 
 [[timing.port]]

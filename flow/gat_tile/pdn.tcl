@@ -24,6 +24,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M5 straps across them tie the bars to the M6 straps above.
 define_pdn_grid -name regfile -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_64x64}
-add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.4
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}

@@ -100,3 +100,9 @@ export SRAM_MASTERS           = fakeregfile_*
 # The tiles' GDS is merged into the top's.
 export ADDITIONAL_GDS       = $(TILE_VIEWS)/6_final.gds
 export SKIP_REPORT_METRICS  = 1
+
+# TILE CLOCK PINS
+# Buffers in front of each tile's clock pin bring the tile's mean register
+# arrival to the top registers' mean (cts_post.tcl), from the mean insertion
+# delay that the tile's views record.
+export BLOCK_INSERTION = gat_tile clk $(abspath $(TILE_VIEWS))/gat_tile_insertion_slow.txt

@@ -36,51 +36,88 @@ eco_extract $results
 eco_report "routed"
 
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 5}]
-if {[worst_slack -min] >= $hold_margin && [worst_slack -max] >= 0} {
-  utl::info FLW 951 "No ECO needed."
-} else {
-  # Instances before the repair, to find what it added or changed.
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
 
-  # Repair against the extracted parasitics, before the router's own
-  # estimates take over for the nets it reroutes.
-  if {[worst_slack -min] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-  }
-  if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -verbose
-  }
-  remove_fillers
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-
-  # Nets on new or changed cells lose their wires; the router lays them
-  # again from the incremental global routes.
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+# Instances and signal connections before the repair, to find what it
+# added, resized, removed or rewired (pin swaps, rebuilt logic).
+set block [ord::get_db_block]
+proc eco_connections {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]/[[[$iterm getInst] getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set connections_before [eco_connections $block]
+
+# Repair against the extracted parasitics, before the router's own
+# estimates take over for the nets it reroutes: slew and load limits with a
+# margin (a buffer tree of scan_en left ten pins 18 ps over the slew limit
+# at SS), then hold, then setup.
+repair_design -slew_margin 10 -cap_margin 10
+if {[worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+}
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -verbose
+}
+
+# Nets whose pins changed lose their wires; the router lays them again from
+# the incremental global routes.
+set touched {}
+dict for {name pins} [eco_connections $block] {
+  if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+# A repair that is taken back can still leave its nets without wires.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] $net
+  }
+}
+utl::info FLW 952 "[dict size $touched] nets routed again after the ECO."
+if {[dict size $touched] == 0} {
+  utl::info FLW 951 "No ECO needed."
+} else {
+  remove_fillers
+  global_route -start_incremental
+  # Only new and changed cells move: the rest stay locked while the new
+  # ones are legalized, so that their wires still reach their pins.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 952 "[dict size $touched] nets routed again after the ECO."
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
   if {[env_var_exists_and_non_empty FILL_CELLS]} {

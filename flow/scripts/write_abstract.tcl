@@ -17,8 +17,12 @@ set ::clock_tree_built [expr {![string match 3_* $stage]}]
 set sdc [expr {$::clock_tree_built ? $::env(LAMONE_SDC) : "$results/$stage.sdc"}]
 set source [open $sdc]
 set filtered [open $::env(OBJECTS_DIR)/abstract_$corner.sdc w]
+# The derates go too: the top derates the tile's arcs as it does every
+# cell's, so a view written with them would count the tile's variation
+# twice, and its clock tree paths would stand 5% from the tree's real
+# insertion delay, which the top's tree balances against.
 while {[gets $source line] >= 0} {
-  if {![string match *set_driving_cell* $line]} {
+  if {![string match *set_driving_cell* $line] && ![string match *set_timing_derate* $line]} {
     puts $filtered $line
   }
 }
@@ -43,3 +47,14 @@ if {$corner eq "slow"} {
   # past the tile's own wires; the rest of each busy layer is closed.
   write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $results/$name.lef
 }
+
+# INSERTION DELAY
+# The mean clock arrival at the tile's registers from its clock pin, in this
+# corner, for the top's tree to balance the tile's registers against its own
+# (the view's clock tree paths give only the earliest and the latest).
+set ::clock_tree_built 1
+set insertion [mean_clock_arrival clk]
+set out [open $results/${name}_insertion_$corner.txt w]
+puts $out [format "%.2f" $insertion]
+close $out
+utl::info FLW 945 [format "Mean insertion delay at the %s corner: %.2f ps" $corner $insertion]
