@@ -186,13 +186,22 @@ signoff-early: synth-tile synth-top
 	signoff run signoff/gat_tile.toml -D variant=$(VARIANT) --early $(call early_input,gat_tile)
 	signoff run signoff/gat_top.toml -D variant=$(VARIANT) --early $(call early_input,gat_top)
 
-signoff: signoff-tile signoff-top
+# The whole sign-off: every level rebuilt to GDS (routed ECOs included) and
+# its views, the sign-off command on each level, then the project's own
+# checks. Each step runs even if one before it failed, and the target fails
+# if any did.
+signoff:
+	@failed=0; \
+	for step in finish-tile abstract-tile signoff-tile finish-top signoff-top \
+	            scan-shift-tile scan-shift-top project-checks; do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; echo "$$failed steps failed"; test $$failed -eq 0
 
-signoff-tile:
-	signoff run signoff/gat_tile.toml -D variant=$(VARIANT) -j 4
+signoff-tile: finish-tile abstract-tile
+	signoff run signoff/gat_tile.toml -D variant=$(VARIANT) -j 4 --out build/signoff/gat_tile-$(VARIANT)
 
-signoff-top: signoff-tile
-	signoff run signoff/gat_top.toml -D variant=$(VARIANT) -j 4
+signoff-top: finish-top
+	signoff run signoff/gat_top.toml -D variant=$(VARIANT) -j 4 --out build/signoff/gat_top-$(VARIANT)
 
 # UNIT TRIALS
 # The exponent, lane multiplier, accumulator and rounding, each synthesized alone at

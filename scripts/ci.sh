@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Continuous-integration steps: function checks, the flow to placement at
-# both levels, early sign-off, floorplan checks and equivalence.
+# Continuous-integration steps: function checks, the flow to GDS at both
+# levels, early sign-off, floorplan, routed and scan checks, and
+# equivalence of the routed netlists.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -38,19 +39,31 @@ step tile-function judge signoff/gat_tile.toml --only lock,design,bench,coverage
 step top-function judge signoff/gat_top.toml --only lock,design,bench --out "$LOGS/gat_top.function"
 
 # TILE FLOW
+# Synthesis, placement with scan stitched, the floorplan check and early
+# sign-off, then clock tree, routing, the routed ECO and GDS, the routed
+# slack and router check, equivalence and the scan shift simulation of the
+# routed netlist, and the tile's views for the top.
+TILE=build/gat_tile/pnr/results/asap7/gat_tile/base
 step tile-synthesis make synth-tile
 step tile-placement make place-tile
 step tile-floorplan-check make check-floorplan-tile
-step tile-early judge signoff/gat_tile.toml --early build/gat_tile/pnr/results/asap7/gat_tile/base/3_place.def --out "$LOGS/gat_tile.early"
-step tile-equivalence make equiv-tile TILE_EQ_NETLIST=build/gat_tile/pnr/results/asap7/gat_tile/base/3_place.v TILE_EQ_DIR=build/gat_tile/equiv_placed
+step tile-early judge signoff/gat_tile.toml --early $TILE/3_place.def --out "$LOGS/gat_tile.early"
+step tile-route make finish-tile
+step tile-routed-check python3 scripts/routed_check.py gat_tile build/gat_tile/pnr/logs/asap7/gat_tile/base
+step tile-equivalence make equiv-tile TILE_EQ_NETLIST=$TILE/6_final.v TILE_EQ_DIR=build/gat_tile/equiv_routed
+step tile-scan-shift make scan-shift-tile TILE_SCAN_NETLIST=$TILE/6_final.v
 step tile-abstract make abstract-tile
 
 # TOP FLOW
+TOP=build/gat_top/pnr/results/asap7/gat_top/base
 step top-synthesis make synth-top
 step top-placement make place-top
 step top-floorplan-check make check-floorplan-top
-step top-early judge signoff/gat_top.toml --early build/gat_top/pnr/results/asap7/gat_top/base/3_place.def --out "$LOGS/gat_top.early"
-step top-equivalence make equiv-top TOP_EQ_NETLIST=build/gat_top/pnr/results/asap7/gat_top/base/3_place.v TOP_EQ_DIR=build/gat_top/equiv_placed
+step top-early judge signoff/gat_top.toml --early $TOP/3_place.def --out "$LOGS/gat_top.early"
+step top-route make finish-top
+step top-routed-check python3 scripts/routed_check.py gat_top build/gat_top/pnr/logs/asap7/gat_top/base
+step top-equivalence make equiv-top TOP_EQ_NETLIST=$TOP/6_final.v TOP_EQ_DIR=build/gat_top/equiv_routed
+step top-scan-shift make scan-shift-top TILE_SCAN_NETLIST=$TILE/6_final.v TOP_SCAN_NETLIST=$TOP/6_final.v
 
 echo
 if [ "$failed" -gt 0 ]; then
