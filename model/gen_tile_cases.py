@@ -656,6 +656,61 @@ def sweep_scores():
     return [found[field] for field in sorted(found)]
 
 
+def sticky_totals(count):
+    """Source scores, for a destination score of 0, of three updates to one total. The second
+    total rounds up only for bits of the first weight shifted out below its last place, and
+    the third is a multiple of 128 units in the last place, so a total one unit lower there
+    has another reciprocal."""
+    kneg = ar.k_neg(SLOPE_RESET)
+    weights = {}
+    for bits in range(0x10000):
+        if (bits >> 7) & 0xFF == 0xFF:
+            continue
+        w = ar.weight(bits, 0, kneg)
+        if 1 <= w >> 23 <= 254:
+            weights.setdefault(w, bits)
+    by_field = {}
+    for w in sorted(weights):
+        by_field.setdefault(w >> 23, []).append(w)
+    found = []
+    for w1 in sorted(weights):
+        significand1 = (1 << 23) | (w1 & 0x7FFFFF)
+        for shift in range(12, 16):
+            lost = significand1 & ((1 << (shift - 11)) - 1)
+            between = (significand1 >> (shift - 11)) & 0x3FF
+            guard = (significand1 >> (shift - 1)) & 1
+            if not lost or between or not guard:
+                continue
+            for w2 in by_field.get((w1 >> 23) + shift, []):
+                floor = ((1 << 23) | (w2 & 0x7FFFFF)) + (significand1 >> shift)
+                if floor & 1 or floor + 1 >= 1 << 24:
+                    continue
+                second = ar.accumulate(w1, ar.fp32(w2))
+                assert second & 0x7FFFFF == (floor + 1) & 0x7FFFFF
+                for w3 in sorted(weights):
+                    third = ar.accumulate(second, ar.fp32(w3))
+                    lower = ar.accumulate(second - 1, ar.fp32(w3))
+                    if ar.reciprocal(third) != ar.reciprocal(lower):
+                        found.append((weights[w1], weights[w2], weights[w3]))
+                        break
+                if len(found) == count:
+                    return found
+    raise RuntimeError("only %d score sets found" % len(found))
+
+
+def sensitive_lane(rnd, sources, total):
+    """Three features whose BF16 result changes when the total is one unit lower."""
+    kneg = ar.k_neg(SLOPE_RESET)
+    for _ in range(4000):
+        features = [random_bf16(rnd, -6, 6) for _ in sources]
+        lane = 0
+        for source, feature in zip(sources, features):
+            lane = ar.accumulate(lane, ar.lane_product(ar.weight(source, 0, kneg), feature))
+        if ar.normalize(lane, total) != ar.normalize(lane, total - 1):
+            return features
+    return features
+
+
 def features_for(rnd, weight_field):
     """Lanes whose products stay mostly in range, with one overflowing or
     flushed product now and then."""
@@ -786,7 +841,7 @@ def case_exact():
     dest_scores = [random_bf16(rnd, -3, 2) for _ in range(ROWS)]
     for block in range(ROWS // 8):
         batch.add_score_beat(block, dest_scores[8 * block:8 * block + 8])
-    for row in range(ROWS - 8):
+    for row in range(ROWS - 13):
         source = random_bf16(rnd, -4, 2)
         features = [random_bf16(rnd, -30, 30) for _ in range(LANES)]
         tile = VIRTUAL[row % 5]
@@ -794,7 +849,21 @@ def case_exact():
         batch.add_inject(tile, [f ^ 0x8000 for f in features], source, row)
         batch.ordered.add(row)
 
-    # sums flushed to -0 from a tiny negative product, then a -0 product added
+    # Five rows, one a tile, take three updates each whose totals follow sticky_totals, with
+    # lanes whose results move with the reciprocal of the last total.
+    kneg = ar.k_neg(SLOPE_RESET)
+    for row, sources in zip(range(ROWS - 13, ROWS - 8), sticky_totals(5)):
+        dest_scores[row] = 0
+        total = 0
+        for source in sources:
+            total = ar.accumulate(total, ar.fp32(ar.weight(source, 0, kneg)))
+        lanes = [sensitive_lane(rnd, sources, total) for _ in range(LANES)]
+        for k, source in enumerate(sources):
+            batch.add_inject(VIRTUAL[row % 5], [lane[k] for lane in lanes], source, row)
+        batch.ordered.add(row)
+
+    # Sums flushed to -0 from a tiny negative product, then a -0 product added. The first two
+    # rows take both from one tile, five deliveries apart, so the -0 comes back from the row.
     tiny_dest = bf16_of(-256.0)
     tiny_source = bf16_of(-125.0)
     for row in range(ROWS - 8, ROWS):
@@ -805,11 +874,31 @@ def case_exact():
                         for lane in range(LANES)]
         zeros = [0x8000 if lane % 4 else 0x0000 for lane in range(LANES)]
         batch.add_inject(VIRTUAL[row % 5], negative, tiny_source, row)
-        if row < ROWS - 4:
+        if row < ROWS - 6:
+            batch.add_inject(VIRTUAL[row % 5], zeros, tiny_source, row)
+        elif row < ROWS - 4:
             batch.add_inject(VIRTUAL[(row + 1) % 5], zeros, tiny_source, row)
     for block in range(ROWS // 8):
         batch.add_score_beat(block, dest_scores[8 * block:8 * block + 8])
     batch.ops_after_records = [OP_DRAIN]
+    batches.append(batch)
+
+    # Pairs of rows updated in the order a, a, b, a, b, b, all from one tile so that they arrive
+    # back to back, with every lane of a row of one sign. Weights near 1.65 and features of 1.5
+    # to 2 make the forwarded sum of a's second update carry into a new bit while its third
+    # update is two behind.
+    batch = Batch(0)
+    dest_scores = [random_bf16(rnd, -2, 0) for _ in range(ROWS)]
+    for block in range(ROWS // 8):
+        batch.add_score_beat(block, dest_scores[8 * block:8 * block + 8])
+    for pair in range(0, ROWS, 2):
+        signs = [rnd.choice([0x0000, 0x8000]) for _ in range(2)]
+        for which in (0, 0, 1, 0, 1, 1):
+            row = pair + which
+            dest = ar.bf16(dest_scores[row]).fraction()
+            source = bf16_of(float(-dest) + rnd.uniform(0.45, 0.55))
+            lanes = [0x3FC0 | rnd.getrandbits(6) | signs[which] for _ in range(LANES)]
+            batch.add_inject(VIRTUAL[0], lanes, source, row)
     batches.append(batch)
     return batches
 

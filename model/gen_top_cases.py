@@ -427,16 +427,31 @@ def case_errors(rnd):
     batch.add_sources(sources)
     batch.close()
     case.add(batch)
+
+    # batch 3 opens with an edge beat of that last source, whose first six slots are bad, so
+    # the record copy takes the good edges of the second group
+    dests = uniform_dests(rnd, 600)
+    batch = Batch(rnd)
+    batch.add_scores(dests)
+    carried = Source(sources[-1].features, sources[-1].score,
+                     [784 + i for i in range(6)] + [edge_word(rnd, d) for d in dests[:4]])
+    batch.beats.append(edge_beat(rnd, carried.edges))
+    batch.sources.append(carried)
+    degrees = degrees_summing(rnd, len(dests) - 4, [4, 8, 14, 16])
+    batch.add_sources(sources_for(rnd, dests[4:], degrees))
+    batch.close()
+    case.add(batch)
     return case
 
 
-def special_sources(rnd):
-    """Sources and destination scores for the special cases of the arithmetic."""
+def special_sources(rnd, tile):
+    """Sources and destination scores for the special cases of the arithmetic, all in one
+    tile. The special feature lists are sent in every rotation, so each lane sees each value."""
     pinf, ninf, nan = 0x7F80, 0xFF80, 0x7FC1
     plain = [bf16_of(1.0)] * LANES
     scores = {}
     sources = []
-    free = list(range(DESTS))
+    free = list(range(tile * ROWS, (tile + 1) * ROWS))
     rnd.shuffle(free)
 
     def dest_with(score):
@@ -446,6 +461,9 @@ def special_sources(rnd):
 
     def add(features, score, dests):
         sources.append(Source(list(features), score, [edge_word(rnd, d) for d in dests]))
+
+    def rotations(features):
+        return [features[r:] + features[:r] for r in range(LANES)]
 
     # large totals: logit 88 gives a weight near 1.65e38, whose reciprocal is below FP32's range
     for count in (1, 2):
@@ -470,6 +488,8 @@ def special_sources(rnd):
     add(plain, bf16_of(1.0), [d])
     d = dest_with(bf16_of(0.5))
     add(plain, 0xFFC0, [d])
+    d = dest_with(bf16_of(-1.5))
+    add(plain, 0x7F81, [d])
     d = dest_with(pinf)
     add(plain, ninf, [d])
     d = dest_with(pinf)
@@ -478,17 +498,22 @@ def special_sources(rnd):
     add([bf16_of(2.0)] * LANES, 0x8012, [d, d, d])
 
     # special features: NaN, infinities, subnormal and signed zero lanes
-    d = dest_with(bf16_of(0.25))
-    add([nan, pinf, ninf, 0x0040, 0x8000, bf16_of(3.3e38), bf16_of(-3.3e38), bf16_of(7.0)],
-        bf16_of(0.5), [d])
-    add([bf16_of(1.0), ninf, bf16_of(1.0), 0x8040, 0x8000, bf16_of(3.3e38), bf16_of(-3.3e38),
-         bf16_of(-7.0)], bf16_of(0.5), [d])
+    first = [nan, pinf, ninf, 0x0040, 0x8000, bf16_of(3.3e38), bf16_of(-3.3e38), bf16_of(7.0)]
+    second = [bf16_of(1.0), ninf, bf16_of(1.0), 0x8040, 0x8000, bf16_of(3.3e38),
+              bf16_of(-3.3e38), bf16_of(-7.0)]
+    for features_a, features_b in zip(rotations(first), rotations(second)):
+        d = dest_with(bf16_of(0.25))
+        add(features_a, bf16_of(0.5), [d])
+        add(features_b, bf16_of(0.5), [d])
 
     # back-to-back updates to one destination after its sum has become infinite or NaN
-    d = dest_with(bf16_of(0.25))
-    add([nan, pinf, ninf, bf16_of(3.3e38), bf16_of(-3.3e38), bf16_of(1.0), bf16_of(2.0),
-         bf16_of(-1.0)], bf16_of(0.5), [d] * 4)
-    add([bf16_of(1.0)] * 5 + [ninf, bf16_of(1.0), bf16_of(1.0)], bf16_of(0.5), [d] * 3)
+    first = [nan, pinf, ninf, bf16_of(3.3e38), bf16_of(-3.3e38), bf16_of(1.0), bf16_of(2.0),
+             bf16_of(-1.0)]
+    second = [bf16_of(1.0)] * 5 + [ninf, bf16_of(1.0), bf16_of(1.0)]
+    for features_a, features_b in zip(rotations(first), rotations(second)):
+        d = dest_with(bf16_of(0.25))
+        add(features_a, bf16_of(0.5), [d] * 4)
+        add(features_b, bf16_of(0.5), [d] * 3)
 
     # weights near 2^20 on cancelling tiny features: results below 2^-126 flush to zero
     tiny = 2.0 ** -126
@@ -515,7 +540,12 @@ def case_special(rnd):
     case = Case("special")
 
     batch = Batch(rnd)
-    scores, sources = special_sources(rnd)
+    scores = {}
+    sources = []
+    for tile in range(DESTS // ROWS):
+        tile_scores, tile_sources = special_sources(rnd, tile)
+        scores.update(tile_scores)
+        sources.extend(tile_sources)
     filler = uniform_dests(rnd, 600)
     filler = [d for d in filler if d not in scores]
     batch.add_scores(filler)
@@ -585,6 +615,13 @@ def case_reset_core(rnd):
     case.add(batch_of(2000), slope=slope_after, writes=(slope_after, NONE))
     case.add(batch_of(2000), checked=False)
     case.add(batch_of(2000), slope=SLOPE_RESET)
+
+    # a source beat alone, with three good edges and a bad one, whose batch never ends
+    lone = Batch(rnd)
+    source = Source([rand_feature(rnd) for _ in range(LANES)], rand_score(rnd, -3.0, 1.0),
+                    [edge_word(rnd, d) for d in uniform_dests(rnd, 3)] + [DESTS + 5])
+    lone.beats.append(source_beat(rnd, source, source.edges))
+    case.add(lone, checked=False)
     return case
 
 

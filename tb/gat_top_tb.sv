@@ -15,6 +15,7 @@ module gat_top_tb;
   localparam int CLEAR_CYCLES = 128;      // macro clear after a core reset
   localparam int RESET_GRACE  = 3;        // clock edges for a falling reset pin to reach the ports
   localparam int MAX_ERRORS   = 20;
+  localparam int IDLE_RESETS  = 40;       // core resets from idle in the reset_core run
   localparam real HCLK_PERIOD = 1.25;
 
   // REGISTER MAP
@@ -1211,6 +1212,8 @@ module gat_top_tb;
   // CORE RESET IN MID-TRAFFIC
   task automatic run_reset_core();
     logic [31:0] scratch_value;
+    logic [31:0] status_before;
+    logic        resp;
     int          id;
     int          base;
     real         fall_ns;
@@ -1271,6 +1274,28 @@ module gat_top_tb;
     read_check(REG_SLOPE, slope_of(1, 0), 32'hffff_ffff, "SLOPE after core resets");
     read_check(REG_SCRATCH, scratch_value, 32'hffff_ffff, "SCRATCH after core resets");
     check_counters("after the core resets");
+
+    // The copies keep their last values through a core reset. Each reset falls at a random
+    // point of the status handshake, once the counts of a lone source beat have settled.
+    for (int i = 0; i < IDLE_RESETS; i++) begin
+      play(batch_count - 1);
+      wait_played();
+      hclk_cycles(40 + random_below(RNG_RESET, 24));
+      ahb_read(REG_STATUS, status_before, resp);
+      delay_fraction(RNG_RESET, clk_period);
+      core_reset_begin();
+      fall_ns = $realtime;
+      hclk_cycles(6 + random_below(RNG_RESET, 4));
+      read_check(REG_EDGES, 32'(model_edges), 32'hffff_ffff, "EDGES in a core reset");
+      read_check(REG_BAD_EDGES, 32'(model_bad_edges), 32'hffff_ffff, "BAD_EDGES in a core reset");
+      read_check(REG_BAD_BEATS, 32'(model_bad_beats), 32'hffff_ffff, "BAD_BEATS in a core reset");
+      read_check(REG_STATUS, {27'd0, 1'b0, status_before[3], model_sticky, 2'b01}, 32'h0000_001f,
+                 "STATUS in a core reset");
+      hold_reset_until(fall_ns + reset_min_ns);
+      core_reset_end();
+      wait_in_ready("after a core reset from idle");
+    end
+    check_counters("after the core resets from idle");
   endtask
 
   // FABRIC RESET IN MID-TRAFFIC
