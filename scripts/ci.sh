@@ -36,7 +36,7 @@ judge() {
 
 # FUNCTION
 step tile-function judge signoff/gat_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$LOGS/gat_tile.function"
-step top-function judge signoff/gat_top.toml --only lock,design,bench --out "$LOGS/gat_top.function"
+step top-function judge signoff/gat_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$LOGS/gat_top.function"
 
 # TILE FLOW
 # Synthesis, placement with scan stitched, the floorplan check and early

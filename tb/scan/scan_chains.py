@@ -207,7 +207,9 @@ class Tracer:
                 net = pins["D"][0]
             elif re.match(r"^(BUF|HB)", cell):
                 net = pins["A"][0]
-            elif cell.startswith("INV"):
+            elif cell.startswith("INV") or cell.startswith("CKINV"):
+                # Repair may use any inverter on a long scan wire, the
+                # clock-tree inverters (CKINVDC) among them.
                 inverted ^= 1
                 net = pins["A"][0]
             else:
