@@ -724,8 +724,8 @@ lower row is mirrored (MX) with its ports facing up. Pins:
   between ``u_tile_0`` and ``u_tile_1``.
 
 The spine was first 50.22 um, for the 1,150 wires that the plan counted at
-its busiest cut. Global routing of the top (run top-route-1 in the table of
-runs) overflowed between the tile columns, where the dealer's buses to four
+its busiest cut. Global routing of the top (run top-route-3 in *First clock
+trees, routes and sign-off runs*) overflowed between the tile columns, where the dealer's buses to four
 tiles, the crossbar buses of the two outer tiles and the result buses of the
 western tiles pass together, about 1,660 wires; at 64.8 um it routes. The
 register block is held by a placement region 40 um wide in the upper
@@ -737,3 +737,47 @@ through their pins and the tiles' port groups.
 
 Tiles own M1 to M6 and their supply straps end on M6. The top routes signals
 up to M7, and M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+The tile: M1 and M2 rails, M5 straps of 0.12 um at a 2.7 um pitch, M6
+straps of 0.288 um at 5.4 um, each M6 strap a block pin; over each SRAM a
+grid of its own ties the macro's M4 bars by M5 straps at 1.35 um to the M6
+straps. At 5.4 um of M5 pitch and 2.7 um over the SRAMs the tile's static
+drop was 1.02% and 1.11% (run tile-signoff-1), and 0.707% and 0.718% with
+the denser M5 alone (run tile-signoff-2), against its share of 0.7%.
+
+The top: rails and M5 to M7 straps in the spine and channels, M7 straps
+across the tiles onto their M6 pins, and an M8 and M9 mesh over the whole
+die, fed from bumps on M9.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that records the first whole sign-off run
+of both levels (runs/signoff.csv). Later RTL changes need a reason from a
+report, a review or a failing test, named in their commit. The last changes
+before the freeze were the register block's handling of transfers during the
+fabric reset (the top bench's ``reset_fabric`` run) and the issue unit's
+payload registers, which take their grant-dependent enable at the flops
+instead of through clock gates (run tile-cts-1, 58 ps of setup).
+
+What the freeze holds, and the figures that set it:
+
+============================  ================================================
+outline, tile                 155.520 x 103.140 um (2,880 sites by 382 rows);
+                              utilization by review finding R7 68.2% at the
+                              routed base (target at least 61%)
+outline, top                  487.296 x 271.080 um; channels 10.368 um, spine
+                              64.8 um (global route, run top-route-3)
+tile pins                     every port on M5 on the south (spine-facing)
+                              edge in the groups of section *Floorplan*; the
+                              lower row mirrored
+top pins                      ingress, ``clk``, ``rst_n`` and scan on M4
+                              west; egress on M4 east; AHB-Lite, ``hclk`` and
+                              ``hrst_n`` on M7 north
+tile port budgets             section *Tile port budgets* (``xbar_grant``
+                              500/382 ps from run tile-signoff-2)
+clock trees                   section *Clock trees*
+============================  ================================================

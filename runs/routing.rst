@@ -112,3 +112,17 @@ the only misses left were the functional-mode paths from ``u_tile_5``'s last
 scan flops to the ``scan_out`` ports on the west edge, -74.7 ps against half
 a period outside. Fix: the scan pins keep a 100 ps outside share in
 functional mode (commit 30a6133).
+
+Both levels at commit 30a6133
+-----------------------------
+
+**tile-signoff-3** above is the tile of this commit. **top-route-7**: with
+those tile views, the top routes with 0 faults; flow setup -0.0 ps, hold
++9.2 ps. The buffers in front of the tiles' clock pins (one or two BUFx4
+each) put the tiles' mean register arrival 3 to 15 ps after the top's mean
+at the clock-tree stage (641.0 ps at SS). After routing, the top's own
+registers came out at 595.8 ps (extracted), while the tiles' pins kept
+their latency, so the tiles' registers now stand 14 to 35 ps after the
+top's mean against the mean insertion measured inside the tile (301.2 ps);
+the project's flat timing of the top with six tile netlists and their
+parasitics passes at SS and FF.

@@ -17,8 +17,26 @@ first synthesis      top    synthesis   +2 (est.)                               
 placement, b41a1f9   tile   placed      -42.66      -3,803.8   +18.9                        8,565 cells
 placement, first     top    placed      -69.64      -1,147.0                                
 placement, b41a1f9   top    placed      -18.73      -25.5      +30.4                        
+tile-cts-1           tile   clock tree  -58.3       -141.9     +6.2                         trial
+tile-route-1         tile   routed      -53.3 (gr)             +8.0      16     331         trial
+tile-route-2         tile   routed      -2.9        -17.5      +7.4      2      0           11,584, 72%
+top-route-1          top    global rt.                                   --     --          no pin access
+top-route-2          top    global rt.                                   2,946              register block in channel
+top-route-3          top    global rt.                                   13,076             spine 50.22 um
+top-route-4          top    global rt.                                   fail               14,531 buffers
+top-route-5          top    routed      -20.3       -63.8      +3.7      0      0           
+top-route-6          top    routed      -74.7       -221.5     +10.3     0      0           scan ports
+tile-signoff-2       tile   routed      -5.3 (so)              +9.9      0      0           t2 variant
+tile-signoff-3       tile   routed      +10.7       0          +9.1      0      0           30a6133
+top-route-7          top    routed      -0.0        0          +9.2      0      0           30a6133
 ===================  =====  ==========  ==========  =========  ========  =====  ==========  =================
 
+Routed rows give the flow's figures after the routed ECO, on its own
+extraction, except where "(so)" marks the sign-off command's and "(gr)"
+global-route estimates. Overflow counts tracks at the end of global routing.
+
 The records beside this table are *Unit trial: exponent, lane multiplier,
-accumulator and rounding*, *First synthesis of the tile and the top* and
-*Trial placement of the tile and the top*.
+accumulator and rounding*, *First synthesis of the tile and the top*,
+*Trial placement of the tile and the top* and *First clock trees, routes and
+sign-off runs*, with the pictures gat_tile_routed.png and gat_top_routed.png
+of the routed base layouts at commit 30a6133.

@@ -4,7 +4,7 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(DEF_FILE)
 
 # Cells, macros and pins only: the grid would hide the placement.
-save_image -resolution 0.1 \
+save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} \
