@@ -509,6 +509,21 @@ module gat_dealer
   assign deal_end     = dealt_end;
 
   // CHECKS
+  // Checks start once this module's reset has been low for eight edges in a
+  // row. The reset pipeline, seven flops from a pin to a tile's units, can
+  // power up holding shorter pulses, which leave other units and the history
+  // of $past random, while the minimum reset is 16 edges. The flags are bits
+  // with initializers, so they start at 0 from any random state, and
+  // synthesis warns of the start value and drops them as unread. A time limit
+  // could not follow the reset, and a sequence cannot remember it.
+  bit [7:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    reset_seen    <= reset_seen || reset_history == '1;
+  end
+
   logic [TILES-1:0] credit_fault;
 
   always_comb begin
@@ -517,14 +532,14 @@ module gat_dealer
                         || score_credits[t] > SCORE_CREDITS;
   end
 
-  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     credit_fault == '0);
-  one_tile_or_all: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_tile_or_all: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (deal & (deal - 1'b1)) == '0 || (deal == '1 && deal_kind == KIND_END));
-  record_has_edge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  record_has_edge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !deal_record || deal_data[15+144] == 1'b0 || deal_data[15+160] == 1'b0 || deal_data[15+176] == 1'b0
                     || deal_data[15+192] == 1'b0 || deal_data[15+208] == 1'b0 || deal_data[15+224] == 1'b0);
-  take_needs_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  take_needs_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !beat_take || beat_valid);
 
 endmodule

@@ -70,10 +70,26 @@ module gat_dst_input
     end
   end
 
+  // CHECKS
+  // Checks start once this module's reset has been low for eight edges in a
+  // row. The reset pipeline, seven flops from a pin to a tile's units, can
+  // power up holding shorter pulses, which leave other units and the history
+  // of $past random, while the minimum reset is 16 edges. The flags are bits
+  // with initializers, so they start at 0 from any random state, and
+  // synthesis warns of the start value and drops them as unread. A time limit
+  // could not follow the reset, and a sequence cannot remember it.
+  bit [7:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    reset_seen    <= reset_seen || reset_history == '1;
+  end
+
   // The crossbar sends only against credits, so a full buffer never takes
   // another entry.
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       assert (!(port_valid && count == 4'd8 && !pop))
         else $error("input buffer overflow");
   end

@@ -275,6 +275,21 @@ module gat_dst_side
   assign watch_start = xbar_in_valid && !xbar_in_data[pl_end_bit(LANES)] && state == STATE_RUN
                     && input_empty && pipe_empty && !watch_active;
 
+  // Checks start once this module's reset has been low for eight edges in a
+  // row. The reset pipeline, seven flops from a pin to a tile's units, can
+  // power up holding shorter pulses, which leave other units and the history
+  // of $past random, while the minimum reset is 16 edges. The flags are bits
+  // with initializers, so they start at 0 from any random state, and
+  // synthesis warns of the start value and drops them as unread. A time limit
+  // could not follow the reset, and a sequence cannot remember it.
+  bit [7:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    reset_seen    <= reset_seen || reset_history == '1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       watch_active <= 1'b0;
@@ -284,7 +299,7 @@ module gat_dst_side
         if (write_valid && sum_waddr == watch_row)
           watch_active <= 1'b0;
         else
-          assert (watch_age < 4'd14)
+          assert (!reset_seen || watch_age < 4'd14)
             else $error("update to row %0d not written 14 cycles after the port", watch_row);
       end
       if (watch_start) begin

@@ -139,12 +139,28 @@ module gat_egress
   assign result_sent = send;
 
   // CHECKS
-  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start once this module's reset has been low for eight edges in a
+  // row. The reset pipeline, seven flops from a pin to a tile's units, can
+  // power up holding shorter pulses, which leave other units and the history
+  // of $past random, while the minimum reset is 16 edges. The flags are bits
+  // with initializers, so they start at 0 from any random state, and
+  // synthesis warns of the start value and drops them as unread. A time limit
+  // could not follow the reset, and a sequence cannot remember it.
+  bit [7:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    reset_seen    <= reset_seen || reset_history == '1;
+  end
+
+  credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     taken <= 5'(DEPTH));
-  queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !arrive || queued != 5'(DEPTH));
-  current_tile_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  current_tile_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (res_valid & ~current) == '0);
-  valid_in_reset: assert property (@(posedge clk) $past(rst_n) !== 1'b0 || !out_valid);
+  valid_in_reset: assert property (@(posedge clk) disable iff (!reset_seen)
+    $past(rst_n) !== 1'b0 || !out_valid);
 
 endmodule

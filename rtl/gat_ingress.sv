@@ -58,8 +58,24 @@ module gat_ingress
   assign beat_data  = head_data;
 
   // CHECKS
-  ready_in_reset: assert property (@(posedge clk) $past(rst_n) !== 1'b0 || !in_ready);
-  no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start once this module's reset has been low for eight edges in a
+  // row. The reset pipeline, seven flops from a pin to a tile's units, can
+  // power up holding shorter pulses, which leave other units and the history
+  // of $past random, while the minimum reset is 16 edges. The flags are bits
+  // with initializers, so they start at 0 from any random state, and
+  // synthesis warns of the start value and drops them as unread. A time limit
+  // could not follow the reset, and a sequence cannot remember it.
+  bit [7:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    reset_seen    <= reset_seen || reset_history == '1;
+  end
+
+  ready_in_reset: assert property (@(posedge clk) disable iff (!reset_seen)
+    $past(rst_n) !== 1'b0 || !in_ready);
+  no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(skid_valid && !take && accept));
 
 endmodule

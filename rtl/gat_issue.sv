@@ -256,11 +256,26 @@ module gat_issue
                 && !replay_valid;
 
   // CHECKS
+  // Checks start once this module's reset has been low for eight edges in a
+  // row. The reset pipeline, seven flops from a pin to a tile's units, can
+  // power up holding shorter pulses, which leave other units and the history
+  // of $past random, while the minimum reset is 16 edges. The flags are bits
+  // with initializers, so they start at 0 from any random state, and
+  // synthesis warns of the start value and drops them as unread. A time limit
+  // could not follow the reset, and a sequence cannot remember it.
+  bit [7:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    reset_seen    <= reset_seen || reset_history == '1;
+  end
+
   // A request refused in cycle x comes back unchanged in x+2. It comes back
   // in x+3 when the request of x+1 went to the same tile, or when the request
   // of x followed a refused one to the same tile, and then the pair keeps its
   // order with nothing for that tile in between.
-  replay_unchanged: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  replay_unchanged: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (!($past(req_valid, 2) && !$past(grant, 1)
        && !($past(req_valid, 1) && $past(req_dest, 1) == $past(req_dest, 2))
        && !($past(req_valid, 3) && !$past(grant, 2) && $past(req_dest, 3) == $past(req_dest, 2)))
@@ -269,19 +284,19 @@ module gat_issue
           && (($past(req_valid, 2) && $past(req_dest, 2) == $past(req_dest, 3))
               || ($past(req_valid, 4) && !$past(grant, 3) && $past(req_dest, 4) == $past(req_dest, 3))))
         || (req_valid && req_dest == $past(req_dest, 3) && req_data == $past(req_data, 3))));
-  refused_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  refused_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !($past(req_valid, 4) && !$past(grant, 3) && $past(req_valid, 3)
       && $past(req_dest, 3) == $past(req_dest, 4))
     || (!($past(req_valid, 2) && $past(req_dest, 2) == $past(req_dest, 4))
         && $past(req_valid, 1) && $past(req_data, 1) == $past(req_data, 4)
         && req_valid && req_data == $past(req_data, 3)));
-  grant_for_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  grant_for_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !grant || last_valid);
-  same_dest_refused: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  same_dest_refused: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(replay_valid && last_valid && grant));
-  go_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  go_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !batch_go || idle);
-  dest_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  dest_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !req_valid || req_dest < 3'(TILES));
 
 endmodule

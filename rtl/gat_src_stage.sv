@@ -270,11 +270,26 @@ module gat_src_stage
   end
 
   // CHECKS
+  // Checks start once this module's reset has been low for eight edges in a
+  // row. The reset pipeline, seven flops from a pin to a tile's units, can
+  // power up holding shorter pulses, which leave other units and the history
+  // of $past random, while the minimum reset is 16 edges. The flags are bits
+  // with initializers, so they start at 0 from any random state, and
+  // synthesis warns of the start value and drops them as unread. A time limit
+  // could not follow the reset, and a sequence cannot remember it.
+  bit [7:0] reset_history = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    reset_seen    <= reset_seen || reset_history == '1;
+  end
+
   // The dealer holds four beat credits, and every record brings at least one
   // good edge before the next record or end beat.
-  staging_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  staging_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !beat_valid || count < 3'(ENTRIES));
-  record_has_edge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  record_has_edge: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(head_end || rec_take) || !start_pending);
 
 endmodule
