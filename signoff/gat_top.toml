@@ -1,4 +1,4 @@
-include = "signoff/gat_top.limits.toml"
+include = ["signoff/gat_top.limits.toml", "signoff/gat_top_sources.toml"]
 name = "gat_top-$variant"
 design = "designs/gat_top.json"
 
@@ -50,9 +50,9 @@ reason = "the slave treats IDLE like BUSY and NONSEQ like SEQ, so only htrans[1]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in, and chains stitched through the tiles with lockup latches, after placement"
+reason = "scan flops are swapped in, and chains stitched through the tiles with lockup latches in front of each tile's scan inputs, after placement"
 
 # Lockup latches, added where each of the four chains through the tiles
 # enters a tile.
@@ -123,5 +123,5 @@ reason = "handshake toggles and each side's view of the other side's reset, each
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.write_target", "u_regs.write_data", "u_regs_core.held_*"]
+from = ["u_regs.write_control", "u_regs.write_data", "u_regs_core.held_*"]
 reason = "held words, stable from their toggle until the acknowledge returns and sampled once the synchronized toggle moves"
