@@ -157,27 +157,135 @@ Static IR drop of both levels
 -----------------------------
 
 The drops add, because the top feeds the tiles' supply pins. Each level's
-latest placed database is analyzed in OpenROAD at the typical corner:
+latest placed database is analyzed by the router's power-grid analysis at
+the typical corner. Sheet resistances are those that the database holds,
+the platform's values, and M8 and M9 take the extraction rules' values
+(0.336 and 0.356 ohm a square).
 
-* Cells draw the power that the timer gives at its default switching
-  activity, and every register file draws 1.5 mW.
-* The tile is fed over its M6 straps, which are its supply pins.
-* At the top, each tile draws the total of the tile's own analysis, and the
-  grid is fed from bumps on M9. Each rail has its own square grid at 45 um,
-  the largest pitch that *lamone-gat design review* allows (finding R12),
-  with VSS offset from VDD by half a pitch each way. Each bump centre sits
-  on the nearest M9 strap of its rail.
-  The bump size is not stated yet, so the check takes a 16 um pad. With 2 um pads the
-  top's drop on the placed layout rose from 2.29% to 3.08% on VDD and from
-  3.71% to 5.60% on VSS.
-* M8 and M9 have no resistance in the platform's values, so they take the
-  extraction rules' 8.4e-3 and 8.9e-3.
+Power comes from the workload:
+
+* Every cell draws the total that sign-off's power run of its level gives
+  it, read from that run's ``power/instances.tsv``. ``IR_TILE_POWER`` and
+  ``IR_TOP_POWER`` name the files, by default those of the whole sign-off
+  runs in ``build/signoff/gat_tile-VARIANT/`` and
+  ``build/signoff/gat_top-VARIANT/``. A missing file fails the check, and
+  so does a placed cell without a row or a row without a placed cell, which
+  keeps out a run of another layout.
+* Every register file draws 1.5 mW, the figure that the specification takes
+  for static drop, in place of its Liberty power.
+* At the top, each tile draws the total of the tile's own analysis.
+* ``IR_DEFAULT_ACTIVITY=1`` takes the timer's default switching activity
+  in place of the power runs. Each level's report and the verdict line then
+  say so.
+
+Note that sign-off adds its 1.5 mW to each register file's Liberty power
+(6.06 mW in the tile's workload run). Its tile therefore draws 93.31 mW where
+this check's draws 38.78 mW, and each tile at sign-off's top draws the same
+93.31 mW.
+
+The tile is fed over its M6 straps, which are its supply pins. The top is
+fed at the bump plan in ``signoff/gat_top_sources.toml``, which the top's
+sign-off configuration includes as its ``[power]`` sources, so both read
+the same points. ``make bump-plan`` writes the file with
+``scripts/bump_plan.py`` from the top's floorplan DEF:
+
+* VDD and VSS bumps on M9, each rail on a square grid at 45 um, the largest
+  pitch that *lamone-gat design review* allows (finding R12), with VSS
+  offset from VDD by half a pitch both ways.
+* The pad size is not stated yet, so 16 um pads are taken.
+* Each pad is centred on the nearest M9 strap of its rail, and feeds that
+  strap at points 2 um apart along the 16 um under the pad. That gives 66
+  bumps and 594 points on each rail.
+
+The check writes the plan again from the DEF and fails when the committed
+file differs in anything but its comments, or when a point lies on no strap
+of its rail. Each point becomes a source 0.1 um wide. Fed so, the top read
+2.80% and 3.42% at the default activity, against 2.79% and 3.39% fed over
+whole 16 um squares and 3.92% and 5.59% fed at one point a bump (routed base
+layouts, tiles at 138.80 mW).
 
 The worst drop of each rail is read from the analysis' own file of pin
 voltages. The check passes when the tile's and the top's worst drops add up
 to no more than the sum of the levels' shares in their limits files (0.7%
-and 2.3%) on each rail. ``BAD=1`` feeds the top from bumps at four times the
-pitch.
+and 2.3%) on each rail. ``BAD=1`` feeds the top from a plan at four times
+the pitch (180 um).
+
+These figures come from the routed base layouts at commit ``82d292d``, the
+tile's whole sign-off run (SIGNOFF PASS) and the top's run of
+``signoff run signoff/gat_top.toml --only power,ir``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - run
+     - power
+     - tile VDD / VSS
+     - top VDD / VSS
+   * - ``ir-total``, workload
+     - tile 38.78 mW, top 249.70 mW
+     - 0.59% / 0.60%
+     - 0.78% / 0.95%
+   * - ``ir-total``, ``IR_DEFAULT_ACTIVITY=1``
+     - tile 138.80 mW, top 876.50 mW
+     - 2.24% / 2.17%
+     - 2.80% / 3.42%
+   * - sign-off, tile and top
+     - tile 93.31 mW, top 576.87 mW
+     - 0.49% / 0.58%
+     - 3.14% / 2.22%
+
+The check sums 1.37% on VDD and 1.55% on VSS with the workload and passes.
+Sign-off's top alone misses its 2.3% on VDD, so the two do not agree, for two
+reasons:
+
+* The register files' power, as above.
+* The analyses differ at equal power. With sign-off's register-file power
+  and 0.401 ohm a square on M8 and M9, this check reads 0.62% and 0.85% on
+  the tile (sign-off 0.49% and 0.58%) and 2.09% and 2.56% on the top
+  (sign-off 3.14% and 2.22%). The router's analysis warns that it takes
+  metal inside a tile's pins as joined to the nearest pin metal (PSM-9101),
+  which may account for part of the top's difference. Neither figure stands
+  in for the other.
+
+The top's drop in sign-off comes mostly from the M8 and M9 mesh between the
+bumps. Sign-off runs with other bump plans, and with the M8 and M9 straps
+widened from 1.6 to 3.2 um in a copy of the routed DEF (the added metal
+abuts each strap, vias unchanged), gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - top grid and bump pitch
+     - VDD
+     - VSS
+     - note
+   * - 1.6 um straps, 45 um
+     - 3.14%
+     - 2.22%
+     - the plan, worst in ``u_tile_2``
+   * - 1.6 um straps, 40 um
+     - 2.40%
+     - 2.37%
+     -
+   * - 1.6 um straps, 36 um
+     - 2.17%
+     - 2.48%
+     - VSS loses a row and a column at the die's edges
+   * - 3.2 um straps, 45 um
+     - 2.23%
+     - 1.60%
+     -
+   * - 3.2 um straps, 40 um
+     - 1.99%
+     - 1.66%
+     -
+
+A finer bump pitch alone does not bring both rails under 2.3%. M8 allows
+at most 2.0 um of width, so the same metal there would be 1.6 um straps
+every 5.4 um on each rail, VDD and VSS alternating 2.7 um apart (1.1 um
+spacing), which also adds cuts between M7, M8 and M9.
 
 First runs
 ----------
@@ -245,10 +353,15 @@ Every check was also run with ``BAD=1``, and each failed:
 A copy of the specification with a 500 ps budget let the clock check of the
 trial tree pass, which shows the budget being read.
 
-The routed tile of flow variant r1 (``6_final`` with its extracted SPEF
-and views written from it) and the top of the same variant at its clock
-tree (``4_cts``) came next. The top's wires are still estimates from the
-placement.
+Results on the routed base layouts
+----------------------------------
+
+``make project-checks`` ran at commit ``82d292d`` on the base revision
+routed to GDS at both levels: each level's final netlist, ``6_final``
+database and extracted SPEF, and the tile's views written from it. The IR
+check read the tile's power from its whole sign-off run (SIGNOFF PASS) and
+the top's from ``signoff run signoff/gat_top.toml --only power,ir``, since
+the top had no whole run yet.
 
 .. list-table::
    :header-rows: 1
@@ -261,59 +374,75 @@ placement.
    * - xcheck-tile
      - final tile netlist: 2530 cycles, none with an unknown output
      - PASS
-     - 2 s
+     - 3 s
    * - xcheck-top
-     - synthesized and placed top with six final tiles: 2186 ``clk`` and
-       1590 ``hclk`` cycles, none with an unknown output
+     - final top with six final tiles: 2186 ``clk`` and 1590 ``hclk``
+       cycles, none with an unknown output
      - PASS
      - 3 s
    * - flat-timing
-     - SS: setup -168.67 ps on the functional paths from the tiles' last
-       scan flops to ``scan_out``, -19.94 ps from the top's lockup latches
-       into the tiles, hold -53.22 ps. FF: hold -17.46 ps. Worst hold across
-       a boundary 12.98 ps (FF, ``xbar_req_data`` into the spine).
-     - FAIL
+     - SS: setup 0.00 ps on the paths out of a tile into the top's lockup
+       latches, which borrow, and 118.84 ps on the worst functional path
+       into a tile (crossbar into ``u_tile_3``), hold 22.58 ps. FF: setup
+       137.74 ps, hold 9.08 ps, worst hold across a boundary 51.20 ps
+       (crossbar into ``u_tile_1``).
+     - PASS
      - 29 s
    * - clock-check-tile
-     - SS: insertion 289 to 424 ps, mean 311, latest 454, skew 135 ps. FF:
-       155 to 219 ps, mean 164. No budget stated. Utilization 69.1%, SLVT
-       20.8%.
-     - FAIL
-     - 9 s
-   * - clock-check-top
-     - tree of ``4_cts`` at SS: ``clk`` 693 to 723 ps, mean 699, skew
-       30 ps. Tile clock pins 296 to 317 ps, so the tiles' registers come
-       62 to 82 ps before the top's mean (28 to 51 ps at FF). No budget
-       stated. SLVT 7.6%.
-     - FAIL
-     - 7 s
-   * - port-budgets
-     - tile tree 219.56 to 422.34 ps at SS, midpoint 320.95. SS: worst setup
-       slack 0.49 ps (``xbar_grant``), worst hold 63.76 ps. FF: worst hold
-       28.62 ps (``res_data``).
+     - SS: insertion 288.30 to 323.30 ps, mean 305.77, latest 350.65 against
+       the 480 ps budget, skew 35.00 ps. FF: 150.27 to 174.77 ps, latest
+       188.81. Utilization 68.2%, SLVT 24.8%.
      - PASS
-     - 2 s
+     - 11 s
+   * - clock-check-top
+     - SS: ``clk`` 582.23 to 609.32 ps, mean 595.76, latest 649.42 against
+       the 700 ps budget, skew 27.09 ps; ``hclk`` latest 188.68 ps. The
+       tiles' registers come 29.25 to 49.80 ps after the top's mean (10.17
+       to 19.87 ps at FF). SLVT 6.4%.
+     - PASS
+     - 10 s
+   * - port-budgets
+     - tile tree 256.63 to 375.33 ps at SS, midpoint 315.98. SS: worst
+       setup slack 36.97 ps (``xbar_in_valid``), worst hold 63.00 ps
+       (``src_level``). FF: worst setup 148.77 ps, worst hold 30.93 ps
+       (``src_level``).
+     - PASS
+     - 3 s
    * - ir-total
-     - tile 5.86% on VDD and 5.92% on VSS at 134.8 mW, top 2.71% and
-       3.29%, sums 8.57% and 9.20%
-     - FAIL
-     - 7 s
+     - tile 0.59% on VDD and 0.60% on VSS at 38.78 mW, top 0.78% and 0.95%
+       at 249.70 mW, sums 1.37% and 1.55%, by the workload
+     - PASS
+     - 8 s
 
-The clock check of the r1 tile was run with the base targets of the
-floorplan check, whose table knows only the base and final revisions.
+Every check was also run with ``BAD=1``, and each failed:
+
+* the tile bench saw ``tile_idle`` unknown in every cycle, and the top bench
+  ``in_ready``,
+* flat timing at 600 ps gave -297.39 ps of setup slack at SS and
+  -91.50 ps at FF,
+* the clock checks found 350.65 ps (tile) and 649.42 ps (top) over a 1 ps
+  budget,
+* 429 port sides missed an 880 ps input budget at each corner,
+* the bump plan at 180 um gave sums of 7.86% on VDD and 26.75% on VSS.
+
+The IR check also failed on the tile's power file given for the top (158,945
+cells without a row), on a plan file with one point moved off its strap
+(both as a stale plan and, fed directly, as a point on no strap), and
+without the power files.
 
 What these runs leave open:
 
-* In both tile runs the worst drop lies in one spot, near (40.4, 27.8) um,
-  where some 290 cells of about 0.1 mW each crowd between two M5 straps.
-  The default activity grows along arithmetic there, so the spot waits for
-  the workload's activity before it says anything about the grid.
-* No run yet had the top routed, so flat timing cannot pass yet.
-* The top's tree of r1 does not line the tiles' registers up with its own,
-  as the port budgets assume. The tiles come 62 to 82 ps early at SS, about
-  the distance from the view's minimum clock tree path to its midpoint.
-* The midpoint of the view's tree stood 10.19 ps above the layout's mean at
-  SS (320.95 against 310.76 ps) and 5.59 ps at FF. The port-budget check
-  therefore takes the tile's clock that much early. It judges inputs' setup
-  and outputs' hold that much too strictly, and outputs' setup and inputs'
-  hold that much too leniently.
+* Sign-off's top misses its IR share on VDD (3.14% against 2.3%), while this
+  check's sum passes. See *Static IR drop of both levels* for the causes and
+  the grid trials.
+* Sign-off's power and IR figures count the register files' Liberty power,
+  which comes from a typical view of a stand-in macro, so they are
+  estimates. This check's figures take the specification's 1.5 mW instead.
+* The midpoint of the tile view's tree stands 10.21 ps above the layout's
+  mean at SS (315.98 against 305.77 ps) and 1.39 ps at FF. The port-budget
+  check therefore takes the tile's clock that much early. It judges inputs'
+  setup and outputs' hold that much too strictly, and outputs' setup and
+  inputs' hold that much too leniently.
+* The top's tree brings the tiles' registers 29 to 50 ps after its own mean
+  at SS, where the port budgets assume them lined up. Flat timing passes
+  with that offset.

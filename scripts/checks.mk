@@ -133,7 +133,8 @@ define clock_check
 @[ -n "$(2)" ] || { echo "CLOCK CHECK FAIL ($(1)): no clock-tree database in $(if $(filter gat_tile,$(1)),$(CHECK_TILE_VIEWS),$(CHECK_TOP_VIEWS))"; exit 1; }
 @spec=$(SPEC); \
 if [ "$(BAD)" = 1 ]; then \
-  sed -e '/^Tile port budgets$$/i The clock insertion delay budget of the $(if $(filter gat_tile,$(1)),tile,top) is 1 ps.\n' $(SPEC) > $(CHECKS)/clock/bad_spec.rst; \
+  perl -0pe 's/(insertion delay is\s+budgeted at\s+)[0-9.]+(\s+ps)/$${1}1$$2/g' $(SPEC) > $(CHECKS)/clock/bad_spec.rst; \
+  ! cmp -s $(SPEC) $(CHECKS)/clock/bad_spec.rst || { echo "CLOCK CHECK FAIL ($(1)): BAD=1 found no insertion budget to damage"; exit 1; }; \
   spec=$(CHECKS)/clock/bad_spec.rst; fi; \
 failed=0; for corner in slow fast; do \
   case $$corner in slow) liberty="$(call corner_liberty,SS)";; fast) liberty="$(call corner_liberty,FF)";; esac; \
@@ -176,31 +177,55 @@ port-budgets:
 	done; exit $$failed
 
 # STATIC IR DROP OF BOTH LEVELS
-# The limit on the sum is the two levels' shares in their limits files. The
-# top is fed from bumps at the largest pitch that the plan allows each rail.
-# Their size is not stated yet, so a 16 um pad is taken.
+# The limit on the sum is the two levels' shares in their limits files.
+# Cells draw the power of sign-off's power run of their level (IR_TILE_POWER,
+# IR_TOP_POWER), and IR_DEFAULT_ACTIVITY=1 takes the timer's default
+# activity in its place. The top is fed at the bump plan that sign-off
+# reads, which must be the one that the generator gives for the layout.
 IR_TILE_LAYOUT = $(call latest_result,$(CHECK_TILE_VIEWS),$(PLACED_STAGES))
 IR_TOP_LAYOUT = $(call latest_result,$(CHECK_TOP_VIEWS),$(PLACED_STAGES))
-IR_BUMP_PITCH ?= 45
-IR_BUMP_SIZE ?= 16
+IR_TILE_POWER ?= build/signoff/gat_tile-$(VARIANT)/power/instances.tsv
+IR_TOP_POWER ?= build/signoff/gat_top-$(VARIANT)/power/instances.tsv
+IR_DEFAULT_ACTIVITY ?= 0
 IR_LIMITS := signoff/gat_tile.limits.toml signoff/gat_top.limits.toml
 
-# $(call ir_level,LEVEL,LAYOUT,EXTRA_LIBERTY)
+# BUMP PLAN
+# VDD and VSS bumps on M9 with 16 um pads, each net on a 40 um square grid
+# and VSS offset by half a pitch. The grid's straps are fixed from the
+# floorplan on, so the plan is drawn from the floorplan's DEF.
+BUMP_PLAN := signoff/gat_top_sources.toml
+BUMP_PLAN_DEF = $(CHECK_TOP_VIEWS)/2_floorplan.def
+BUMP_PITCH := 40
+BUMP_PAD := 16
+bump_plan = python3 scripts/bump_plan.py --def $(BUMP_PLAN_DEF) --pitch $(1) --pad $(BUMP_PAD) --output $(2)
+
+.PHONY: bump-plan
+bump-plan:
+	$(call bump_plan,$(BUMP_PITCH),$(BUMP_PLAN))
+
+# $(call ir_level,LEVEL,LAYOUT,EXTRA_LIBERTY,POWER)
 define ir_level
 IR_LEVEL=$(1) IR_LAYOUT=$(2) IR_LIBERTY="$(call corner_liberty,TT) $(3)" IR_SDC=constraints/$(1)_func.sdc \
   IR_SPEF=$(call extracted_spef,$(2)) IR_WORK=$(CHECKS)/ir IR_RESULT=$(CHECKS)/ir/$(1).txt \
-  IR_TILE_RESULT=$(CHECKS)/ir/gat_tile.txt IR_BUMP_PITCH=$$pitch IR_BUMP_SIZE=$(IR_BUMP_SIZE) $(CHECK_RC_ENV) \
+  IR_POWER=$(4) IR_DEFAULT_ACTIVITY=$(IR_DEFAULT_ACTIVITY) IR_SOURCES=$$sources \
+  IR_TILE_RESULT=$(CHECKS)/ir/gat_tile.txt $(CHECK_RC_ENV) \
   $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/ir_drop.tcl > $(CHECKS)/ir/$(1).log 2>&1 \
   || { tail -5 $(CHECKS)/ir/$(1).log; exit 1; }; \
 sed -n '/^Static IR drop of/,$$p' $(CHECKS)/ir/$(1).log
 endef
 
+# BAD=1 feeds the top from a plan at four times the pitch.
 ir-total:
 	@mkdir -p $(CHECKS)/ir
 	@rm -f $(CHECKS)/ir/gat_tile.txt $(CHECKS)/ir/gat_top.txt
 	@[ -n "$(IR_TILE_LAYOUT)" ] && [ -n "$(IR_TOP_LAYOUT)" ] || { echo "IR DROP FAIL: no placed layout of both levels"; exit 1; }
-	@pitch=$(IR_BUMP_PITCH); [ "$(BAD)" = 1 ] && pitch=$$(( 4 * $(IR_BUMP_PITCH) )); \
-	$(call ir_level,gat_tile,$(IR_TILE_LAYOUT),); \
-	$(call ir_level,gat_top,$(IR_TOP_LAYOUT),$(CHECK_TILE_VIEWS)/gat_tile_typical.lib); \
+	@sources=$(BUMP_PLAN); \
+	$(call bump_plan,$(BUMP_PITCH),$(CHECKS)/ir/plan.toml) || { echo "IR DROP FAIL: no bump plan for $(BUMP_PLAN_DEF)"; exit 1; }; \
+	cmp -s <(grep -v '^#' $(CHECKS)/ir/plan.toml) <(grep -v '^#' $(BUMP_PLAN)) \
+	  || { echo "IR DROP FAIL: $(BUMP_PLAN) is not the plan for $(BUMP_PLAN_DEF) (make bump-plan writes it)"; exit 1; }; \
+	if [ "$(BAD)" = 1 ]; then \
+	  $(call bump_plan,$$(( 4 * $(BUMP_PITCH) )),$(CHECKS)/ir/bad_plan.toml) || exit 1; sources=$(CHECKS)/ir/bad_plan.toml; fi; \
+	$(call ir_level,gat_tile,$(IR_TILE_LAYOUT),,$(IR_TILE_POWER)); \
+	$(call ir_level,gat_top,$(IR_TOP_LAYOUT),$(CHECK_TILE_VIEWS)/gat_tile_typical.lib,$(IR_TOP_POWER)); \
 	IR_LEVEL=total IR_LIMITS="$(IR_LIMITS)" IR_TILE_RESULT=$(CHECKS)/ir/gat_tile.txt IR_TOP_RESULT=$(CHECKS)/ir/gat_top.txt \
 	  tclsh scripts/ir_drop.tcl
