@@ -50,7 +50,7 @@ reason = "the slave treats IDLE like BUSY and NONSEQ like SEQ, so only htrans[1]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in, and chains stitched through the tiles with lockup latches in front of each tile's scan inputs, after placement"
 
