@@ -40,69 +40,13 @@ if {$::clock_tree_built} {
 }
 
 
-# An obstruction on a pin's layer that overlaps the pin is the tile's own
-# wire of that pin's net. Left in, it reads as another net at the pin, and
-# the top's wires that end on the pin broke end-of-line keep-outs against
-# it (2,352 faults in the top's sign-off routing check, run top-signoff-1).
-# Such shapes are dropped from the abstract.
-proc lamone_drop_pin_wires {source target} {
-  set stream [open $source]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set pins {}
-  set in_obs 0
-  set layer ""
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obs 1
-    }
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-      set layer $name
-    }
-    if {!$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-      dict lappend pins $layer [list $x0 $y0 $x1 $y1]
-    }
-  }
-  set out [open $target w]
-  set in_obs 0
-  set dropped 0
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obs 1
-    }
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-      set layer $name
-    }
-    if {$in_obs && [dict exists $pins $layer]
-        && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-      set overlaps 0
-      foreach pin [dict get $pins $layer] {
-        lassign $pin px0 py0 px1 py1
-        if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
-          set overlaps 1
-          break
-        }
-      }
-      if {$overlaps} {
-        incr dropped
-        continue
-      }
-    }
-    puts $out $line
-  }
-  close $out
-  utl::info FLW 947 "$dropped obstruction shapes on the pins of the abstract dropped"
-}
-
 # VIEWS
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner $results/${name}_$corner.lib
 if {$corner eq "slow"} {
   # Shapes near the edge stay as drawn, so that the top reaches every pin
   # past the tile's own wires; the rest of each busy layer is closed.
-  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $results/$name.lef.full
-  lamone_drop_pin_wires $results/$name.lef.full $results/$name.lef
-  file delete $results/$name.lef.full
+  write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $results/$name.lef
 }
 
 # INSERTION DELAY
