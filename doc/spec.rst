@@ -584,15 +584,21 @@ tree is built and hung afterwards on the nearest leaf of the register tree
 below the net they came from, so that no macro tree of its own clocks them
 ahead of the registers. The tile's insertion delay is budgeted at 480 ps at
 SS from its clock pin to its latest register, late derate included, which
-keeps what the 5% derates take from paths between a tile and the top to
-about 48 ps, 5% of the period. The tile's timing views give the tree as
+keeps what the 5% derates take from paths that leave or enter it to about
+48 ps, 5% of the period. The tile's timing views give the tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 At the top, one tree on ``clk`` reaches the top's registers and the six
 tiles' clock pins, with each tile's own tree counted from its view, and one
-tree on ``hclk`` reaches the register block. The port budgets count from the
-mean clock arrival at the registers, so a tile's registers should see the
-clock within 30 ps of the top registers' mean at each corner.
+tree on ``hclk`` reaches the register block. The top's insertion delay is
+budgeted at 700 ps at SS to its latest register, late derate included: its
+registers wait for a tile's clock pin, about 320 ps away, and the tile's own
+tree, about 300 ps (set at the first routed top, run top-route-7, which
+measured 649 ps). The port budgets count from the mean clock arrival at
+the registers, so buffers in front of each tile's clock pin bring the tiles'
+mean register arrival to within 15 ps of the top registers' mean at the
+clock-tree stage; flat timing across the hierarchy judges what routing then
+moves.
 
 Tile port budgets
 -----------------
