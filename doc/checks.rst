@@ -189,13 +189,14 @@ sign-off configuration includes as its ``[power]`` sources, so both read
 the same points. ``make bump-plan`` writes the file with
 ``scripts/bump_plan.py`` from the top's floorplan DEF:
 
-* VDD and VSS bumps on M9, each rail on a square grid at 45 um, the largest
-  pitch that *lamone-gat design review* allows (finding R12), with VSS
-  offset from VDD by half a pitch both ways.
+* VDD and VSS bumps on M9, each rail on a square grid at 40 um (finding R12
+  of *lamone-gat design review* allows at most 45 um; at 45 um the top read
+  3.14% on VDD), with VSS offset from VDD by half a pitch both ways.
 * The pad size is not stated yet, so 16 um pads are taken.
 * Each pad is centred on the nearest M9 strap of its rail, and feeds that
-  strap at points 2 um apart along the 16 um under the pad. That gives 66
-  bumps and 594 points on each rail.
+  strap at points 2 um apart along the 16 um under the pad. At 40 um that
+  gives 84 bumps on each rail (756 points on VDD, 708 on VSS); the figures
+  below that name 45 um had 66 bumps and 594 points.
 
 The check writes the plan again from the DEF and fails when the committed
 file differs in anything but its comments, or when a point lies on no strap
@@ -208,7 +209,7 @@ The worst drop of each rail is read from the analysis' own file of pin
 voltages. The check passes when the tile's and the top's worst drops add up
 to no more than the sum of the levels' shares in their limits files (0.7%
 and 2.3%) on each rail. ``BAD=1`` feeds the top from a plan at four times
-the pitch (180 um).
+the pitch (160 um).
 
 These figures come from the routed base layouts at commit ``82d292d``, the
 tile's whole sign-off run (SIGNOFF PASS) and the top's run of

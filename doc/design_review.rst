@@ -112,8 +112,10 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
      - moderate
      - 0.7% for the tile and 2.3% for the top, bumps at most 45 um apart, a
        dense M8/M9 mesh.
-     - sign-off ir check at both levels (not yet run: the design is not
-       routed)
+     - sign-off ir check at both levels: tile 0.49% (VDD) and 0.58% (VSS)
+       in run tile-signoff-4, top 1.85% and 1.58% fed at bumps 40 um apart
+       in run top-signoff-3 (3.14% at 45 um with a sparser M8/M9 mesh, run
+       top-signoff-1); the project's ir-total check
    * - S1
      - A tile that finishes a batch early issues next-batch edges into a
        tile that is still summing the current batch, which mixes batches or

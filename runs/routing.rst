@@ -126,3 +126,40 @@ their latency, so the tiles' registers now stand 14 to 35 ps after the
 top's mean against the mean insertion measured inside the tile (301.2 ps);
 the project's flat timing of the top with six tile netlists and their
 parasitics passes at SS and FF.
+
+Whole sign-off runs
+-------------------
+
+**tile-signoff-4** (commit 42cf802; the layout of commit 30a6133's flow,
+which the later commits leave unchanged, and the RTL with its assertions
+guarded). SIGNOFF PASS: 28 checks passed, frozen, antenna, rebuilt, levels
+and faults not applicable. Setup +13.1 ps, hold +8.6 ps, static drop 0.49%
+(VDD) and 0.58% (VSS), 93.3 mW at the workload, 52,245 synthesized cells,
+mutants and coverage passed. Excerpt: runs/signoff_tile.txt; figures in
+runs/signoff.csv. (tile-signoff-3, the same layout on the RTL before the
+assertion guards, also gave SIGNOFF PASS.)
+
+**top-signoff-1** (commit 82d292d's flow, tile views of the same commit).
+22 checks passed; failed:
+
+* ``crossings``: the qualified entry named ``u_regs.write_target``, which
+  no RTL has; the register is ``write_control`` (35 crossings unlisted).
+* ``equiv`` and ``rtl``: 24 of 2,712 macro inputs differ, the tiles'
+  ``scan_in`` pins, which the layout feeds through the lockup latches and
+  the synthesized netlist and the RTL straight from the previous tile;
+  ``rtl`` also left 77 registers undecided (``u_counters.bad_q`` and
+  others). ``[[inserted]]`` takes ports only, so these stay open.
+* ``routing``: 2,352 end-of-line keep-out faults on M5 between the top's
+  wires that end on tile pins and the tile abstract's obstruction of the
+  pin's own wire. The merged layout's ``drc`` passed (72 minutes).
+* ``ir``: 3.14% on VDD against the top's 2.3%, fed at 45 um bumps, with
+  M8 and M9 at 10.8 um per rail.
+* ``gatesim``: every run stopped at time 0 on a tile assertion, live while
+  the tile's reset pipeline held random values.
+* ``levels``: the tile's PASS was on older RTL.
+
+**top-signoff-2** (abstract without the pins' own wires, M8 and M9 at
+5.4 um, 40 um bumps, guarded assertions, the crossing entry mended). Stopped
+by hand after ``lvs`` found 39 shorts, VDD to VSS among them: without the
+pins' own wires in the abstract, the top's router had laid wires across
+them. The abstract keeps them again (commit eec3cd6).
