@@ -163,3 +163,13 @@ assertion guards, also gave SIGNOFF PASS.)
 by hand after ``lvs`` found 39 shorts, VDD to VSS among them: without the
 pins' own wires in the abstract, the top's router had laid wires across
 them. The abstract keeps them again (commit eec3cd6).
+
+**top-signoff-3** (commit 4049ad8: the abstract with its pins' own wires,
+M8 and M9 at 5.4 um per rail, bumps 40 um apart, guarded assertions).
+``lvs``, ``crossings``, ``gatesim``, ``slack``, ``clocks``, ``electrical``
+and ``ir`` pass: static drop 1.85% (VDD) and 1.58% (VSS) against the top's
+2.3%, so tile and top together read 2.34% and 2.16% against 3%. Still
+failing: ``equiv`` and ``rtl`` at the tiles' scan inputs (24 of 2,712 macro
+inputs, behind the lockup latches; ``rtl`` also 77 undecided registers) and
+``routing`` (2,372 end-of-line faults at the tile pins). Excerpt:
+runs/signoff_top.txt.

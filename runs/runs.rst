@@ -29,6 +29,10 @@ top-route-6          top    routed      -74.7       -221.5     +10.3     0      
 tile-signoff-2       tile   routed      -5.3 (so)              +9.9      0      0           t2 variant
 tile-signoff-3       tile   routed      +10.7       0          +9.1      0      0           30a6133
 top-route-7          top    routed      -0.0        0          +9.2      0      0           30a6133
+tile-signoff-4       tile   sign-off    +13.1 (so)  0          +8.6      0      0           42cf802, PASS
+top-signoff-1        top    sign-off    pass (so)              pass      0      2,352 EOL   82d292d, FAIL
+top-signoff-2        top    sign-off                                     0      39 shorts   stopped
+top-signoff-3        top    sign-off    pass (so)              +8.7 FF   0      2,372 EOL   4049ad8
 ===================  =====  ==========  ==========  =========  ========  =====  ==========  =================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -38,5 +42,6 @@ global-route estimates. Overflow counts tracks at the end of global routing.
 The records beside this table are *Unit trial: exponent, lane multiplier,
 accumulator and rounding*, *First synthesis of the tile and the top*,
 *Trial placement of the tile and the top* and *First clock trees, routes and
-sign-off runs*, with the pictures gat_tile_routed.png and gat_top_routed.png
-of the routed base layouts at commit 30a6133.
+sign-off runs*, with the pictures gat_tile_routed.png (commit 30a6133) and
+gat_top_routed.png (commit 4049ad8) of the routed base layouts, and the
+excerpts signoff_tile.txt and signoff_top.txt of the whole sign-off runs.

@@ -12,3 +12,34 @@ gat_tile-base,setup_slack_ns,0.013098
 gat_tile-base,synth_cells,52245
 gat_tile-base,timed_endpoints,43736
 gat_tile-base,wire_length_um,335610
+gat_top-base,bench_batch_edges_per_kcycle,3205
+gat_top-base,bench_cycles,24047
+gat_top-base,bench_dealer_batch_edges_per_kcycle,2363
+gat_top-base,bench_dealer_edges_per_kcycle,3494
+gat_top-base,bench_dealer_turnaround_cycles,823
+gat_top-base,bench_degree64_batch_edges_per_kcycle,2392
+gat_top-base,bench_degree64_edges_per_kcycle,3518
+gat_top-base,bench_degree64_turnaround_cycles,823
+gat_top-base,bench_edges_per_kcycle,3589
+gat_top-base,bench_hot_batch_edges_per_kcycle,1832
+gat_top-base,bench_hot_edges_per_kcycle,2792
+gat_top-base,bench_hot_turnaround_cycles,823
+gat_top-base,bench_mixed_batch_edges_per_kcycle,2352
+gat_top-base,bench_mixed_edges_per_kcycle,3470
+gat_top-base,bench_mixed_turnaround_cycles,823
+gat_top-base,bench_power_from_ns,7815.1
+gat_top-base,bench_power_to_ns,21755.6
+gat_top-base,bench_turnaround_cycles,823
+gat_top-base,cell_area_um2,4785.43
+gat_top-base,core_area_um2,132096
+gat_top-base,die_area_um2,132096
+gat_top-base,excepted_endpoints,832
+gat_top-base,exceptions,14
+gat_top-base,hold_slack_ns,0.0091
+gat_top-base,max_delays_ns,0.909
+gat_top-base,period_ns,0.909
+gat_top-base,power_mw,576.871
+gat_top-base,setup_slack_ns,0
+gat_top-base,synth_cells,22921
+gat_top-base,timed_endpoints,30156
+gat_top-base,wire_length_um,718825
