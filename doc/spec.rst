@@ -767,7 +767,14 @@ report, a review or a failing test, named in their commit. The last changes
 before the freeze were the register block's handling of transfers during the
 fabric reset (the top bench's ``reset_fabric`` run) and the issue unit's
 payload registers, which take their grant-dependent enable at the flops
-instead of through clock gates (run tile-cts-1, 58 ps of setup).
+instead of through clock gates (run tile-cts-1, 58 ps of setup). After the
+freeze one change had a report behind it: the top's gatesim check stopped
+every run at time 0 on tile assertions that were live before the reset
+pipeline had filled (run top-signoff-1), so each module's assertions now
+wait for its reset (commit 42cf802; both netlists byte-identical). The
+next RTL change named by a report is the lockup latches in front of the
+tiles' scan inputs, which the layout adds and the RTL lacks (the top's
+equiv and rtl checks, run top-signoff-3).
 
 What the freeze holds, and the figures that set it:
 
