@@ -32,3 +32,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_edges_per_kcycle"   # FIGURE edges_per_kcycle from the tile bench's workload run
 min = 1000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # 61% utilization at base: 8,334 um2 of cells / 0.61 + 2,388 um2 of macros
+max = 16050

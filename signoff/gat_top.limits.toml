@@ -64,3 +64,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_edges_per_kcycle"   # FIGURE edges_per_kcycle from the top bench's workload run
 min = 3500
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # six 155.52 x 103.14 um tiles, 10.368 um channels, 64.8 um spine
+max = 132100
