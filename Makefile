@@ -126,9 +126,10 @@ bench-tile: build/bench/gat_tile/Vgat_tile_tb
 bench-top: build/bench/gat_top/Vgat_top_tb
 	$(call run_bench,gat_top)
 
-# Sign-off brings its own models of kit cells. The benches here need one for
-# the clock gate, the only kit cell that the RTL instantiates, and take the
-# latch and AND that the cell's Liberty describes.
+# Sign-off brings its own models of kit cells. The benches here need them
+# for the two kit cells that the RTL instantiates, the clock gate and the
+# scan lockup latch, as their Liberty describes them: a latch open while the
+# clock is low, and for the clock gate an AND behind it.
 define clock_gate_model
 module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg open_latch;
@@ -136,6 +137,12 @@ module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
     if (!CLK)
       open_latch = ENA | SE;
   assign GCLK = CLK & open_latch;
+endmodule
+
+module DLLx1_ASAP7_75t_R (output reg Q, input D, input CLK);
+  always @(CLK or D)
+    if (!CLK)
+      Q = D;
 endmodule
 endef
 

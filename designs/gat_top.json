@@ -12,6 +12,7 @@
     "rtl/gat_reset_sync.sv",
     "rtl/gat_rf128x64.sv",
     "rtl/gat_rf64x64.sv",
+    "rtl/gat_scan_lockup.sv",
     "rtl/gat_sweep.sv",
     "rtl/gat_sync2.sv",
     "rtl/gat_tile_cfg.sv",

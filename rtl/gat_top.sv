@@ -105,6 +105,8 @@ module gat_top
   logic [4:0]                  cfg_addr;
   logic [31:0]                 cfg_data;
   logic [TILES:0][3:0]         chain;
+  logic [TILES-1:0][3:0]       tile_scan_in;
+  logic [TILES-1:0][3:0]       tile_scan_out;
 
   assign chain[0] = scan_in[3:0];
 
@@ -338,8 +340,8 @@ module gat_top
     .cfg_addr         (cfg_addr),
     .cfg_data         (cfg_data),
     .scan_en          (scan_en),
-    .scan_in          (chain[0]),
-    .scan_out         (chain[1])
+    .scan_in          (tile_scan_in[0]),
+    .scan_out         (tile_scan_out[0])
   );
 
   gat_tile u_tile_1 (
@@ -368,8 +370,8 @@ module gat_top
     .cfg_addr         (cfg_addr),
     .cfg_data         (cfg_data),
     .scan_en          (scan_en),
-    .scan_in          (chain[1]),
-    .scan_out         (chain[2])
+    .scan_in          (tile_scan_in[1]),
+    .scan_out         (tile_scan_out[1])
   );
 
   gat_tile u_tile_2 (
@@ -398,8 +400,8 @@ module gat_top
     .cfg_addr         (cfg_addr),
     .cfg_data         (cfg_data),
     .scan_en          (scan_en),
-    .scan_in          (chain[2]),
-    .scan_out         (chain[3])
+    .scan_in          (tile_scan_in[2]),
+    .scan_out         (tile_scan_out[2])
   );
 
   gat_tile u_tile_3 (
@@ -428,8 +430,8 @@ module gat_top
     .cfg_addr         (cfg_addr),
     .cfg_data         (cfg_data),
     .scan_en          (scan_en),
-    .scan_in          (chain[3]),
-    .scan_out         (chain[4])
+    .scan_in          (tile_scan_in[3]),
+    .scan_out         (tile_scan_out[3])
   );
 
   gat_tile u_tile_4 (
@@ -458,8 +460,8 @@ module gat_top
     .cfg_addr         (cfg_addr),
     .cfg_data         (cfg_data),
     .scan_en          (scan_en),
-    .scan_in          (chain[4]),
-    .scan_out         (chain[5])
+    .scan_in          (tile_scan_in[4]),
+    .scan_out         (tile_scan_out[4])
   );
 
   gat_tile u_tile_5 (
@@ -488,12 +490,26 @@ module gat_top
     .cfg_addr         (cfg_addr),
     .cfg_data         (cfg_data),
     .scan_en          (scan_en),
-    .scan_in          (chain[5]),
-    .scan_out         (chain[6])
+    .scan_in          (tile_scan_in[5]),
+    .scan_out         (tile_scan_out[5])
   );
 
   // SCAN
-  // The top's own chains 4 to 6 are stitched after placement.
+  // Chains 0 to 3 enter at the west edge and run through the tiles east
+  // along the upper row (tiles 0, 1, 2) and back west along the lower row
+  // (tiles 5, 4, 3), with a lockup latch in front of each tile. The top's
+  // own chains 4 to 6 are stitched after placement.
+  localparam int SCAN_ORDER [TILES] = '{0, 1, 2, 5, 4, 3};
+
+  for (genvar k = 0; k < TILES; k++) begin : g_scan
+    gat_scan_lockup #(.WIDTH(4)) scan_lockup (
+      .clk (clk),
+      .d   (chain[k]),
+      .q   (tile_scan_in[SCAN_ORDER[k]])
+    );
+    assign chain[k+1] = tile_scan_out[SCAN_ORDER[k]];
+  end
+
   assign scan_out = {3'b000, chain[TILES]};
 
 endmodule

@@ -58,7 +58,7 @@ reason = "scan flops are swapped in, and chains stitched through the tiles with 
 # enters a tile.
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
+names = ["g_scan*"]
 reason = "scan lockup latches in front of each tile's scan inputs, transparent while the clock is low, so that a chain may cross from one tile's tree to the next"
 
 # PORT BUDGETS

@@ -3,9 +3,9 @@ set db [ord::get_db]
 
 # SETTINGS
 # SCAN_CHAINS holds one CLOCK:SCAN_IN:SCAN_OUT entry a chain. A chain whose
-# scan input already drives a block's pin of the same name runs through the
-# blocks and only gets lockup latches. The others are stitched here from the
-# scan flops of their clock, shared out evenly between that clock's chains.
+# scan input already drives logic runs through the blocks in the RTL, with
+# its lockup latches, and is only checked. The others are stitched here from
+# the scan flops of their clock, shared out evenly between that clock's chains.
 if {![info exists ::env(SCAN_CHAINS)] || [llength $::env(SCAN_CHAINS)] == 0} {
   utl::error FLW 960 "SCAN_CHAINS is not set."
 }
@@ -24,7 +24,7 @@ foreach entry $::env(SCAN_CHAINS) {
   lappend chains [dict create clock $clock in $scan_in out $scan_out]
 }
 
-# SCAN_LOCKUP is CELL:CLOCK, the latch that goes in front of each block's
+# SCAN_LOCKUP is CELL:CLOCK, the latch that stands in front of each block's
 # scan input and the clock port that opens it.
 set lockup_master NULL
 if {[info exists ::env(SCAN_LOCKUP)] && $::env(SCAN_LOCKUP) ne ""} {
@@ -244,9 +244,11 @@ proc drive_scan_out {block port net} {
 }
 
 # CHAINS THROUGH BLOCKS
-# Each block's scan input gets a latch that is open while the lockup clock
-# is low, so a bit that leaves one block on a rising edge reaches the next
-# block's first flop only at the following edge, whatever the clock skew.
+# The RTL runs these chains through the blocks, with a lockup latch in front
+# of each block's scan input, open while the lockup clock is low, so that a
+# bit that leaves one block on a rising edge reaches the next block's first
+# flop only at the following edge, whatever the clock skew. Here each chain
+# is walked and every latch checked, and nothing is added.
 set report {}
 set latches 0
 set ties 0
@@ -265,22 +267,22 @@ foreach chain $chains {
   while {1} {
     set loads [input_pins $net]
     if {[llength $loads] != 1} {
-      utl::error FLW 975 "Chain [dict get $chain in] reaches net [$net getName] with [llength $loads] loads, not one block pin."
+      utl::error FLW 975 "Chain [dict get $chain in] reaches net [$net getName] with [llength $loads] loads, not one lockup latch."
     }
+    set latch [[lindex $loads 0] getInst]
+    if {[$latch getMaster] ne $lockup_master || [[lindex $loads 0] getMTerm] ne [$lockup_master findMTerm D]} {
+      utl::error FLW 976 "Chain [dict get $chain in] reaches [$latch getName], not the D pin of a $lockup_cell."
+    }
+    if {[[$latch findITerm CLK] getNet] ne $lockup_clock_net} {
+      utl::error FLW 984 "Lockup latch [$latch getName] is not clocked by $lockup_clock."
+    }
+    set loads [input_pins [[$latch findITerm Q] getNet]]
     set pin [lindex $loads 0]
     set tile [$pin getInst]
-    if {![[$tile getMaster] isBlock] || [[$pin getMTerm] getName] ne [dict get $chain in]} {
-      utl::error FLW 976 "Chain [dict get $chain in] reaches [$tile getName]/[[$pin getMTerm] getName], not a block's [dict get $chain in]."
+    if {[llength $loads] != 1 || ![[$tile getMaster] isBlock]
+        || [[$pin getMTerm] getName] ne [dict get $chain in]} {
+      utl::error FLW 985 "Lockup latch [$latch getName] does not feed one block's [dict get $chain in] alone."
     }
-
-    set stem "scan_lockup_[$tile getName]_[regsub -all {\W} [dict get $chain in] {}]"
-    set latch [odb::dbInst_create $block $lockup_master $stem]
-    set latch_net [odb::dbNet_create $block "${stem}_q"]
-    $pin disconnect
-    [$latch findITerm D] connect $net
-    [$latch findITerm Q] connect $latch_net
-    [$latch findITerm CLK] connect $lockup_clock_net
-    $pin connect $latch_net
     dict lappend lockups [$tile getName] [list $latch $pin]
     incr latches
     lappend blocks [$tile getName]
@@ -444,4 +446,4 @@ utl::report [format $format chain clock length first last]
 foreach row [lsort -dictionary -index 0 $report] {
   utl::report [format $format {*}$row]
 }
-utl::info FLW 983 "Stitched [llength $report] scan chains, $negative falling-edge flops, $latches lockup latches added, $ties tie cells and buffers removed from scan outputs."
+utl::info FLW 983 "Stitched [llength $report] scan chains, $negative falling-edge flops, $latches lockup latches checked, $ties tie cells and buffers removed from scan outputs."
