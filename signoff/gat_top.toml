@@ -52,10 +52,10 @@ reason = "the slave treats IDLE like BUSY and NONSEQ like SEQ, so only htrans[1]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in, and chains stitched through the tiles with lockup latches in front of each tile's scan inputs, after placement"
+reason = "scan flops are swapped in and the top's own chains 4 to 6 stitched after placement; chains 0 to 3 run through the tiles and their lockup latches in the RTL"
 
-# Lockup latches, added where each of the four chains through the tiles
-# enters a tile.
+# Lockup latches in the RTL, where each of the four chains through the
+# tiles enters a tile.
 [[allow]]
 what = "latch"
 names = ["g_scan*"]
