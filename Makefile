@@ -15,10 +15,10 @@ ci:
 	scripts/ci.sh
 
 .PHONY: help designs synth-tile synth-top synth-units bench bench-tile bench-top equiv-tile equiv-top \
-	signoff-quick signoff-early signoff signoff-tile signoff-top unit-trial FORCE
+	signoff-quick signoff-early signoff signoff-tile signoff-top FORCE
 
 help:
-	@echo "targets: designs synth-tile synth-top synth-units bench equiv-tile unit-trial"
+	@echo "targets: designs synth-tile synth-top synth-units bench equiv-tile"
 	@echo "         model signoff-quick signoff-early signoff"
 	@echo "         floorplan-tile place-tile floorplan-top place-top abstract-tile pictures"
 
@@ -209,41 +209,5 @@ signoff-tile: finish-tile abstract-tile
 
 signoff-top: finish-top
 	signoff run signoff/gat_top.toml -D variant=$(VARIANT) -j 4 --out build/signoff/gat_top-$(VARIANT)
-
-# UNIT TRIALS
-# The exponent, lane multiplier, accumulator and rounding, each synthesized alone at
-# the slow corner between registers, then placed.
-TRIAL_UNITS ?= gat_exp gat_lane_mul gat_accum gat_round
-
-unit-trial: $(foreach unit,$(TRIAL_UNITS),build/synth/$(unit)/placed)
-
-define unit_rules
-build/synth/$(1)/inputs.sha: FORCE
-	$$(call stamp,$(call unit_files,$(1)) constraints/gat_unit_trial.sdc tools/synth.tcl tools/tools.mk)
-
-build/synth/$(1)/$(1).v: build/synth/$(1)/inputs.sha
-	printf '%s\n' $(call unit_files,$(1)) > build/synth/$(1)/files.f
-	$$(call synthesize,$(1),build/synth/$(1)/files.f,constraints/gat_unit_trial.sdc,build/synth/$(1),-)
-
-build/synth/$(1)/placed: build/synth/$(1)/$(1).v
-	printf 'export %s\n' $(call unit_flow_settings,$(1)) > build/synth/$(1)/config.mk
-	mkdir -p build/synth/$(1)/flow/results/asap7/$(1)/base
-	cp build/synth/$(1)/$(1).v build/synth/$(1)/flow/results/asap7/$(1)/base/1_2_yosys.v
-	cp constraints/gat_unit_trial.sdc build/synth/$(1)/flow/results/asap7/$(1)/base/1_2_yosys.sdc
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/build/synth/$(1)/config.mk \
-		WORK_HOME=$(CURDIR)/build/synth/$(1)/flow NUM_CORES=4 OPENROAD_EXE=$(OPENROAD_EXE) \
-		do-1_synth do-floorplan do-place > build/synth/$(1)/place.log 2>&1 || { tail -20 build/synth/$(1)/place.log; exit 1; }
-	touch $$@
-endef
-
-# A loose square core with room for repair, so that the trial shows the
-# logic and not the floorplan.
-unit_flow_settings = "DESIGN_NAME = $(1)" "PLATFORM = asap7" \
-	"SYNTH_NETLIST_FILES = $(CURDIR)/build/synth/$(1)/$(1).v" \
-	"SDC_FILE = $(CURDIR)/constraints/gat_unit_trial.sdc" \
-	"ASAP7_USE_VT = LVT RVT SLVT" "CORNER = WC" \
-	"CORE_UTILIZATION = 50" "CORE_ASPECT_RATIO = 1" "PLACE_DENSITY = 0.65"
-unit_files = rtl/gat_pkg.sv $(filter-out rtl/$(1).sv,$(wildcard rtl/gat_fp_*.sv rtl/gat_clock_gate.sv)) rtl/$(1).sv
-$(foreach unit,$(TRIAL_UNITS),$(eval $(call unit_rules,$(unit))))
 
 FORCE:

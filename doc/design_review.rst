@@ -85,7 +85,7 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
      - serious
      - The accumulate loop only aligns and adds an unnormalized sum.
        Normalizing and rounding follow in the next stage.
-     - unit trial at SS (runs/), model:rmw
+     - unit trial at SS (synthesis record in runs/), model:rmw
    * - R9
      - At real stage depths the pipeline needs 16 cycles, above the bound
        of 14.
@@ -100,7 +100,7 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
      - moderate
      - The row is read a cycle earlier and registered, with a bypass window
        of four.
-     - model:rmw, unit trial at SS (runs/)
+     - model:rmw, unit trial at SS (synthesis record in runs/)
    * - R11
      - The reciprocal of a large finite total is subnormal, so every lane
        flushes to zero.

@@ -8,10 +8,10 @@ count are empty where the run stopped before global or detailed routing.
 ===================  =====  ==========  ==========  =========  ========  =====  ==========  =================
 run                  level  stage       WNS (ps)    TNS (ps)   hold      ovfl.  DRC         area (um2)
 ===================  =====  ==========  ==========  =========  ========  =====  ==========  =================
-unit trial, exp      unit   placed      +73         0          +16..34                      see unit_trial
-unit trial, lanes    unit   placed      +53         0          +16..34                      see unit_trial
-unit trial, accum    unit   placed      +62         0          +16..34                      see unit_trial
-unit trial, round    unit   placed      +54         0          +16..34                      see unit_trial
+unit trial, exp      unit   placed      +73         0          +16..34                      synthesis rec.
+unit trial, lanes    unit   placed      +53         0          +16..34                      synthesis rec.
+unit trial, accum    unit   placed      +62         0          +16..34                      synthesis rec.
+unit trial, round    unit   placed      +54         0          +16..34                      synthesis rec.
 first synthesis      tile   synthesis   -30 (est.)                                          9,884
 first synthesis      top    synthesis   +2 (est.)                                           2,491 (no tiles)
 placement, b41a1f9   tile   placed      -42.66      -3,803.8   +18.9                        8,565 cells
@@ -39,8 +39,7 @@ Routed rows give the flow's figures after the routed ECO, on its own
 extraction, except where "(so)" marks the sign-off command's and "(gr)"
 global-route estimates. Overflow counts tracks at the end of global routing.
 
-The records beside this table are *Unit trial: exponent, lane multiplier,
-accumulator and rounding*, *First synthesis of the tile and the top*,
+The records beside this table are *First synthesis of the tile and the top*,
 *Trial placement of the tile and the top* and *First clock trees, routes and
 sign-off runs*, with the pictures gat_tile_routed.png (commit 30a6133) and
 gat_top_routed.png (commit 4049ad8) of the routed base layouts, and the

@@ -114,10 +114,28 @@ Checks on these netlists
   the tile netlist, on the tile's placed DEF (with its taps) and on the top
   netlist.
 
+Unit trial before the tile
+--------------------------
+
+Before the whole tile, its four hardest destination stages (``gat_exp``,
+``gat_lane_mul``, ``gat_accum``, ``gat_round``) were synthesized and placed
+alone at SS between registers, with a trial constraint of 909 ps and the
+tile's margins, ideal clocks and no repair. Each met one cycle after
+placement, with 53 ps (lane multiplier, the upper half of the significand
+product), 62 ps (accumulator, the row word's exponent into the shifted
+product's sticky bit), 54 ps (rounding, fed by the D9 sum) and 73 ps
+(exponent, the D4 product, with 28% SLVT cells, the most of the four) to
+spare. It decided that D4, D8, D9 and the D9 to D10 path take no further
+logic, that the rest of the tile must keep its SLVT share well below the
+32% limit, and that the eight lanes of multiply, accumulate and rounding
+come to about 28,000 cells. The trial's own target and constraints were
+removed from the repository once the tile was laid out whole, since the
+tile's runs time these stages in place.
+
 Not checked
 -----------
 
 * The top netlist was not put through the equivalence checker.
 * No fast-corner timing, no layout timing of the whole tile. The unit trial
-  is the only placed timing so far.
+  above was the only placed timing then.
 * The SLVT share is reported, not enforced, by synthesis.
