@@ -166,7 +166,7 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # read), from the final tile with its extracted parasitics and the
 # functional SDC without its set_driving_cell lines, so that no view carries
 # another corner's or the clock driver's delay.
-TILE_ABSTRACT_INPUTS := $(TILE_STAMPS)/finish.sha flow/scripts/write_abstract.tcl
+TILE_ABSTRACT_INPUTS := $(TILE_STAMPS)/finish.sha flow/scripts/write_abstract.tcl flow/scripts/abstract_pins.py
 
 $(TILE_STAMPS)/abstract.sha: FORCE $(TILE_RESULTS)/6_final.gds
 	$(call content_stamp,$(TILE_ABSTRACT_INPUTS))

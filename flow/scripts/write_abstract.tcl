@@ -47,6 +47,10 @@ if {$corner eq "slow"} {
   # Shapes near the edge stay as drawn, so that the top reaches every pin
   # past the tile's own wires; the rest of each busy layer is closed.
   write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $results/$name.lef
+  # The pins' own wires leave the obstruction as far as a top wire's
+  # end-of-line keep-out reaches, wherever on the pin that wire ends.
+  utl::report [exec python3 [file join [file dirname [info script]] abstract_pins.py] \
+    $::env(TECH_LEF) $results/$name.lef]
 }
 
 # INSERTION DELAY
