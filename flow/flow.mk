@@ -181,6 +181,17 @@ $(TILE_ABSTRACT) &: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/6_final.gds
 	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
 	  CORNERS= CORNER=BC ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast)
 
+# CELL GROWTH
+# Cells that the tree, repair and hold fixing add to the tile after
+# placement, stage by stage (scripts/cell_growth.tcl).
+.PHONY: cell-growth-tile
+
+cell-growth-tile: $(TILE_RESULTS)/6_final.odb
+	GROWTH_RESULTS=$(TILE_RESULTS) GROWTH_STAGES="3_place 4_cts 5_1_grt 5_3_route_pre_eco 6_final" \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 scripts/cell_growth.tcl > build/gat_tile/cell_growth.log 2>&1 \
+	  || { tail -5 build/gat_tile/cell_growth.log; exit 1; }
+	sed -n '/^stage/,$$p' build/gat_tile/cell_growth.log
+
 # PICTURES
 .PHONY: pictures
 
