@@ -118,6 +118,12 @@ flat-timing:
 	  $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECKS)/flat/$$corner.log 2>&1 || failed=1; \
 	  sed -n '/^Flat timing of/,$$p' $(CHECKS)/flat/$$corner.log; \
 	  grep -q '^FLAT TIMING' $(CHECKS)/flat/$$corner.log || { tail -5 $(CHECKS)/flat/$$corner.log; echo "FLAT TIMING FAIL ($$corner): no verdict"; failed=1; }; \
+	  FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" FLAT_PARASITICS=$$(cut -d' ' -f1 $(CHECKS)/flat/gat_top.source) FLAT_TREE=$$tree FLAT_SDC=$$sdc \
+	  FLAT_TILE_VIEW=$(CHECK_TILE_VIEWS)/gat_tile_$$corner.lib FLAT_TOP_NETLIST=$(CHECKS)/flat/gat_top.v \
+	  FLAT_TILE_SPEF= FLAT_TOP_SPEF=$$(ls $(CHECKS)/flat/gat_top.spef 2>/dev/null) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECKS)/flat/alone_$$corner.log 2>&1 || failed=1; \
+	  sed -n '/^Timing of gat_top alone/,$$p' $(CHECKS)/flat/alone_$$corner.log; \
+	  grep -q '^FLAT TIMING' $(CHECKS)/flat/alone_$$corner.log || { tail -5 $(CHECKS)/flat/alone_$$corner.log; echo "FLAT TIMING FAIL ($$corner, top alone): no verdict"; failed=1; }; \
 	done; exit $$failed
 
 # CLOCK TREE

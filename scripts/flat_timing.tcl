@@ -25,7 +25,11 @@ set parasitics $::env(FLAT_PARASITICS)
 set path_count [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : 5}]
 set start [clock seconds]
 
-foreach file [concat $::env(FLAT_LIBERTY) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_NETLIST) $::env(FLAT_SDC)] {
+# With FLAT_TILE_VIEW the top is timed alone, each tile by its Liberty view
+# of the corner, as sign-off times it; otherwise flat, with the tile netlist.
+set alone [expr {[info exists ::env(FLAT_TILE_VIEW)] && $::env(FLAT_TILE_VIEW) ne ""}]
+set tile_source [expr {$alone ? $::env(FLAT_TILE_VIEW) : $::env(FLAT_TILE_NETLIST)}]
+foreach file [concat $::env(FLAT_LIBERTY) $tile_source $::env(FLAT_TOP_NETLIST) $::env(FLAT_SDC)] {
   if {![file readable $file]} {
     fail_run "missing input $file"
   }
@@ -37,7 +41,11 @@ foreach file [concat $::env(FLAT_LIBERTY) $::env(FLAT_TILE_NETLIST) $::env(FLAT_
 foreach liberty $::env(FLAT_LIBERTY) {
   read_liberty $liberty
 }
-read_verilog $::env(FLAT_TILE_NETLIST)
+if {$alone} {
+  read_liberty $tile_source
+} else {
+  read_verilog $tile_source
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier gat_top
 
@@ -70,7 +78,7 @@ foreach spef [list $::env(FLAT_TILE_SPEF) $::env(FLAT_TOP_SPEF)] {
     fail_run "missing parasitics $spef"
   }
 }
-if {$::env(FLAT_TILE_SPEF) ne ""} {
+if {!$alone && $::env(FLAT_TILE_SPEF) ne ""} {
   foreach tile $tiles {
     read_spef -path $tile $::env(FLAT_TILE_SPEF)
   }
@@ -94,14 +102,58 @@ foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
 }
 
 puts ""
-puts "Flat timing of gat_top with [llength $tiles] tile netlists, corner $corner"
+if {$alone} {
+  puts "Timing of gat_top alone with [llength $tiles] tile views, corner $corner"
+} else {
+  puts "Flat timing of gat_top with [llength $tiles] tile netlists, corner $corner"
+}
 puts "  top netlist   $::env(FLAT_TOP_NETLIST)"
-puts "  tile netlist  $::env(FLAT_TILE_NETLIST)"
+puts "  tile          $tile_source"
 puts "  parasitics    $parasitics ($unannotated drivers without)"
 puts "  clocks        [expr {$::env(FLAT_TREE) ? "propagated" : "ideal"}]"
 puts ""
 puts [format "  setup  WNS %9.2f ps  TNS %11.2f ps" $setup_wns $setup_tns]
 puts [format "  hold   WNS %9.2f ps  TNS %11.2f ps" $hold_wns $hold_tns]
+
+# PATHS BY KIND
+# A path into a latch that borrows shows zero slack, which hides the margin
+# of the rest, so the worst path between edge-triggered registers is shown
+# apart from the worst path into and out of a latch.
+set flops [all_registers -edge_triggered]
+set latches [all_registers -level_sensitive]
+proc worst_path {delay args} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
+              -sort_by_slack {*}$args]
+  if {[llength $ends] == 0} {
+    return [list "" "none"]
+  }
+  set end [lindex $ends 0]
+  return [list [get_property $end slack] \
+            "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"]
+}
+puts ""
+puts "  worst path by kind ([llength $latches] latches)"
+set by_kind {}
+foreach {label delay from to} [list \
+    "setup, flop to flop" max $flops $flops \
+    "hold,  flop to flop" min $flops $flops] {
+  lassign [worst_path $delay -from $from -to $to] slack path
+  if {$slack eq ""} {
+    fail_run "no $label path found"
+  }
+  puts [format "    %-22s %9.2f ps  %s" $label $slack $path]
+  dict set by_kind $label $slack
+}
+if {[llength $latches]} {
+  foreach {label delay args} [list \
+      "setup, into a latch" max [list -to $latches] \
+      "setup, out of a latch" max [list -from $latches] \
+      "hold,  into a latch" min [list -to $latches] \
+      "hold,  out of a latch" min [list -from $latches]] {
+    lassign [worst_path $delay {*}$args] slack path
+    puts [format "    %-22s %9s ps  %s" $label [expr {$slack eq "" ? "--" : [format %.2f $slack]}] $path]
+  }
+}
 
 # PATHS ACROSS A TILE BOUNDARY
 set tile_inputs {}
@@ -162,7 +214,7 @@ if {[info exists ::env(FLAT_REPORT)]} {
 
 # VERDICT
 puts ""
-puts [format "Flat timing took %d s" [expr {[clock seconds] - $start}]]
+puts [format "Timing took %d s" [expr {[clock seconds] - $start}]]
 set problems {}
 if {$setup_wns < 0} {
   lappend problems [format "setup WNS %.2f ps" $setup_wns]
@@ -173,9 +225,10 @@ if {$hold_wns < 0} {
 if {$parasitics ne "extracted"} {
   lappend problems "parasitics are $parasitics, not extracted from the routed layouts"
 }
+set what [expr {$alone ? "$corner, top alone" : $corner}]
 if {[llength $problems]} {
-  puts "FLAT TIMING FAIL ($corner): [join $problems {; }]"
+  puts "FLAT TIMING FAIL ($what): [join $problems {; }]"
   exit 1
 }
-puts "FLAT TIMING PASS ($corner)"
+puts "FLAT TIMING PASS ($what)"
 exit 0
