@@ -611,7 +611,7 @@ part of that cycle, given to the tile as its port delay.
 ==========================================  ====  ===========  ============
 ports                                       dir   top's part   tile's part
 ==========================================  ====  ===========  ============
-every input except ``xbar_grant``          in    600 ps       282 ps
+every input except ``xbar_grant``           in    600 ps       282 ps
 ``xbar_grant``                              in    500 ps       382 ps
 every output except ``xbar_req_*``          out   600 ps       282 ps
 ``xbar_req_valid``, ``_dest``, ``_data``    out   632 ps       250 ps

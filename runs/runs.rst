@@ -5,35 +5,35 @@ Each row is one run that decided something. Timing is at the slow corner at
 909 ps with ideal clocks unless the stage says otherwise. Overflow and DRC
 count are empty where the run stopped before global or detailed routing.
 
-===================  =====  ==========  ==========  =========  ========  =====  ==========  =================
-run                  level  stage       WNS (ps)    TNS (ps)   hold      ovfl.  DRC         area (um2)
-===================  =====  ==========  ==========  =========  ========  =====  ==========  =================
-unit trial, exp      unit   placed      +73         0          +16..34                      synthesis rec.
-unit trial, lanes    unit   placed      +53         0          +16..34                      synthesis rec.
-unit trial, accum    unit   placed      +62         0          +16..34                      synthesis rec.
-unit trial, round    unit   placed      +54         0          +16..34                      synthesis rec.
-first synthesis      tile   synthesis   -30 (est.)                                          9,884
-first synthesis      top    synthesis   +2 (est.)                                           2,491 (no tiles)
-placement, b41a1f9   tile   placed      -42.66      -3,803.8   +18.9                        8,565 cells
-placement, first     top    placed      -69.64      -1,147.0                                
-placement, b41a1f9   top    placed      -18.73      -25.5      +30.4                        
-tile-cts-1           tile   clock tree  -58.3       -141.9     +6.2                         trial
-tile-route-1         tile   routed      -53.3 (gr)             +8.0      16     331         trial
-tile-route-2         tile   routed      -2.9        -17.5      +7.4      2      0           11,584, 72%
-top-route-1          top    global rt.                                   --     --          no pin access
-top-route-2          top    global rt.                                   2,946              register block in channel
-top-route-3          top    global rt.                                   13,076             spine 50.22 um
-top-route-4          top    global rt.                                   fail               14,531 buffers
-top-route-5          top    routed      -20.3       -63.8      +3.7      0      0           
-top-route-6          top    routed      -74.7       -221.5     +10.3     0      0           scan ports
-tile-signoff-2       tile   routed      -5.3 (so)              +9.9      0      0           t2 variant
-tile-signoff-3       tile   routed      +10.7       0          +9.1      0      0           30a6133
-top-route-7          top    routed      -0.0        0          +9.2      0      0           30a6133
-tile-signoff-4       tile   sign-off    +13.1 (so)  0          +8.6      0      0           42cf802, PASS
-top-signoff-1        top    sign-off    pass (so)              pass      0      2,352 EOL   82d292d, FAIL
-top-signoff-2        top    sign-off                                     0      39 shorts   stopped
-top-signoff-3        top    sign-off    pass (so)              +8.7 FF   0      2,372 EOL   4049ad8
-===================  =====  ==========  ==========  =========  ========  =====  ==========  =================
+===================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
+run                  level  stage       WNS (ps)    TNS (ps)   hold      ovfl.   DRC         area (um2)
+===================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
+unit trial, exp      unit   placed      +73         0          +16..34                       synthesis rec.
+unit trial, lanes    unit   placed      +53         0          +16..34                       synthesis rec.
+unit trial, accum    unit   placed      +62         0          +16..34                       synthesis rec.
+unit trial, round    unit   placed      +54         0          +16..34                       synthesis rec.
+first synthesis      tile   synthesis   -30 (est.)                                           9,884
+first synthesis      top    synthesis   +2 (est.)                                            2,491 (no tiles)
+placement, b41a1f9   tile   placed      -42.66      -3,803.8   +18.9                         8,565 cells
+placement, first     top    placed      -69.64      -1,147.0
+placement, b41a1f9   top    placed      -18.73      -25.5      +30.4
+tile-cts-1           tile   clock tree  -58.3       -141.9     +6.2                          trial
+tile-route-1         tile   routed      -53.3 (gr)             +8.0      16      331         trial
+tile-route-2         tile   routed      -2.9        -17.5      +7.4      2       0           11,584, 72%
+top-route-1          top    global rt.                                   --      --          no pin access
+top-route-2          top    global rt.                                   2,946               register block in channel
+top-route-3          top    global rt.                                   13,076              spine 50.22 um
+top-route-4          top    global rt.                                   fail                14,531 buffers
+top-route-5          top    routed      -20.3       -63.8      +3.7      0       0
+top-route-6          top    routed      -74.7       -221.5     +10.3     0       0           scan ports
+tile-signoff-2       tile   routed      -5.3 (so)              +9.9      0       0           t2 variant
+tile-signoff-3       tile   routed      +10.7       0          +9.1      0       0           30a6133
+top-route-7          top    routed      -0.0        0          +9.2      0       0           30a6133
+tile-signoff-4       tile   sign-off    +13.1 (so)  0          +8.6      0       0           42cf802, PASS
+top-signoff-1        top    sign-off    pass (so)              pass      0       2,352 EOL   82d292d, FAIL
+top-signoff-2        top    sign-off                                     0       39 shorts   stopped
+top-signoff-3        top    sign-off    pass (so)              +8.7 FF   0       2,372 EOL   4049ad8
+===================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
 extraction, except where "(so)" marks the sign-off command's and "(gr)"
