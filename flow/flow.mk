@@ -6,13 +6,16 @@ OPENROAD_VIEW ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= base
 PNR_CORES ?= 4
+# The folder of each level's flow settings: flow for the base revision,
+# eco/flow for the final one (eco/final.mk).
+FLOW_CONFIG_ROOT ?= flow
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 # Sub-make of the flow for one level: $(call flow_make,LEVEL,TARGETS)
 define flow_make
 cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_CONFIG_ROOT)/$(1)/config.mk \
 	WORK_HOME=$(FLOW_ROOT)/build/$(1)/pnr \
 	FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(PNR_CORES) \
@@ -39,9 +42,9 @@ TILE_NETLIST ?= build/gat_tile/synth/gat_tile.v
 TILE_SDC ?= constraints/gat_tile_func.sdc
 TILE_RESULTS := build/gat_tile/pnr/results/asap7/gat_tile/$(VARIANT)
 TILE_STAMPS := build/gat_tile/pnr/stamps/$(VARIANT)
-TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC) flow/gat_tile/config.mk \
+TILE_FLOORPLAN_INPUTS := $(TILE_NETLIST) $(TILE_SDC) $(sort flow/gat_tile/config.mk $(FLOW_CONFIG_ROOT)/gat_tile/config.mk) \
 	flow/gat_tile/pins.tcl flow/gat_tile/straps.tcl flow/gat_tile/macros.tcl flow/gat_tile/pdn.tcl \
-	$(FLOORPLAN_SCRIPTS)
+	$(FLOORPLAN_SCRIPTS) $(FLOW_EXTRA_INPUTS_gat_tile)
 TILE_PLACE_INPUTS := $(TILE_STAMPS)/floorplan.sha flow/gat_tile/config.mk \
 	flow/scripts/save_global_place.tcl flow/scripts/save_detail_place.tcl
 
@@ -76,9 +79,9 @@ TOP_RESULTS := build/gat_top/pnr/results/asap7/gat_top/$(VARIANT)
 TOP_STAMPS := build/gat_top/pnr/stamps/$(VARIANT)
 TILE_ABSTRACT := $(TILE_RESULTS)/gat_tile.lef \
 	$(foreach corner,slow typical fast,$(TILE_RESULTS)/gat_tile_$(corner).lib $(TILE_RESULTS)/gat_tile_insertion_$(corner).txt)
-TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TILE_ABSTRACT) flow/gat_top/config.mk \
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(TILE_ABSTRACT) $(sort flow/gat_top/config.mk $(FLOW_CONFIG_ROOT)/gat_top/config.mk) \
 	flow/gat_top/pins.tcl flow/gat_top/straps.tcl flow/gat_top/layout.tcl flow/gat_top/macros.tcl flow/gat_top/regions.tcl \
-	flow/gat_top/pdn.tcl $(FLOORPLAN_SCRIPTS)
+	flow/gat_top/pdn.tcl $(FLOORPLAN_SCRIPTS) $(FLOW_EXTRA_INPUTS_gat_top)
 TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan.sha flow/gat_top/config.mk \
 	flow/scripts/save_global_place.tcl flow/scripts/save_detail_place.tcl
 

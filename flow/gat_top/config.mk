@@ -62,9 +62,10 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SHARED_DIR)/save_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SHARED_DIR)/save_detail_place.tcl
 
 # SCAN STITCHING
-# Chains 0 to 3 run through the six tiles in the netlist and get a lockup
-# latch at each tile's input. Chains 4 to 6 hold the top's own flops, two on
-# the core clock and one on the fabric clock.
+# Chains 0 to 3 run through the six tiles in the netlist, with a lockup
+# latch in front of each tile's input, and are only checked. Chains 4 to 6
+# hold the top's own flops, two on the core clock and one on the fabric
+# clock.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SHARED_DIR)/stitch_scan.tcl
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1] \
                      clk:scan_in[2]:scan_out[2] clk:scan_in[3]:scan_out[3] \
