@@ -30,16 +30,16 @@ gat_top-base,bench_mixed_turnaround_cycles,823
 gat_top-base,bench_power_from_ns,7815.1
 gat_top-base,bench_power_to_ns,21755.6
 gat_top-base,bench_turnaround_cycles,823
-gat_top-base,cell_area_um2,5018.03
+gat_top-base,cell_area_um2,4883.31
 gat_top-base,core_area_um2,132096
 gat_top-base,die_area_um2,132096
 gat_top-base,excepted_endpoints,832
 gat_top-base,exceptions,14
-gat_top-base,hold_slack_ns,0.00871
+gat_top-base,hold_slack_ns,0.011907
 gat_top-base,max_delays_ns,0.909
 gat_top-base,period_ns,0.909
-gat_top-base,power_mw,577.474
-gat_top-base,setup_slack_ns,0
-gat_top-base,synth_cells,22921
+gat_top-base,power_mw,577.072
+gat_top-base,setup_slack_ns,0.05514
+gat_top-base,synth_cells,22956
 gat_top-base,timed_endpoints,30156
 gat_top-base,wire_length_um,724096

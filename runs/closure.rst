@@ -1,0 +1,109 @@
+Closure of the base revision
+============================
+
+The runs that took the base revision from the top's first whole sign-off
+runs (*First clock trees, routes and sign-off runs*) to its closure: the
+lockup latches moved into the top's RTL, the tile abstract's pins, the
+margins without the latches, the cells added after placement, and the
+dealer's rate with sources of 7 to 10 edges. Timing is at SS (0.63 V,
+100 C) for setup and FF for hold, on extracted parasitics. "top-check-N"
+are sign-off runs of a few checks (``--only``) on the layout named.
+
+Lockup latches in the RTL
+-------------------------
+
+Run top-signoff-3's ``equiv`` and ``rtl`` found 24 of 2,712 tile macro
+inputs (``u_tile_*/scan_in[3:0]``) fed in the layout through lockup
+latches that the stitching step had added after placement, and which the
+synthesized netlist and the RTL lacked. Its ``rtl`` check also left 77
+registers undecided (``u_counters.bad_q``, ``good_q``, ``u_dealer.history``,
+``lower_q`` and ``near_q``), with the note that every difference came
+through the 24 latches that had no partner in the RTL.
+
+Fix (commit 62723fe): the top's RTL runs chains 0 to 3 through the tiles
+in the floorplan's order, east along the upper row (tiles 0, 1, 2) and
+back west along the lower row (5, 4, 3), with a ``DLLx1`` lockup latch in
+front of every tile scan input behind the wrapper ``gat_scan_lockup``. The
+stitching step now only checks each latch (cell, clock, one tile pin
+behind it) and keeps the latches in a strip before their tile; it stitches
+the top's own flops into chains 4 to 6. The benches get a model of the
+latch beside the clock gate's.
+
+**top-route-8** (the new netlist, the tile views unchanged): 24 latches
+checked, flow setup +38.6 ps and hold +12.2 ps after the routed ECO.
+**top-check-1** (``--only routing,equiv,rtl,lvs`` on top-route-9, the same
+netlist with the first cut of the abstract below):
+``equiv`` and ``rtl`` prove every point, the 24 tile scan inputs and all
+6,166 registers; the points list of ``rtl`` is empty, so the 77 undecided
+registers of top-signoff-3 came from the scan-input difference. ``lvs``
+passed. The scan shift simulation of every chain on the routed netlist is
+in the whole runs below.
+
+Tile pins in the abstract
+-------------------------
+
+Run top-signoff-3's ``routing``: 2,372 end-of-line keep-out faults on M5
+where top wires end on tile pins. The M5 rule (LEF58_EOLKEEPOUT 0.025,
+extensions 0.048 backward, 0.02425 beside and 0.048 ahead, corners only)
+reaches past a wire's end, and the abstract closes the tile's own metal
+behind each pin, the pin's own wire included, as obstruction. Dropping
+those shapes (top-signoff-2) let the router cross the pins' wires inside
+the tile: 39 shorts.
+
+Fix: the abstract's obstruction is cut back around every signal pin on
+its layer, over the pin, the keep-out's side extension beside it and its
+forward extension past the pin's inner end, each one grid step more
+(flow/scripts/abstract_pins.py, run by the view writer). Other nets lie at
+least a spacing (0.024 um) from a pin, so the cut takes at most two grid
+steps of their obstruction, and the pocket holds no wire with its
+spacing. Pin positions, layers and order are unchanged.
+
+* **top-check-1** (top-route-9), the cut at the rule's distances rounded
+  up to the grid: 2,372 faults fell to 39, all at a pin's inner end.
+* **top-check-2** (top-route-10), one grid step more: still 39, the marker
+  moving with the cut. The faults came from the obstruction's own line ends: cutting
+  left strips 1 nm high beside the pin (the abstract splits its merged
+  obstruction into horizontal strips), whose ends face the pin and have a
+  keep-out of their own. Fix: a piece narrower than the rule's width whose
+  own keep-out reaches a pin goes too.
+* **top-check-3** (top-route-11): ``routing`` passes, no fault. The
+  top's ``lvs`` and the merged layout's ``drc`` on this abstract are in
+  the whole runs below.
+
+Margins without the latches
+---------------------------
+
+With the latches in the top, a path into a borrowing latch reads zero
+slack, and the top's sign-off slack and the project's flat timing read 0
+and -0.00 ps in run top-signoff-3. ``make flat-timing`` now prints the
+worst path between edge-triggered registers apart from the worst paths
+into and out of the 24 latches, for the flat design (six tile netlists
+with their parasitics) and for the top alone (the tiles as their Liberty
+views, as sign-off times them). The figures of the signed-off layouts are
+in the whole runs below.
+
+Cells added after placement
+---------------------------
+
+The routed tile stands at 68.2% by the specification's definition of
+utilization against 62.9% placed. ``make cell-growth-tile`` counts, stage
+by stage, the standard cells that the clock tree, repair and hold fixing
+add after placement (tile of commit 30a6133's flow, unchanged since; the
+report's own folder build/gat_tile/cell_growth.log)::
+
+  stage         cells   area um2   util   tree           repair         hold           resized        removed
+  3_place       56530     8592.7  62.9%       0     +0.0     0     +0.0     0     +0.0     0     +0.0     0     +0.0
+  4_cts         62948     9211.6  67.5%     677   +131.9  3586   +333.0  4070   +323.2  9130    +10.7  1915   -179.9
+  5_1_grt       64031     9308.0  68.2%     677   +131.9  3586   +334.5  5153   +412.9  9129    +16.0  1915   -179.9
+  6_final       64031     9308.0  68.2%     677   +131.9  3586   +334.5  5153   +412.9  9129    +16.0  1915   -179.9
+
+Of the 5.3 points: hold buffers 3.0 (5,153 cells, 412.9 um2; by what they
+drive, 2,934 lie on scan inputs of flops, 611 in front of the register
+files' inputs, which need about 50 ps of hold at every corner, and 1,608
+on functional data inputs), the tree 1.0 (677 buffers),
+and repair 1.1 net (3,586 remapped and rebuffered cells for 334.5 um2,
+against 1,915 cells of 179.9 um2 that they replaced); resizing adds
+16 um2. Global routing's repair adds only hold buffers (1,083). The final
+revision, at 66% placed in this outline, would reach about 71% routed with
+the same growth; the scan inputs' hold buffers are the largest share, and
+the first place to look for room.
