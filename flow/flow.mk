@@ -184,6 +184,44 @@ $(TILE_ABSTRACT) &: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/6_final.gds
 	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
 	  CORNERS= CORNER=BC ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast)
 
+# HAND-OFF VIEWS
+# Each level of this revision under build/handoff/VARIANT/LEVEL: the GDS,
+# the routed netlist and its extracted parasitics, the SDC of each mode and
+# a timing view of each corner, and for the tile its LEF abstract. The
+# top's views are written like the tile's, one session a corner, without
+# a LEF. Nothing here is committed.
+TOP_VIEWS := $(foreach corner,slow typical fast,$(TOP_RESULTS)/gat_top_$(corner).lib)
+HANDOFF := build/handoff/$(VARIANT)
+
+$(TOP_STAMPS)/views.sha: FORCE $(TOP_RESULTS)/6_final.gds
+	$(call content_stamp,$(TOP_STAMPS)/finish.sha flow/scripts/write_abstract.tcl)
+
+$(TOP_VIEWS) &: $(TOP_STAMPS)/views.sha $(TOP_RESULTS)/6_final.gds
+	$(call flow_make,gat_top,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
+	  CORNERS= CORNER=WC ABSTRACT_CORNER=slow ABSTRACT_LEF=0 RUN_LOG_NAME_STEM=views_slow)
+	$(call flow_make,gat_top,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
+	  CORNERS= CORNER=TC ABSTRACT_CORNER=typical ABSTRACT_LEF=0 RUN_LOG_NAME_STEM=views_typical)
+	$(call flow_make,gat_top,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
+	  CORNERS= CORNER=BC ABSTRACT_CORNER=fast ABSTRACT_LEF=0 RUN_LOG_NAME_STEM=views_fast)
+
+.PHONY: handoff
+handoff: $(TILE_ABSTRACT) $(TOP_VIEWS) $(TILE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gat_tile $(HANDOFF)/gat_top
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/gat_tile/gat_tile.gds
+	cp $(TILE_RESULTS)/gat_tile.lef $(HANDOFF)/gat_tile/gat_tile.lef
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/gat_tile/gat_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/gat_tile/gat_tile.spef
+	for corner in slow typical fast; do cp $(TILE_RESULTS)/gat_tile_$$corner.lib $(HANDOFF)/gat_tile/; done
+	cp constraints/gat_tile_func.sdc constraints/gat_tile_shift.sdc $(HANDOFF)/gat_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gat_top/gat_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/gat_top/gat_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/gat_top/gat_top.spef
+	for corner in slow typical fast; do cp $(TOP_RESULTS)/gat_top_$$corner.lib $(HANDOFF)/gat_top/; done
+	cp constraints/gat_top_func.sdc constraints/gat_top_shift.sdc $(HANDOFF)/gat_top/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	@echo "hand-off views of the $(VARIANT) revision in $(HANDOFF):"; cut -c67- $(HANDOFF)/MANIFEST
+
 # CELL GROWTH
 # Cells that the tree, repair and hold fixing add to the tile after
 # placement, stage by stage (scripts/cell_growth.tcl).

@@ -43,7 +43,8 @@ if {$::clock_tree_built} {
 # VIEWS
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner $results/${name}_$corner.lib
-if {$corner eq "slow"} {
+set abstract_lef [expr {![info exists ::env(ABSTRACT_LEF)] || $::env(ABSTRACT_LEF)}]
+if {$corner eq "slow" && $abstract_lef} {
   # Shapes near the edge stay as drawn, so that the top reaches every pin
   # past the tile's own wires; the rest of each busy layer is closed.
   write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $results/$name.lef
