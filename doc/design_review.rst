@@ -145,7 +145,10 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
      - A record beat carries six edges, and the next beat of a source stays
        on the tile that holds its record unless that tile is 32 edges ahead.
      - top:degree, which measures 3,494 edges a thousand cycles for sources
-       of 7 to 10 edges, listed as pending
+       of 7 to 10 edges, listed as pending; its accounting shows no record
+       copy in that batch, and the loss in the crossbar's conflicts and the
+       tiles' spread at the batch's end (runs/, *Dealer rate with sources
+       of 7 to 10 edges*)
    * - S5
      - With the one-cycle refusal rule, a refused request whose follower goes
        to the same tile is refused again when replayed in the next cycle, and
@@ -155,3 +158,109 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
        empty cycle before replaying such a pair in order.
      - model:xbar (both rules off gives the lock-up), the issue stage's
        assertions in every run
+
+Review of the relation-aware attention drop
+-------------------------------------------
+
+The final revision's drop (a 16-entry table of BF16 logit bias and message
+gain in each tile, *lamone-gat specification*, sections *Logit* and *Gain
+product*) changed the architecture, so the changed plan had the same review:
+one reader with only the requirements and the changed specification and
+interface, working concrete cases through them. Six cases held as planned:
+a table write during a batch (the write waits 3 to 6 ``hclk`` cycles behind
+another and is applied at the next boundary), all sixteen relations in one
+batch, a gain of zero (lane sums stay +0, infinite or NaN features still
+give NaN), a bias that drives the weight to zero or to infinity, hot
+destinations with mixed relations and forwarding between two relations back
+to back (the relation matters only up to D4; forwarding matches on the row
+alone), with the latency unchanged at 13 cycles from the tile's crossbar
+input. Tests named ``final tile:NAME`` and ``final top:NAME`` are runs of
+the final revision's benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - After a core reset the tiles clear their macros for about 133
+       ``clk`` cycles, and the core side keeps one configuration write that
+       arrives then. A later write replaced the kept one, so of the 17 words
+       that software writes after a core reset only the last reached the
+       tiles.
+     - serious
+     - Final revision: while a write is kept, the next is not taken and its
+       acknowledge waits until the clear ends (up to about 100 ``hclk``
+       cycles), so every word arrives in order; the specification states
+       the wait and STATUS [4] to poll. At base the one configuration
+       register, SLOPE, is served by the last write.
+     - final top:rel_after_reset (see *Not yet covered* below)
+   * - F2
+     - A table of 17 words takes about 119 ``hclk`` cycles to write, and
+       boundaries can be 768 ``clk`` cycles apart, so an update made while
+       batches stream can straddle a boundary, and one batch runs with part
+       of the new table.
+     - moderate
+     - The specification states that a table change takes effect as a whole
+       only if the next batch is held back until the last word is written;
+       no commit register was added, since the tile pins are frozen.
+     - final tile:rel_boundary, final top:rel_boundary
+   * - F3
+     - The plan gives no size for the drop; the reader's estimate was
+       +10.4% of tile area, about 67% utilization synthesized and 75%
+       routed in the frozen outline.
+     - moderate
+     - Measured: +7.9% cells and +7.1% area synthesized, 68.7% placed,
+       and routed clean in the base outline (runs/, *Final revision*).
+     - final tile-route-1
+   * - F4
+     - The tile's IR share (0.7%) had been missed at base in an early run,
+       and the drop adds current under frozen M6 straps.
+     - moderate
+     - The base tile reads 0.49% and 0.58% (run tile-signoff-4); the final
+       tile is judged by its own sign-off run.
+     - final tile sign-off ``ir``
+   * - F5
+     - After a reset of one domain the table read back over AHB-Lite may
+       differ from the one the tiles use.
+     - moderate
+     - As for SLOPE, reads return the register block's copy, and a core
+       reset returns the tiles' copies to their defaults: software writes
+       the configuration again after either reset (interface, register map).
+     - top:reset_core, top:reset_fabric (SLOPE); the table's own case is
+       not yet covered
+   * - F6
+     - A write in the boundary's cycle is applied at the following boundary
+       only if ``cfg_valid`` and ``batch_go`` take the same number of flops
+       to every tile.
+     - minor
+     - Both are registered once at the top and once at the tile port.
+     - final tile:rel_boundary
+   * - F7
+     - The usable bias range is not stated: a logit of 88.72 gives an
+       infinite weight, and a bias of -infinity does not make a weight zero
+       at the reset slope.
+     - minor
+     - The thresholds are stated in the specification's *Logit* section.
+     - final tile:rel_specials
+   * - F8
+     - For destinations with tiny totals the bench's acceptance interval
+       is wide enough to pass a wrong gain.
+     - minor
+     - Cases keep such destinations out of the random runs; the neutral and
+       special runs compare bit for bit.
+     - final tile:rel_neutral, final tile:rel_specials
+   * - F9
+     - The growth of the register block's region, the slack of D1 to D3
+       and the area and slack change of the drop are not recorded.
+     - minor
+     - Recorded for both levels against the base (runs/, *Final revision*).
+     - final tile-route-1, final top-route-1
+
+Not yet covered: F1's own run (a core reset followed at once by all 17
+configuration writes) and F5's table read-back after each reset are not in
+the final benches yet; F1's fix rests on the RTL change and its reading.

@@ -41,6 +41,6 @@ global-route estimates. Overflow counts tracks at the end of global routing.
 
 The records beside this table are *First synthesis of the tile and the top*,
 *Trial placement of the tile and the top* and *First clock trees, routes and
-sign-off runs*, with the pictures gat_tile_routed.png (commit 30a6133) and
+sign-off runs*, *Dealer rate with sources of 7 to 10 edges*, *Closure of the base revision*, with the pictures gat_tile_routed.png (commit 30a6133) and
 gat_top_routed.png (commit 4049ad8) of the routed base layouts, and the
 excerpts signoff_tile.txt and signoff_top.txt of the whole sign-off runs.

@@ -519,6 +519,7 @@ module gat_top_tb;
     if (egress_dest == DESTS - 1) begin
       last_taken_cycle[batch] = cycle;
       last_taken_ns[batch] = $realtime;
+      tally_opens(batch + 1);
       close_batch();
     end else begin
       egress_dest++;
@@ -539,6 +540,7 @@ module gat_top_tb;
     if (started && rst_n === 1'b1 && out_valid === 1'b1) begin
       if (expect_batch.size() > 0 && !batch_first_seen) begin
         first_valid_cycle[expect_batch[0]] = cycle;
+        tally_closes(expect_batch[0]);
         batch_first_seen = 1'b1;
       end
       if (out_ready === 1'b1) begin
@@ -843,6 +845,111 @@ module gat_top_tb;
     end
   end
 
+  // INGRESS ACCOUNTING
+  // Cycles at the ingress port, counted from time 0 and read where each edge
+  // phase opens and closes. The bench sees only the ports, so a cycle with
+  // in_valid high and in_ready low is put down to the beat at the head of the
+  // ingress buffer, two beats ahead of the one presented.
+  localparam int TALLY_TAKEN = 0;
+  localparam int TALLY_IDLE  = 1;
+  localparam int TALLY_STALL = 2;         // then one entry per head kind
+  localparam int HEAD_KINDS  = 5;         // source, edges (up to six), edges (over six), scores, end
+  localparam int TALLIES     = TALLY_STALL + HEAD_KINDS;
+
+  longint tally [TALLIES];
+  longint tally_open [0:MAX_BATCHES-1][TALLIES];
+  longint tally_close [0:MAX_BATCHES-1][TALLIES];
+  int     beat_open [0:MAX_BATCHES-1];    // next beat to present when the edge phase opens
+  longint end_taken_cycle [0:MAX_BATCHES-1];
+
+  function automatic int head_kind(logic [255:0] beat);
+    case (beat[255:254])
+      2'd0:    return 0;
+      2'd1:    return beat[227:224] > 4'd6 ? 2 : 1;
+      2'd2:    return 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  function automatic int batch_of_beat(int index);
+    for (int b = 0; b < batch_count; b++)
+      if (index >= first_beat(b) && index < first_beat(b) + beat_count(b))
+        return b;
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin : ingress_tally
+    int batch;
+    if (started && rst_n === 1'b1) begin
+      if (in_valid === 1'b1 && in_ready === 1'b1) begin
+        tally[TALLY_TAKEN]++;
+        batch = batch_of_beat(presented);
+        if (in_data[255:254] == 2'd3 && batch >= 0)
+          end_taken_cycle[batch] = cycle;
+      end else if (in_valid === 1'b1) begin
+        tally[TALLY_STALL + (presented >= 2 ? head_kind(beats[presented - 2]) : 0)]++;
+      end else begin
+        tally[TALLY_IDLE]++;
+      end
+    end
+  end
+
+  function automatic void tally_opens(int batch);
+    if (batch < MAX_BATCHES) begin
+      tally_open[batch] = tally;
+      beat_open[batch] = play_next;
+    end
+  endfunction
+
+  function automatic void tally_closes(int batch);
+    tally_close[batch] = tally;
+  endfunction
+
+  task automatic report_ingress(string prefix, int batch);
+    string  label;
+    int     sources;
+    int     edge_beats;
+    int     long_beats;
+    int     score_beats;
+    int     early;
+    longint span [TALLIES];
+    label = prefix.len() > 1 ? {prefix.substr(0, prefix.len() - 2), " "} : "";
+    sources = 0;
+    edge_beats = 0;
+    long_beats = 0;
+    score_beats = 0;
+    for (int i = first_beat(batch); i < first_beat(batch) + beat_count(batch); i++) begin
+      case (head_kind(beats[i]))
+        0: sources++;
+        1: edge_beats++;
+        2: begin
+          edge_beats++;
+          long_beats++;
+        end
+        3: score_beats++;
+        default: ;
+      endcase
+    end
+    for (int k = 0; k < TALLIES; k++)
+      span[k] = tally_close[batch][k] - tally_open[batch][k];
+    early = beat_open[batch] - first_beat(batch);
+    early = early < 0 ? 0 : early > beat_count(batch) ? beat_count(batch) : early;
+    $display("- %sbatch %0d ingress: %0d source beats, %0d edge beats (%0d of more than six edges), %0d score beats, %0d.%02d beats a source, %0d beats taken before the edge phase",
+             label, batch, sources, edge_beats, long_beats, score_beats,
+             (sources + edge_beats) / (sources > 0 ? sources : 1),
+             ((sources + edge_beats) * 100 / (sources > 0 ? sources : 1)) % 100, early);
+    $display("- %sbatch %0d edge phase %0d cycles: %0d beats taken, %0d cycles with in_valid high and in_ready low, %0d cycles with no beat presented",
+             label, batch, edge_phase(batch), span[TALLY_TAKEN],
+             span[TALLY_STALL] + span[TALLY_STALL + 1] + span[TALLY_STALL + 2] + span[TALLY_STALL + 3] + span[TALLY_STALL + 4],
+             span[TALLY_IDLE]);
+    $display("- %sbatch %0d in_ready low behind a beat of kind: source %0d, edges %0d, edges over six %0d, scores %0d, end %0d",
+             label, batch, span[TALLY_STALL], span[TALLY_STALL + 1], span[TALLY_STALL + 2],
+             span[TALLY_STALL + 3], span[TALLY_STALL + 4]);
+    $display("- %sbatch %0d end beat taken at cycle %0d of the edge phase, first result %0d cycles later",
+             label, batch, end_taken_cycle[batch] - last_taken_cycle[batch - 1],
+             first_valid_cycle[batch] - end_taken_cycle[batch]);
+  endtask
+
   // THROUGHPUT
   // The edge phase of batch b runs from the cycle the last result of batch b-1 is taken to the
   // first result of batch b, so only batches that follow another one back to back are measured.
@@ -866,6 +973,7 @@ module gat_top_tb;
       turnaround += last_taken_cycle[b] - first_valid_cycle[b] + 1;
       $display("batch %0d: %0d edges, edge phase %0d cycles, turnaround %0d cycles", b, edges_of(b),
                edge_phase(b), last_taken_cycle[b] - first_valid_cycle[b] + 1);
+      report_ingress(prefix, b);
     end
     if (cycles <= 0) begin
       fail($sformatf("%sedges_per_kcycle: no edge phase measured", prefix));
@@ -1476,10 +1584,18 @@ module gat_top_tb;
     batch_has_source = 1'b0;
     model_scratch = 32'h0;
     model_slope = SLOPE_RESET;
+    for (int k = 0; k < TALLIES; k++)
+      tally[k] = 0;
     for (int b = 0; b < MAX_BATCHES; b++) begin
       first_valid_cycle[b] = 0;
       last_taken_cycle[b] = 0;
       last_taken_ns[b] = 0.0;
+      end_taken_cycle[b] = 0;
+      beat_open[b] = 0;
+      for (int k = 0; k < TALLIES; k++) begin
+        tally_open[b][k] = 0;
+        tally_close[b][k] = 0;
+      end
     end
 
     $display("test %s, seed %0d, clk period %0.3f ns, minimum reset %0.3f ns", test_name, seed,

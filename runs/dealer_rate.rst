@@ -1,0 +1,193 @@
+Dealer rate with sources of 7 to 10 edges
+=========================================
+
+The top bench's ``degree`` run measured 3,494 edges a thousand cycles on its
+last batch (6,000 edges in sources of 7 to 10 edges, ``dealer_`` figures)
+against the unit's 3,500. Review case S4 put this down to record copies in
+the dealer. The counts below show that the dealer is not the limit in that
+batch, and that the batch loses its last cycles to tiles that finish their
+queues at different times.
+
+Accounting
+----------
+
+The bench now prints, for every measured batch, what it can see at the
+ingress port (lines starting ``- ``). For the batch of sources with 7 to 10
+edges, before the change::
+
+  - dealer batch 3 ingress: 702 source beats, 701 edge beats (0 of more than six edges), 96 score beats, 1.99 beats a source, 600 beats taken before the edge phase
+  - dealer batch 3 edge phase 1717 cycles: 899 beats taken, 0 cycles with in_valid high and in_ready low, 818 cycles with no beat presented
+  - dealer batch 3 in_ready low behind a beat of kind: source 0, edges 0, edges over six 0, scores 0, end 0
+  - dealer batch 3 end beat taken at cycle 899 of the edge phase, first result 818 cycles later
+
+So the ingress never held a beat back in this batch. The rest of the
+batch was taken at one beat a cycle in the first 899 cycles, and the unit
+worked on its queues for 818 cycles more.
+
+The bench may not look inside the design (the sign-off's bench rule, and the
+same bench runs on the netlists), so the counts inside the top came from a
+probe module bound to a copy of the bench for this investigation only. It is
+not part of the repository. Over the same 1,717 cycles it counted:
+
+* dealer: 901 beats in 901 cycles, as 450 record beats and 450 edge beats,
+  every edge beat on the tile that held its source. No record copy, no split
+  beat, no cycle without a beat credit on the chosen tile, and no record
+  credit ever ran out.
+* crossbar: 9,560 requests and 6,036 grants (6,000 edges and 36 end
+  markers). 3,017 requests lost arbitration to another input, none for want
+  of a credit, and 507 were refused because the request before them had
+  lost. Of the 10,302 tile-cycles, 519 had no request because of the gap
+  after a refused pair, and 223 belonged to tiles that had sent their end
+  markers and waited for the batch to end.
+* steady rate: 3.56 grants a cycle over 50-cycle windows, against 3.59 in the
+  ``workload`` run.
+* start: the first request comes 4 cycles after ``batch_go``, which falls in
+  the cycle in which the last result of the batch before is taken.
+* end: at the last dealt beat (cycle 900) the six queues held 462 to 468
+  edges. By cycle 1,600 they held 24 to 67, and the tiles granted their last
+  edges at cycles 1,640, 1,694, 1,680, 1,695, 1,676 and 1,674. The first
+  result came 22 cycles after the last of them (end markers, the
+  destination pipeline, the sweep's first row and the egress).
+
+Against the 1,714 cycles that 3,500 allows, the crossbar's rate accounts for
+about 1,695, the spread of the tiles' finishing times for about 18 (the last
+tile against the mean), the pipeline tail for 22 and the start for about 4.
+The crossbar's losses are the largest, but they come from each tile
+presenting one request a cycle with destinations drawn at random, and the
+workload run, which meets the target, has the same. They are not open to a
+change at the top alone. The spread at the end is the largest loss that the
+top can act on: the queues leave the dealer balanced to within 6 edges and
+drift apart by the luck of round-robin arbitration over the 800 cycles
+that follow.
+
+Attempts
+--------
+
+1. Queue cap in the dealer. A tile whose estimate held 128 queued edges or
+   more took no source or edge beat, so that dealing would go on to the end
+   of the batch and leave short, balanced queues. The stream was then held
+   during the edge phase, the end beat of each batch was dealt later, and the
+   next batch's 96 score beats, which the tiles take only a few at a time
+   under load, waited behind it. The next batch's ``batch_go`` waited for
+   them (124 cycles after the last result in the ``degree64`` batch). The
+   cap was dropped on these figures, after the ``degree``, ``workload``,
+   ``hot`` and ``starve`` runs, which passed. The other runs were not made.
+2. Favored tile at the crossbar. The dealer names the tile with the most
+   queued edges from the comparisons that it keeps for its tile choice
+   (one flop per tile), and at every crossbar output a request of that tile
+   goes ahead of the round-robin order. The tiles then finish within
+   8 cycles of each other (last edges at 1,661 to 1,669) instead of 55, and
+   the first result comes at cycle 1,692. We also tried favoring the tile
+   only when it was more than 32 edges ahead of another one. It gave 3,567
+   on the committed case but 3,488 to 3,569 on other cases, so it was not
+   kept. This attempt meets the figure, but it is not taken into the
+   design: see *Decision* below.
+
+The first form of attempt 2 formed the round-robin pointer's mask from the
+final grant, after the new multiplexer. Synthesis at the slow corner gave
+that path -60.6 ps. The pointer masks of the favored input and the
+round-robin pick are now formed in parallel and chosen after the
+subtraction, with the same behavior.
+
+Results
+-------
+
+Figures of the committed cases, from ``make bench-top``:
+
+==============================  =======  ==========  ==========
+figure                          before   attempt 1   attempt 2
+==============================  =======  ==========  ==========
+dealer_edges_per_kcycle         3,494    3,237       3,546
+mixed_edges_per_kcycle          3,470    3,508       3,571
+degree64_edges_per_kcycle       3,518    3,315       3,512
+edges_per_kcycle (workload)     3,589    3,542       3,605
+batch_edges_per_kcycle          3,205                3,217
+turnaround_cycles (every run)   823      823         823
+hot_edges_per_kcycle            2,792    2,586       2,843
+==============================  =======  ==========  ==========
+
+One batch of 6,000 edges moves by 10 to 30 a thousand cycles with any change
+of arbitration, so we also ran the bench binaries on cases written by the
+same generator with four other seeds (``degree``) and three (``workload``).
+These cases were not committed.
+
+==============================  =====================  =====================
+figure, other seeds             before                 attempt 2
+==============================  =====================  =====================
+dealer batch                    3,519 3,533 3,478      3,575 3,525 3,537
+                                3,498                  3,571
+mixed batch                     3,539 3,531 3,454      3,575 3,567 3,567
+                                3,506                  3,554
+degree64 batch                  3,502 3,545 3,494      3,599 3,547 3,599
+                                3,463                  3,549
+workload                        3,590 3,603 3,599      3,608 3,601 3,594
+==============================  =====================  =====================
+
+With attempt 2 every top bench run (12) and every tile bench run (11)
+passes. ``degree64`` falls by 6 on the committed case and rises on each of
+the other seeds.
+
+The sign-off command, ``--only lock,design,bench,coverage,mutants``, passed
+every check on the final RTL: lock 2 of 2, design 14 of 14, bench 16 of 16,
+coverage 3 of 3 and mutants 2 of 2. One mutant fell in the changed arbiter
+(the round-robin pick's select inverted) and the ``ahb`` run caught it. The
+four survivors lie in tile code that this change does not touch::
+
+  note: survivor 6 (all): rtl/gat_round.sv:102: ... result[4] inverted in 'result[22:0] != 23'd0'
+  note: survivor 21 (all): rtl/gat_dst_input.sv:120: ... count[0] stuck at 0 in 'count == 4'd0'
+  note: survivor 105 (control): rtl/gat_accum.sv:166: ... near_forward_q stuck at 0
+  note: survivor 108 (control): rtl/gat_tile.sv:183: the value after 'if (!rst_stage2_n) begin' inverted
+
+Synthesis of the top alone at the slow corner, with the tile's slow view
+and ideal clocks, gives these worst slacks at the crossbar's registers
+(estimates before placement):
+
+==============================  =========  ==========
+crossbar endpoint               before     attempt 2
+==============================  =========  ==========
+round-robin pointer             +11.1 ps   +80.1 ps
+grant to the tiles              +146.2 ps  +79.0 ps
+arbiter grant register          +206.9 ps  +144.7 ps
+refusal record (lost)           +203.0 ps  +121.4 ps
+==============================  =========  ==========
+
+Decision
+--------
+
+The requirements fix the crossbar's allocation as round-robin with credits
+per tile, and the architecture its request-to-grant cycle. Attempt 2 puts
+one input ahead of the round-robin order at every output, which is another
+allocation rule, not a mending of the dealer. It stays a measured
+alternative and is not in the design, whose RTL is frozen: the base keeps
+round-robin allocation, and ``dealer_edges_per_kcycle`` stays listed in
+signoff/pending at 3,494 with its cause, the crossbar's conflicts under
+random destinations (the same loss as in the workload run, which meets
+3,500) and the tiles' spread at the end of the batch (about 18 cycles). The
+accounting lines stay in the top bench. Two attempts were made; a third,
+within round-robin allocation, would have to balance the tiles' queues
+through the dealer alone without holding the stream back, which attempt 1
+showed to cost more than it gains.
+
+Open items of attempt 2
+-----------------------
+
+* The routed top was not rebuilt, so the new multiplexer on the request
+  path is timed only by the synthesis estimate above.
+* No mutant of the draw fell in the favored tile's logic. A mutant that
+  holds the favored tile at zero would change only the rate, which the bench
+  prints and does not bound, so it would survive. The arbiter's assertion
+  that the favored tile is one-hot catches only mutants that break that.
+* The crossbar protocol model in the repository still arbitrates in
+  round-robin order alone, and *lamone-gat interface* (*Where requests meet*)
+  and *Protocol models* still describe round-robin alone. A copy of the model
+  outside the repository, in which any one input or none is favored in each
+  cycle and wins its output ahead of the pointer, found no error at the four
+  sizes that ``make model`` checks: 2-2-1 (325,128 states, 225 s), 2-3-1
+  without the liveness property (1,175,892 states, 74 s), 3-2-1 busy without
+  it (8,577,769 states, 710 s) and 2-4-8 busy (1,089,513 states, 861 s). The
+  last two run past five minutes.
+* The requirements and the architecture name round-robin allocation. The
+  favored input keeps round-robin among the other inputs, but it changes the
+  allocation, and such a change gets the design review.
+* Case S4 of *lamone-gat design review* names record copies as the cause,
+  and the accounting above shows none in that batch.
