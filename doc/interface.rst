@@ -121,8 +121,11 @@ port                    dir   width  meaning
 ``tile_idle``           out   1      batch swept, holding, no score pending
 ``batch_go``            in    1      unit batch boundary (pulse)
 ``cfg_valid``           in    1      configuration write (pulse)
-``cfg_addr``            in    5      0 slope, 16 to 31 relation entry 0 to 15
-``cfg_data``            in    32     write data
+``cfg_addr``            in    5      0 slope, 16 + i relation entry i (final
+                                             revision)
+``cfg_data``            in    32     write data: slope in [15:0], or a
+                                             relation entry's bias in [15:0] and
+                                             gain in [31:16]
 ``scan_en``             in    1      scan shift enable
 ``scan_in``             in    4      scan chain inputs
 ``scan_out``            out   4      scan chain outputs
@@ -132,6 +135,12 @@ Every tile input is registered at the port except ``scan_en``,
 ``xbar_grant`` (which steers the issue register's input mux) and
 ``xbar_in_*`` (registered in the destination side). Every output comes from a
 flop, and ``xbar_req_*`` come straight from the issue register.
+
+A ``cfg_`` write updates the tile's pending copy of one setting, and
+``batch_go`` loads every pending copy into the active one (*lamone-gat
+specification*, section *Batch boundary*). The final revision's tile takes
+addresses 0 and 16 to 31, the base revision's tile address 0 only. Both
+ignore every other address and, for the slope, ``cfg_data[31:16]``.
 
 Dealer beat (``src_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +196,8 @@ gives ERROR. Core-bound registers cross to ``clk`` by the posted handshake.
 addr    name          type  reset       meaning
 ======  ============  ====  ==========  =========================================
 0x000   ID            RO    0x47410800  [31:16] 0x4741, [15:8] ``LANES``,
-                                        [7:0] revision (0 base, 1 final)
+                                        [7:0] revision, 0 at base and 1 in the
+                                        final revision (reset 0x47410801)
 0x004   SCRATCH       RW    0           fabric-side scratch
 0x008   STATUS        RO    see below   [0] core in reset, [1] core-bound write
                                         pending, [2] sticky error, [3] batch in
@@ -202,8 +212,10 @@ addr    name          type  reset       meaning
                                         source)
 0x02c   BATCHES       RO    0           batch boundaries passed
 0x030   RESULTS       RO    0           result beats sent on egress
-0x100   REL_TABLE[i]  RW    0x3f800000  final revision only, i = 0 to 15 at
-                                        0x100 + 4i: [15:0] bias, [31:16] gain
+0x100   REL_TABLE[i]  RW    0x3f800000  final revision only: relation entry
+                                        *i* at 0x100 + 4i (i = 0 to 15),
+                                        [15:0] bias and [31:16] gain, both
+                                        BF16 (reset: bias +0, gain 1.0)
 ======  ============  ====  ==========  =========================================
 
 SLOPE, CONTROL and REL_TABLE are core-bound. STATUS [4:2] and the
@@ -217,6 +229,14 @@ A read of SLOPE or REL_TABLE returns the register block's own copy, the last
 value written since ``hrst_n`` (or the reset value). The core's copy returns to
 the reset value on ``rst_n``, so software writes the configuration again
 after a core reset.
+
+SLOPE keeps bits [15:0] of a write and reads [31:16] as 0. REL_TABLE keeps
+and returns all 32 bits. The core side passes a SLOPE write to all tiles as
+``cfg_addr`` 0 with ``cfg_data[31:16]`` zero, and in the final revision a
+write of REL_TABLE[i] as ``cfg_addr`` 16 + i with the whole word.
+
+In the base revision 0x100 to 0x13c are not mapped: a read or write there
+gives ERROR, like any other unmapped address, and nothing is stored.
 
 Where requests meet
 -------------------
@@ -238,9 +258,15 @@ a configuration write during a batch   applied by every tile at the next
                                        applied at the following one
 two core-bound writes back to back     the second waits (HREADYOUT low) until
                                        the first is acknowledged, at most 12
-                                       ``hclk`` cycles; both are applied in
-                                       order, and if both land before one
-                                       boundary the later value is used
+                                       ``hclk`` cycles (in the final revision,
+                                       while the tiles clear after a core
+                                       reset, until the clear ends); both are
+                                       applied in order, and if both land
+                                       before one boundary the later value is
+                                       used
+writes to SLOPE and to REL_TABLE       each register's last value before the
+entries before one boundary            boundary is applied at that boundary,
+                                       all together in every tile
 a core-bound read while a write is     answered at once from the block's copy,
 pending                                which already holds the new value
 any core-bound access while the core   ERROR, nothing is performed
