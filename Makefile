@@ -93,6 +93,7 @@ TOP_SDC := $(TOP_SYNTH)/gat_top.sdc
 -include flow/flow.mk
 -include flow/scan.mk
 -include scripts/checks.mk
+-include eco/final.mk
 
 # The flow's floorplan stamps hash the netlists, so these come first.
 $(TILE_STAMPS)/floorplan.sha: $(TILE_NETLIST) $(TILE_SDC)
@@ -204,10 +205,14 @@ signoff:
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
 	done; echo "$$failed steps failed"; test $$failed -eq 0
 
+# The final revision has a configuration of its own at each level
+# (SIGNOFF_SUFFIX = _final, set by eco/final.mk).
+SIGNOFF_SUFFIX ?=
+
 signoff-tile: finish-tile abstract-tile
-	signoff run signoff/gat_tile.toml -D variant=$(VARIANT) -j 4 --out build/signoff/gat_tile-$(VARIANT)
+	signoff run signoff/gat_tile$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j 4 --out build/signoff/gat_tile-$(VARIANT)
 
 signoff-top: finish-top
-	signoff run signoff/gat_top.toml -D variant=$(VARIANT) -j 4 --out build/signoff/gat_top-$(VARIANT)
+	signoff run signoff/gat_top$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j 4 --out build/signoff/gat_top-$(VARIANT)
 
 FORCE:

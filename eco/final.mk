@@ -1,0 +1,66 @@
+# FINAL REVISION
+# The final revision adds relation-aware attention (a 16-entry table of
+# logit bias and message gain in each tile) to the frozen base. Its RTL,
+# model, bench and case-generator changes are eco/final.patch. The base's
+# sources stay as they are: the patch is applied to a copy of them in
+# build/final/tree, the cases are generated there afresh, and every target
+# of this Makefile is then made in that copy with VARIANT=final, its build
+# folder being build/final/work. The final layouts start from the base's
+# databases, which FINAL_BASE_BUILD names (eco/flow). The design files
+# (designs/*.json) are written afresh in the copy, from its RTL and cases.
+FINAL_TREE := build/final/tree
+FINAL_WORK := build/final/work
+FINAL_BASE_BUILD := $(CURDIR)/build
+FINAL_COPIED := Makefile designs rtl model tb tests constraints flow scripts signoff tools eco doc
+FINAL_SOURCES = $(shell git ls-files --cached --others --exclude-standard $(FINAL_COPIED) 2>/dev/null || find $(FINAL_COPIED) -type f)
+
+.PHONY: final-tree final-%
+
+build/final/tree.sha: FORCE
+	$(call stamp,$(sort $(filter-out doc/%,$(FINAL_SOURCES))) eco/final.patch)
+
+# The cases take the generators a quarter of an hour, so they are kept in
+# build/final/cases and made again only when the patched model changes.
+$(FINAL_TREE)/.applied: build/final/tree.sha
+	rm -rf $(FINAL_TREE)
+	mkdir -p $(FINAL_TREE) $(FINAL_WORK)
+	@tar cf - $(sort $(FINAL_SOURCES)) | tar xf - -C $(FINAL_TREE)
+	cd $(FINAL_TREE) && patch -p1 --no-backup-if-mismatch --forward --quiet < $(CURDIR)/eco/final.patch
+	@cd $(FINAL_TREE) && sha256sum model/*.py > ../cases.sha.new; \
+	if cmp -s ../cases.sha.new ../cases.sha && [ -d ../cases ]; then \
+	  echo "cases of the final revision: unchanged model, kept"; rm ../cases.sha.new; \
+	else \
+	  echo "cases of the final revision: generating"; \
+	  python3 model/gen_tile_cases.py > /dev/null && python3 model/gen_top_cases.py > /dev/null \
+	  && rm -rf ../cases && cp -r tests/cases ../cases && mv ../cases.sha.new ../cases.sha || exit 1; \
+	fi; \
+	rm -rf tests/cases && cp -r ../cases tests/cases
+	cd $(FINAL_TREE) && tclsh designs/design_json.tcl
+	ln -sfn $(abspath $(FINAL_WORK)) $(FINAL_TREE)/build
+	touch $@
+
+final-tree: $(FINAL_TREE)/.applied
+
+# make final-TARGET makes TARGET in the final revision's copy, for example
+# final-bench-tile, final-finish-tile or final-signoff-tile.
+# The base's floorplans, cut down to outline, rows, tracks, pins and macros
+# (eco/floorplan_def.py), made for each level whose base floorplan exists.
+FINAL_MACROS_gat_tile := ^fakeregfile_
+FINAL_MACROS_gat_top := ^gat_tile$$
+FINAL_FLOORPLAN = $(abspath build/final/floorplan_$(1).def)
+
+.PHONY: final-floorplans
+final-floorplans:
+	@for level in gat_tile gat_top; do \
+	  base=$(FINAL_BASE_BUILD)/$$level/pnr/results/asap7/$$level/base/2_floorplan.def; \
+	  out=build/final/floorplan_$$level.def; \
+	  pattern=$$( [ $$level = gat_tile ] && echo '$(FINAL_MACROS_gat_tile)' || echo '$(FINAL_MACROS_gat_top)'); \
+	  [ -r $$base ] || continue; \
+	  python3 eco/floorplan_def.py $$base "$$pattern" $$out.new || exit 1; \
+	  if cmp -s $$out.new $$out; then rm $$out.new; else mv $$out.new $$out; fi; \
+	done
+
+final-%: $(FINAL_TREE)/.applied final-floorplans
+	$(MAKE) --no-print-directory -C $(FINAL_TREE) $* VARIANT=final FLOW_CONFIG_ROOT=eco/flow SIGNOFF_SUFFIX=_final \
+	  FINAL_FLOORPLAN_gat_tile=$(call FINAL_FLOORPLAN,gat_tile) FINAL_FLOORPLAN_gat_top=$(call FINAL_FLOORPLAN,gat_top) \
+	  FLOW_EXTRA_INPUTS_gat_tile=$(call FINAL_FLOORPLAN,gat_tile) FLOW_EXTRA_INPUTS_gat_top=$(call FINAL_FLOORPLAN,gat_top)

@@ -1,0 +1,11 @@
+# FINAL REVISION OF THE TOP
+# The base top's settings, read from the base's own file, with the
+# floorplan taken from the base top's database: outline, rows, tracks and
+# pins come from its floorplan DEF, the tiles stand where the base's script
+# puts them, and the tiles' views are the final tile's.
+include $(dir $(lastword $(MAKEFILE_LIST)))../../../flow/gat_top/config.mk
+
+export DIE_AREA      =
+export CORE_AREA     =
+export FOOTPRINT_TCL =
+export FLOORPLAN_DEF = $(FINAL_FLOORPLAN_gat_top)

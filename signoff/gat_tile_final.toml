@@ -1,0 +1,80 @@
+# The final revision of the tile, signed off in the final revision's copy
+# of the project (eco/final.mk), where designs/, rtl/ and build/ are the
+# final revision's and $base is the base revision's build folder.
+include = "signoff/gat_tile.limits.toml"
+name = "gat_tile-$variant"
+design = "designs/gat_tile.json"
+
+[vars]
+variant = "final"
+base = "../.."
+
+[files]
+synth = "build/gat_tile/synth/gat_tile.v"
+def = "build/gat_tile/pnr/results/asap7/gat_tile/$variant/6_final.def"
+gds = "build/gat_tile/pnr/results/asap7/gat_tile/$variant/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/gat_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gat_tile_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+# PORT BUDGETS
+# The tile's own budgets, derived in the specification from the one-cycle
+# paths across the tile boundary.
+[[timing.port]]
+name = "xbar_grant"
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "xbar_req_*"
+output_ns = [0.0, 0.632]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+# FINAL REVISION
+# The final tile starts from the base tile's database and keeps its
+# outline, pins, pin order and ports.
+[frozen]
+start = "$base/gat_tile/pnr/results/asap7/gat_tile/base/6_final.odb"
+keep = ["outline", "pins", "pin_order", "ports"]
+
+# The specification's utilization of the final revision, 66% at least, is
+# met on the placed tile (the project's floorplan check); here it is held
+# on the routed one, which can only be higher. 2,387.6 um2 are the macros.
+[[goal]]
+figure = "final_utilization"
+value = "cell_area_um2 / (core_area_um2 - 2387.6)"
+min = 0.66
