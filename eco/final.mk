@@ -21,12 +21,15 @@ build/final/tree.sha: FORCE
 
 # The cases take the generators a quarter of an hour, so they are kept in
 # build/final/cases and made again only when the patched model changes.
+# A new copy is made beside the old one and then put in its place, and the
+# old one is kept until the next, so that a run still at work in it is not
+# cut off.
 $(FINAL_TREE)/.applied: build/final/tree.sha
-	rm -rf $(FINAL_TREE)
-	mkdir -p $(FINAL_TREE) $(FINAL_WORK)
-	@tar cf - $(sort $(FINAL_SOURCES)) | tar xf - -C $(FINAL_TREE)
-	cd $(FINAL_TREE) && patch -p1 --no-backup-if-mismatch --forward --quiet < $(CURDIR)/eco/final.patch
-	@cd $(FINAL_TREE) && sha256sum model/*.py > ../cases.sha.new; \
+	rm -rf $(FINAL_TREE).new $(FINAL_TREE).old
+	mkdir -p $(FINAL_TREE).new $(FINAL_WORK)
+	@tar cf - $(sort $(FINAL_SOURCES)) | tar xf - -C $(FINAL_TREE).new
+	cd $(FINAL_TREE).new && patch -p1 --no-backup-if-mismatch --forward --quiet < $(CURDIR)/eco/final.patch
+	@cd $(FINAL_TREE).new && sha256sum model/*.py > ../cases.sha.new; \
 	if cmp -s ../cases.sha.new ../cases.sha && [ -d ../cases ]; then \
 	  echo "cases of the final revision: unchanged model, kept"; rm ../cases.sha.new; \
 	else \
@@ -35,9 +38,11 @@ $(FINAL_TREE)/.applied: build/final/tree.sha
 	  && rm -rf ../cases && cp -r tests/cases ../cases && mv ../cases.sha.new ../cases.sha || exit 1; \
 	fi; \
 	rm -rf tests/cases && cp -r ../cases tests/cases
-	cd $(FINAL_TREE) && tclsh designs/design_json.tcl
-	ln -sfn $(abspath $(FINAL_WORK)) $(FINAL_TREE)/build
-	touch $@
+	cd $(FINAL_TREE).new && tclsh designs/design_json.tcl
+	ln -sfn $(abspath $(FINAL_WORK)) $(FINAL_TREE).new/build
+	touch $(FINAL_TREE).new/.applied
+	if [ -d $(FINAL_TREE) ]; then mv $(FINAL_TREE) $(FINAL_TREE).old; fi
+	mv $(FINAL_TREE).new $(FINAL_TREE)
 
 final-tree: $(FINAL_TREE)/.applied
 
