@@ -68,7 +68,7 @@ against = "mean"
 # The final tile starts from the base tile's database and keeps its
 # outline, pins, pin order and ports.
 [frozen]
-start = "$base/gat_tile/pnr/results/asap7/gat_tile/base/6_final.odb"
+start = "$base/gat_tile/pnr/results/asap7/gat_tile/base/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports"]
 
 # The specification's utilization of the final revision, 66% at least, is

@@ -134,5 +134,5 @@ reason = "held words, stable from their toggle until the acknowledge returns and
 # The final top starts from the base top's database, with its tiles where
 # they stand, and keeps its outline, pins, pin order and ports.
 [frozen]
-start = "$base/gat_top/pnr/results/asap7/gat_top/base/6_final.odb"
+start = "$base/gat_top/pnr/results/asap7/gat_top/base/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports"]

@@ -67,7 +67,17 @@ set connections_before [eco_connections $block]
 # estimates take over for the nets it reroutes: slew and load limits with a
 # margin (a buffer tree of scan_en left ten pins 18 ps over the slew limit
 # at SS), then hold, then setup.
+# With ECO_SCAN_EN_FREE = 1 the repair also sees the scan enable's buffer
+# tree, which the functional SDC holds constant, so that no slew is computed
+# for it, while sign-off checks its slew in every mode.
+set scan_en_free [expr {[env_var_exists_and_non_empty ECO_SCAN_EN_FREE] && $::env(ECO_SCAN_EN_FREE)}]
+if {$scan_en_free} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design -slew_margin 10 -cap_margin 10
+if {$scan_en_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 if {[worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 }

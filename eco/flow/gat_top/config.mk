@@ -9,3 +9,8 @@ export DIE_AREA      =
 export CORE_AREA     =
 export FOOTPRINT_TCL =
 export FLOORPLAN_DEF = $(FINAL_FLOORPLAN_gat_top)
+
+# The routed ECO repairs the scan enable's buffer tree too: the final tile's
+# first layout left 22 pins of it up to 21 ps over the slew limit at SS,
+# where the functional SDC, holding scan_en at 0, computes no slew.
+export ECO_SCAN_EN_FREE = 1
