@@ -90,12 +90,12 @@ proc runs {pattern} {
     }]
     if {![llength $names]} { error "no case files match tests/cases/$pattern" }
     set names [concat [lsearch -all -inline $names workload] [lsearch -all -inline -not $names workload]]
-    # The randomised case runs under a second seed as well.
+    # The randomised cases run under a second seed as well.
     set runs {}
     foreach name $names {
         lappend runs "+test=$name"
-        if {$name eq "random"} {
-            lappend runs "+test=random +seed=2"
+        if {[string match *random $name]} {
+            lappend runs "+test=$name +seed=2"
         }
     }
     return $runs

@@ -19,8 +19,9 @@ FINAL_SOURCES = $(shell git ls-files --cached --others --exclude-standard $(FINA
 build/final/tree.sha: FORCE
 	$(call stamp,$(sort $(filter-out doc/%,$(FINAL_SOURCES))) eco/final.patch)
 
-# The cases take the generators a quarter of an hour, so they are kept in
-# build/final/cases and made again only when the patched model changes.
+# The cases take the generators a quarter of an hour on one core, so they
+# are made four at a time, kept in build/final/cases and made again only
+# when the patched model changes.
 # A new copy is made beside the old one and then put in its place, and the
 # old one is kept until the next, so that a run still at work in it is not
 # cut off.
@@ -34,7 +35,11 @@ $(FINAL_TREE)/.applied: build/final/tree.sha
 	  echo "cases of the final revision: unchanged model, kept"; rm ../cases.sha.new; \
 	else \
 	  echo "cases of the final revision: generating"; \
-	  python3 model/gen_tile_cases.py > /dev/null && python3 model/gen_top_cases.py > /dev/null \
+	  for generator in gen_tile_cases gen_top_cases; do \
+	    python3 -c "import sys; sys.path.insert(0, 'model'); import $$generator as g; \
+	      print(' '.join(sorted(set(g.CASES) | set(getattr(g, 'FINAL_CASES', {})))))" | tr ' ' '\n' \
+	      | xargs -P 4 -n 1 python3 model/$$generator.py > /dev/null || exit 1; \
+	  done \
 	  && rm -rf ../cases && cp -r tests/cases ../cases && mv ../cases.sha.new ../cases.sha || exit 1; \
 	fi; \
 	rm -rf tests/cases && cp -r ../cases tests/cases

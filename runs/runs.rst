@@ -33,14 +33,25 @@ tile-signoff-4       tile   sign-off    +13.1 (so)  0          +8.6      0      
 top-signoff-1        top    sign-off    pass (so)              pass      0       2,352 EOL   82d292d, FAIL
 top-signoff-2        top    sign-off                                     0       39 shorts   stopped
 top-signoff-3        top    sign-off    pass (so)              +8.7 FF   0       2,372 EOL   4049ad8
+dealer attempt 1     top    bench       3,237 e/kc                                           queue cap, dropped
+dealer attempt 2     top    bench       3,546 e/kc                                           favoured tile, not taken
+top-route-8          top    routed      +38.6       0          +12.2     0       0           62723fe, latches in RTL
+top-check-1          top    sign-off                                     0       39 EOL      equiv, rtl, lvs pass
+top-check-2          top    sign-off                                     0       39 EOL      abstract cut +1 grid
+top-check-3          top    sign-off                                     0       0           f2df8e4, routing pass
+top-check-4          top    sign-off    +55.1 (so)  0          +11.9     0                   4d80127, 27 pass
+final tile-route-1   tile   routed      +0.8        0          +8.8      0       0           ea74292, 68.7% placed
+final top-route-1    top    routed      +55.1       0          +13.3     0       0           ea74292
 ===================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
 extraction, except where "(so)" marks the sign-off command's and "(gr)"
 global-route estimates. Overflow counts tracks at the end of global routing.
 
-The records beside this table are *First synthesis of the tile and the top*,
-*Trial placement of the tile and the top* and *First clock trees, routes and
-sign-off runs*, *Dealer rate with sources of 7 to 10 edges*, *Closure of the base revision*, with the pictures gat_tile_routed.png (commit 30a6133) and
-gat_top_routed.png (commit 4049ad8) of the routed base layouts, and the
+The records beside this table are *First synthesis of the tile and the
+top*, *Trial placement of the tile and the top*, *First clock trees, routes
+and sign-off runs*, *Dealer rate with sources of 7 to 10 edges*, *Closure
+of the base revision* and *Final revision*, with the pictures
+gat_tile_routed.png (commit 30a6133) and gat_top_routed.png (commit
+4049ad8) of the routed base layouts, and the
 excerpts signoff_tile.txt and signoff_top.txt of the whole sign-off runs.
