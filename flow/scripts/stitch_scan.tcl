@@ -269,12 +269,13 @@ foreach chain $chains {
     if {[llength $loads] != 1} {
       utl::error FLW 975 "Chain [dict get $chain in] reaches net [$net getName] with [llength $loads] loads, not one lockup latch."
     }
-    # Timing repair may have given the latch another threshold voltage.
+    # Timing repair may have given the latch another size or threshold
+    # voltage (DLLx1 to DLLx2, say).
     set latch [[lindex $loads 0] getInst]
-    regsub {_[^_]+$} $lockup_cell {} lockup_family
-    if {![string match "${lockup_family}_*" [[$latch getMaster] getName]]
+    regsub {x[0-9p]+_.*$} $lockup_cell {} lockup_family
+    if {![string match "${lockup_family}x*" [[$latch getMaster] getName]]
         || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
-      utl::error FLW 976 "Chain [dict get $chain in] reaches [$latch getName], not the D pin of a $lockup_cell or a flavour of it."
+      utl::error FLW 976 "Chain [dict get $chain in] reaches [$latch getName], not the D pin of a $lockup_cell or another size of it."
     }
     if {[[$latch findITerm CLK] getNet] ne $lockup_clock_net} {
       utl::error FLW 984 "Lockup latch [$latch getName] is not clocked by $lockup_clock."
