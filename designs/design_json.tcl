@@ -83,7 +83,29 @@ proc listing {items indent} {
 }
 
 # A run for each case file, the workload first.
-proc runs {pattern} {
+# A list file designs/LEVEL.runs, where there is one, names the runs in
+# their order, one a line, each of a case that exists: the sign-off command
+# takes at most twelve runs a bench.
+proc listed_runs {level pattern} {
+    set channel [open designs/$level.runs]
+    set runs {}
+    foreach line [split [read $channel] \n] {
+        set line [string trim [regsub {#.*} $line {}]]
+        if {$line eq ""} continue
+        regexp {\+test=(\S+)} $line -> name
+        if {![file exists tests/cases/[string map [list * $name] $pattern]]} {
+            error "designs/$level.runs names $name, which has no case file"
+        }
+        lappend runs $line
+    }
+    close $channel
+    return $runs
+}
+
+proc runs {pattern {level ""}} {
+    if {$level ne "" && [file exists designs/$level.runs]} {
+        return [listed_runs $level $pattern]
+    }
     set names [lmap path [lsort [glob -nocomplain tests/cases/$pattern]] {
         regsub "^[string map {* (.*)} [file tail $pattern]]\$" [file tail $path] {\1} name
         set name
@@ -138,10 +160,10 @@ set core_clock {{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}}
 write_design $units gat_tile [ordered $units gat_tile] \
     [list $core_clock] \
     [list {{"port": "rst_n", "active": "low", "sync": true}}] \
-    tb/gat_tile_tb.sv [runs tile_*.hex]
+    tb/gat_tile_tb.sv [runs tile_*.hex gat_tile]
 
 # TOP
 write_design $units gat_top [ordered $units gat_top] \
     [list $core_clock {{"port": "hclk", "period_ns": 1.25, "target_ns": 1.25}}] \
     [list {{"port": "rst_n", "active": "low", "sync": false}} {{"port": "hrst_n", "active": "low", "sync": false}}] \
-    tb/gat_top_tb.sv [runs top_*_in.hex] gat_tile
+    tb/gat_top_tb.sv [runs top_*_in.hex gat_top] gat_tile

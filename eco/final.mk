@@ -7,7 +7,8 @@
 # of this Makefile is then made in that copy with VARIANT=final, its build
 # folder being build/final/work. The final layouts start from the base's
 # databases, which FINAL_BASE_BUILD names (eco/flow). The design files
-# (designs/*.json) are written afresh in the copy, from its RTL and cases.
+# (designs/*.json) are written afresh in the copy, from its RTL and cases,
+# with the bench runs that eco/runs lists.
 FINAL_TREE := build/final/tree
 FINAL_WORK := build/final/work
 FINAL_BASE_BUILD := $(CURDIR)/build
@@ -43,6 +44,7 @@ $(FINAL_TREE)/.applied: build/final/tree.sha
 	  && rm -rf ../cases && cp -r tests/cases ../cases && mv ../cases.sha.new ../cases.sha || exit 1; \
 	fi; \
 	rm -rf tests/cases && cp -r ../cases tests/cases
+	cp eco/runs/gat_tile.runs eco/runs/gat_top.runs $(FINAL_TREE).new/designs/
 	cd $(FINAL_TREE).new && tclsh designs/design_json.tcl
 	ln -sfn $(abspath $(FINAL_WORK)) $(FINAL_TREE).new/build
 	touch $(FINAL_TREE).new/.applied
