@@ -198,7 +198,11 @@ the final revision's benches.
        cycles), so every word arrives in order; the specification states
        the wait and STATUS [4] to poll. At base the one configuration
        register, SLOPE, is served by the last write.
-     - final top:rel_after_reset (see *Not yet covered* below)
+     - final top:rel_after_reset (a core reset, then SLOPE and all 16
+       entries written back to back: the longest write waits 92 ``hclk``
+       cycles, and each lost word would put a result of the next batch
+       outside its interval; with results as if only the last word had
+       arrived it fails)
    * - F2
      - A table of 17 words takes about 119 ``hclk`` cycles to write, and
        boundaries can be 768 ``clk`` cycles apart, so an update made while
@@ -231,8 +235,10 @@ the final revision's benches.
      - As for SLOPE, reads return the register block's copy, and a core
        reset returns the tiles' copies to their defaults: software writes
        the configuration again after either reset (interface, register map).
-     - top:reset_core, top:reset_fabric (SLOPE); the table's own case is
-       not yet covered
+     - top:reset_core, top:reset_fabric (SLOPE); final top:rel_table (after
+       a core reset the block keeps its copy and a batch runs under the
+       neutral table; after a fabric reset the block reads reset values and
+       the core keeps its table)
    * - F6
      - A write in the boundary's cycle is applied at the following boundary
        only if ``cfg_valid`` and ``batch_go`` take the same number of flops
@@ -261,6 +267,6 @@ the final revision's benches.
      - Recorded for both levels against the base (runs/, *Final revision*).
      - final tile-route-1, final top-route-1
 
-Not yet covered: F1's own run (a core reset followed at once by all 17
-configuration writes) and F5's table read-back after each reset are not in
-the final benches yet; F1's fix rests on the RTL change and its reading.
+F8 was not tested with a planted fault (a wrong entry picked in a case of
+tiny totals); the runs named compare their special and neutral results bit
+for bit.

@@ -654,9 +654,11 @@ after a core reset (STATUS [4]): the core side keeps one configuration write
 that arrives then and sends it when the tiles are ready. At base a later
 write replaces the kept one, which serves SLOPE, the only configuration
 register. In the final revision a later write is not taken until the kept
-one has been sent, so its HREADYOUT stays low until the clear ends, up to
-about 100 ``hclk`` cycles after ``rst_n`` rises, and every SLOPE and
-REL_TABLE word written in that time reaches the tiles in order. Software
+one has been sent: it stays in the held register, so the write after it
+waits with HREADYOUT low until the clear ends, up to about 100 ``hclk``
+cycles after ``rst_n`` rises (92 in the top bench's ``rel_after_reset``
+run of the final revision), and every SLOPE and REL_TABLE word written in
+that time reaches the tiles in order. Software
 that would rather not wait polls STATUS [4] first. A core-bound read is
 answered at once from the block's copy. Core-side status and counters are
 sent the other way by the same handshake into ``hclk`` shadow registers, which

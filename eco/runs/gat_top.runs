@@ -15,4 +15,4 @@
 +test=rel_random
 +test=rel_boundary
 +test=rel_special
-# +test=rel_after_reset (its case is not written yet)
++test=rel_after_reset
