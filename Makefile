@@ -208,11 +208,12 @@ signoff:
 # The final revision has a configuration of its own at each level
 # (SIGNOFF_SUFFIX = _final, set by eco/final.mk).
 SIGNOFF_SUFFIX ?=
+SIGNOFF_FLAGS ?=
 
 signoff-tile: finish-tile abstract-tile
-	signoff run signoff/gat_tile$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j 4 --out build/signoff/gat_tile-$(VARIANT)
+	signoff run signoff/gat_tile$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/gat_tile-$(VARIANT)
 
 signoff-top: finish-top
-	signoff run signoff/gat_top$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j 4 --out build/signoff/gat_top-$(VARIANT)
+	signoff run signoff/gat_top$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/gat_top-$(VARIANT)
 
 FORCE:

@@ -12,7 +12,7 @@
 FINAL_TREE := build/final/tree
 FINAL_WORK := build/final/work
 FINAL_BASE_BUILD := $(CURDIR)/build
-FINAL_COPIED := Makefile designs rtl model tb tests constraints flow scripts signoff tools eco doc
+FINAL_COPIED := Makefile designs rtl model tb tests constraints flow scripts signoff tools eco doc runs/signoff.csv
 FINAL_SOURCES = $(shell git ls-files --cached --others --exclude-standard $(FINAL_COPIED) 2>/dev/null || find $(FINAL_COPIED) -type f)
 
 .PHONY: final-tree final-%
@@ -76,3 +76,12 @@ final-%: $(FINAL_TREE)/.applied final-floorplans
 	$(MAKE) --no-print-directory -C $(FINAL_TREE) $* VARIANT=final FLOW_CONFIG_ROOT=eco/flow SIGNOFF_SUFFIX=_final \
 	  FINAL_FLOORPLAN_gat_tile=$(call FINAL_FLOORPLAN,gat_tile) FINAL_FLOORPLAN_gat_top=$(call FINAL_FLOORPLAN,gat_top) \
 	  FLOW_EXTRA_INPUTS_gat_tile=$(call FINAL_FLOORPLAN,gat_tile) FLOW_EXTRA_INPUTS_gat_top=$(call FINAL_FLOORPLAN,gat_top)
+
+# BASE AGAINST FINAL
+# The table of runs/revisions.rst, from the whole sign-off runs of both
+# revisions at both levels (scripts/compare_revisions.py).
+.PHONY: compare-revisions
+compare-revisions:
+	python3 scripts/compare_revisions.py runs/revisions.rst \
+	  gat_tile build/signoff/gat_tile-base/report.json $(FINAL_WORK)/signoff/gat_tile-final/report.json \
+	  gat_top build/signoff/gat_top-base/report.json $(FINAL_WORK)/signoff/gat_top-final/report.json
