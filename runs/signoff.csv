@@ -12,6 +12,20 @@ gat_tile-base,setup_slack_ns,0.013098
 gat_tile-base,synth_cells,52245
 gat_tile-base,timed_endpoints,43736
 gat_tile-base,wire_length_um,335610
+gat_tile-final,bench_edges_per_kcycle,1000
+gat_tile-final,cell_area_um2,10128.8
+gat_tile-final,core_area_um2,16040.3
+gat_tile-final,die_area_um2,16040.3
+gat_tile-final,excepted_endpoints,0
+gat_tile-final,exceptions,2
+gat_tile-final,final_utilization,0.741885
+gat_tile-final,hold_slack_ns,0.008341
+gat_tile-final,period_ns,0.909
+gat_tile-final,power_mw,94.2363
+gat_tile-final,setup_slack_ns,0.003488
+gat_tile-final,synth_cells,56371
+gat_tile-final,timed_endpoints,48740
+gat_tile-final,wire_length_um,349073
 gat_top-base,bench_batch_edges_per_kcycle,3205
 gat_top-base,bench_cycles,24047
 gat_top-base,bench_dealer_batch_edges_per_kcycle,2363
