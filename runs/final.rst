@@ -37,7 +37,8 @@ of the table (512 flops).
 Tile layout
 -----------
 
-**final tile-route-1** (commit ea74292's patch): the base tile's floorplan
+**final tile-route-1** (commit ea74292's patch, later runs of the same
+netlist alike): the base tile's floorplan
 (outline, pins and macros from its DEF, the grid rebuilt by the base's
 script), the final netlist placed at 68.7% (specification's definition,
 target 66% at least; the floorplan check passes every item), clock tree,
@@ -52,3 +53,35 @@ routing and the routed ECO. Routed with no router fault, flow setup
 
 The routed tile stands at 74.2% against 68.2% at base, in the same
 outline, with the same port budgets and constraints.
+
+Its first sign-off layout checks (``--only`` the layout and timing checks)
+passed but for ``electrical``: 22 pins of the scan enable's buffer tree
+stood up to 21 ps over the 320 ps slew limit at SS, in both modes. The
+functional SDC holds ``scan_en`` at 0, so the flow's repair computed no
+slew on that tree, while sign-off checks it in every mode. Fix (commit
+517c208): the routed ECO lifts that case analysis for its slew repair when
+``ECO_SCAN_EN_FREE`` is set, as the final revision's settings do; the base
+keeps it off and its results. **final tile-route-2** (commit 517c208):
+12 nets repaired and routed again, flow setup +0.8 ps and hold +8.8 ps.
+
+Tile sign-off
+-------------
+
+**final-tile-signoff-1** (commit ca68ee9's copy): stopped by hand after
+``design`` failed, 17 bench runs against the sign-off command's limit of 12. The final
+revision's bench lists (eco/runs) now hold twelve runs a level: the
+workload, the relation runs and the base runs that check the reset
+(neutral) table against the base's results; each list names what it
+leaves out. Its repeat with the lists (commit ad6f6a0) passed every check
+but ``record``, which had no row for the final tile yet.
+
+**final-tile-signoff-2** (``make final-signoff-tile SIGNOFF_FLAGS=--record``,
+commit 6682526, layout of final tile-route-2): **SIGNOFF PASS**, 28 checks
+passed; lock (no specification copy in the final revision's folder),
+antenna, rebuilt, levels, faults and record (written) not applicable.
+Setup +3.5 ps (SS) and hold +8.3 ps (FF) in the functional mode, static
+drop 0.49%, 94.2 mW at the workload, 56,371 synthesized cells, 74.2%
+utilization routed by the specification's definition (the goal of 66% at
+least), [frozen] outline, pins, pin order and ports kept against the base's
+final DEF, lines 99.7%, branches 99.7%, mutants 96.7% and 90% (control),
+the workload at 1,000 edges a kcycle. Excerpt: runs/signoff_tile_final.txt.
