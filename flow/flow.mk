@@ -169,7 +169,10 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # read), from the final tile with its extracted parasitics and the
 # functional SDC without its set_driving_cell lines, so that no view carries
 # another corner's or the clock driver's delay.
-TILE_ABSTRACT_INPUTS := $(TILE_STAMPS)/finish.sha flow/scripts/write_abstract.tcl flow/scripts/abstract_pins.py
+TILE_ABSTRACT_INPUTS := $(TILE_STAMPS)/finish.sha flow/scripts/write_abstract.tcl flow/scripts/abstract_pins.py flow/flow.mk
+# The top lays no wire of its own on M1 to M4 over a tile: those layers are
+# the tile's alone, so its abstract covers them whole.
+TILE_ABSTRACT_COVER := M1,M2,M3,M4
 
 $(TILE_STAMPS)/abstract.sha: FORCE $(TILE_RESULTS)/6_final.gds
 	$(call content_stamp,$(TILE_ABSTRACT_INPUTS))
@@ -178,7 +181,7 @@ abstract-tile: $(TILE_ABSTRACT)
 
 $(TILE_ABSTRACT) &: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/6_final.gds
 	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
-	  CORNERS= CORNER=WC ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow)
+	  CORNERS= CORNER=WC ABSTRACT_CORNER=slow ABSTRACT_COVER=$(TILE_ABSTRACT_COVER) RUN_LOG_NAME_STEM=abstract_slow)
 	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
 	  CORNERS= CORNER=TC ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical)
 	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \

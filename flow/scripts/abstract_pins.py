@@ -12,8 +12,16 @@ spacing from the pin, so the clearing takes at most a grid step or two of
 their obstruction, and the pocket that it leaves holds no other wire with
 its spacing.
 
-usage: abstract_pins.py TECH_LEF BLOCK_LEF
-The block's LEF is rewritten in place.
+Where LAYERS are named, the obstruction on each of them becomes one
+rectangle over the whole block: the parent then lays no wire of its own on
+those layers over the block, not even where the abstract shows a gap near
+the edge, since a gap that keeps the LEF's spacing can still break a rule of
+the layout deck (a corner-to-corner spacing on M3 between a top wire and the
+tile's own via, run base-signoff-1).
+
+usage: abstract_pins.py TECH_LEF BLOCK_LEF [LAYERS]
+LAYERS is a comma-separated list, such as M1,M2,M3,M4. The block's LEF is
+rewritten in place.
 """
 
 import math
@@ -80,6 +88,7 @@ def facing(piece, pin_rects, rule, grid):
 
 def main():
     tech_path, lef_path = sys.argv[1:3]
+    covered = [name for name in (sys.argv[3] if len(sys.argv) > 3 else "").split(",") if name]
     rules, grid = keep_outs(tech_path)
     lines = open(lef_path).read().splitlines()
 
@@ -124,10 +133,12 @@ def main():
 
     # OBSTRUCTIONS
     out = ["# Obstructions cleared around the signal pins by the layers' end-of-line",
-           "# keep-out, written by flow/scripts/abstract_pins.py from the abstract."]
+           "# keep-out" + (", and " + ", ".join(covered) + " covered whole" if covered else "")
+           + ", written by flow/scripts/abstract_pins.py from the abstract."]
     in_obs = False
     layer = None
     removed = added = 0
+    done = set()
     for line in lines:
         if re.match(r"\s*OBS\s*$", line):
             in_obs = True
@@ -135,6 +146,15 @@ def main():
             in_obs = False
         elif in_obs and re.match(r"\s*LAYER\s", line):
             layer = line.split()[1]
+            if layer in covered:
+                indent = line[:len(line) - len(line.lstrip())]
+                out.append(line)
+                out.append(indent + "  RECT  0 0 " + f"{width:g} {height:g}" + " ;")
+                done.add(layer)
+                continue
+        elif in_obs and layer in covered and re.match(r"\s*RECT\s", line):
+            removed += 1
+            continue
         elif in_obs and layer in cuts and re.match(r"\s*RECT\s", line):
             indent = line[:len(line) - len(line.lstrip())]
             pieces = [tuple(map(float, line.split()[1:5]))]
@@ -148,8 +168,12 @@ def main():
                     out.append(indent + "RECT  " + " ".join(f"{value:.4f}".rstrip("0").rstrip(".") for value in piece) + " ;")
                 continue
         out.append(line)
+    missing = [name for name in covered if name not in done]
+    if missing:
+        sys.exit(f"abstract_pins: the abstract has no obstruction on {', '.join(missing)} to cover")
     open(lef_path, "w").write("\n".join(out) + "\n")
-    print(f"abstract_pins: {count} pin shapes, {removed} obstruction rectangles cut into {added}")
+    print(f"abstract_pins: {count} pin shapes, {removed} obstruction rectangles cut or covered, {added} pieces kept"
+          + (f", {', '.join(covered)} covered whole" if covered else ""))
 
 
 if __name__ == "__main__":

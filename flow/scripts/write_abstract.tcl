@@ -50,8 +50,11 @@ if {$corner eq "slow" && $abstract_lef} {
   write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $results/$name.lef
   # The pins' own wires leave the obstruction as far as a top wire's
   # end-of-line keep-out reaches, wherever on the pin that wire ends.
+  # ABSTRACT_COVER names the layers that the parent may not use over the
+  # block at all.
+  set cover [expr {[info exists ::env(ABSTRACT_COVER)] ? $::env(ABSTRACT_COVER) : ""}]
   utl::report [exec python3 [file join [file dirname [info script]] abstract_pins.py] \
-    $::env(TECH_LEF) $results/$name.lef]
+    $::env(TECH_LEF) $results/$name.lef $cover]
 }
 
 # INSERTION DELAY
