@@ -107,3 +107,56 @@ against 1,915 cells of 179.9 um2 that they replaced); resizing adds
 revision, at 66% placed in this outline, would reach about 71% routed with
 the same growth; the scan inputs' hold buffers are the largest share, and
 the first place to look for room.
+
+Whole runs
+----------
+
+**base-signoff-1**: ``make signoff`` from a clean checkout of commit
+ea74292 (build folder empty, the locked limits beside it), on this machine,
+in 1 hour 47 minutes; it rebuilt both levels to GDS, the tile's views
+and the top's, and ran each level's whole sign-off, the scan shift
+simulations and the project's own checks. One step failed:
+
+* ``signoff-tile``: **SIGNOFF PASS**, 29 checks passed (frozen, antenna,
+  rebuilt, levels and faults not applicable); setup +13.1 ps, hold +8.6 ps,
+  record 15 of 15 within 2% of runs/signoff.csv. Excerpt:
+  runs/signoff_tile.txt. The tile is the layout of tile-signoff-4, rebuilt
+  byte for byte.
+* ``signoff-top``: SIGNOFF FAIL, 29 checks passed and ``drc`` failed on one
+  marker, M3.S.6 (corner-to-corner spacing of 20 nm on M3) at (316.90,
+  102.67) um, in the top's cell (excerpt: runs/signoff_top_base1.txt).
+  ``routing``, ``lvs``, ``equiv`` and ``rtl`` passed on the cut abstract,
+  ``levels`` on the tile's pass, ``record`` 33 of 33. The deck ran on 275
+  of the die's 1,372 windows, drawn at random.
+* ``scan-shift-tile`` and ``scan-shift-top``: every chain shifts on the
+  routed netlists (tile 4 chains of 2,587 to 2,588 flops; top chains 0 to 3
+  through the six tiles, 15,522 to 15,528 flops and 6 lockup latches each,
+  chains 4 to 6 of 2,927, 2,926 and 297 flops).
+* ``project-checks``: all pass (four-state reset, flat timing, clock trees
+  351 ps of 480 at the tile and 628 ps of 700 at the top, port budgets,
+  IR drop 1.06% per rail for both levels).
+
+The marker: a top M3 wire and its via, which the router had laid inside
+tile 4's outline, 0.47 um from its pin edge, where the abstract showed the
+tile's own metal as drawn with gaps between; its corner stood 18 nm from
+the corner of the tile's own V3 landing. The LEF's rules hold there, the
+deck's corner rule does not. Fix (commit 17f030b): the abstract covers M1
+to M4 whole, so that the top lays no wire of its own on those layers over a
+tile; the tiles' pins are on M5, reached from the spine on M5.
+
+Margins, base-signoff-1, from ``make flat-timing`` (setup at SS, hold at
+FF; ps)::
+
+  path                      flat (six tile netlists)   top alone (tile views)
+  setup, flop to flop       +11.6  (inside tile 3)     +42.6  (dealer)
+  hold, flop to flop        +9.1   (inside tile 3)     +11.9  (crossbar)
+  setup, into a latch       +51.9                      +52.0
+  setup, out of a latch     +117.8                     +131.9
+  hold, into a latch        +38.3                      +26.4
+  hold, out of a latch      +476.6                     +488.1
+
+The flat figures take the tile netlists with their own parasitics; the
+worst setup path between edge-triggered registers of the whole unit lies
+inside a tile (accumulate to round), and the top's own worst is the
+dealer's history register (+42.6 ps with the tile views). The lockup
+latches hold margin both ways: they no longer borrow.
