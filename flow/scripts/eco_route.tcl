@@ -67,6 +67,54 @@ set connections_before [eco_connections $block]
 # estimates take over for the nets it reroutes: slew and load limits with a
 # margin (a buffer tree of scan_en left ten pins 18 ps over the slew limit
 # at SS), then hold, then setup.
+# PORT BUFFERS
+# With ECO_PORT_BUFFERS = 1, every signal input port drives buffers or
+# inverters alone. Timing repair can fold a port's buffer into the logic
+# behind it (a remapped AND gate on ahb_hwrite in the final top's first
+# layout); such a port gets a buffer again, placed at the port and
+# legalized with the other new cells below.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set rebuffered 0
+set port_bterms [expr {[env_var_exists_and_non_empty ECO_PORT_BUFFERS] && $::env(ECO_PORT_BUFFERS) ? [$block getBTerms] : {}}]
+foreach bterm $port_bterms {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set buffered 1
+  foreach iterm $loads {
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set stem "port_buffer_[regsub -all {\W} [$bterm getName] _]"
+  set buffer [odb::dbInst_create $block $port_buffer $stem]
+  set inner [odb::dbNet_create $block "${stem}_net"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr rebuffered
+}
+if {$rebuffered > 0} {
+  utl::info FLW 953 "$rebuffered input ports buffered again."
+}
+
 # With ECO_SCAN_EN_FREE = 1 the repair also sees the scan enable's buffer
 # tree, which the functional SDC holds constant, so that no slew is computed
 # for it, while sign-off checks its slew in every mode.
