@@ -15,6 +15,3 @@ export FLOORPLAN_DEF = $(FINAL_FLOORPLAN_gat_tile)
 # first layout left 22 pins of it up to 21 ps over the slew limit at SS,
 # where the functional SDC, holding scan_en at 0, computes no slew.
 export ECO_SCAN_EN_FREE = 1
-
-# Input ports whose buffer repair folded into logic get one again.
-export ECO_PORT_BUFFERS = 1
