@@ -59,43 +59,42 @@ first. The final sign-off configurations freeze the outline, pins, pin
 order and ports against the base's routed databases.
 
 The final revision must meet the targets of the base, and a tile
-utilization of at least 66% on the placed tile. So far it has been
-synthesized at both levels and its tile routed (*Final revision*):
+utilization of at least 66% on the placed tile (*Final revision* in runs/):
 
 ===========================  ===================  ===================
 figure                       base                 final
 ===========================  ===================  ===================
-tile cells, synthesized      52,254               56,380 (+7.9%)
-top cells, synthesized       22,839               24,696 (+8.1%)
+tile cells, synthesized      52,245               56,371 (+7.9%)
+top cells, synthesized       22,956               24,696 (+7.6%)
 tile utilization, placed     62.9%                68.7%
 tile utilization, routed     68.2%                74.2%
-tile setup, flow             +10.7 ps             +0.8 ps
-tile hold, flow              +9.1 ps              +8.8 ps
+tile setup, sign-off (SS)    +13.1 ps             +3.5 ps
+tile hold, sign-off (FF)     +8.6 ps              +8.3 ps
+tile static IR drop          0.58%                0.49%
+tile power at the workload   93.3 mW              94.2 mW
 ===========================  ===================  ===================
 
-The cell counts come from one synthesis of both revisions with the same
-settings. The final tile's layout figures are run final tile-route-1. The
-base's utilization comes from ``make cell-growth-tile`` on the routed base
-tile, and its slacks from run tile-signoff-3 (the layout that
-tile-signoff-4 signed off). Slacks are the flow's own after the routed
-ECO, not sign-off's.
+The base figures are run base-signoff-1's and the final tile's are run
+final-tile-signoff-2's (SIGNOFF PASS); the placed utilizations come from
+``make cell-growth-tile`` and ``make final-cell-growth-tile``. The table of
+both levels, when the final top has a whole run, is runs/revisions.rst.
+Where these notes give a figure without saying otherwise, it is the base
+revision's.
 
-Not yet measured for the final revision: sign-off of the tile, any layout
-of the top, clock trees, port budgets, IR drop, power and the hand-off
-views. Where these notes give a figure without saying otherwise, it is the
-base revision's.
+Sign-off state
+~~~~~~~~~~~~~~
 
-Sign-off state of the base
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The tile is signed off. Run tile-signoff-4 gave SIGNOFF PASS (setup
-+13.1 ps, hold +8.6 ps). The top has no whole sign-off run with SIGNOFF
-PASS yet. Run top-signoff-3 failed on equiv, rtl and routing. The fixes
-(lockup latches in the RTL, tile pins cut free in the abstract) made equiv,
-rtl and lvs pass in run top-check-1 and routing pass in run top-check-3.
-Run top-check-4 ran every check but routing and drc on that layout, and 27
-passed (setup +55.1 ps, hold +11.9 ps). A whole run that holds routing and
-the merged layout's drc on the same layout is still to come.
+Run base-signoff-1, ``make signoff`` from a clean checkout of commit
+ea74292, gave SIGNOFF PASS for the base tile, passed the scan shift
+simulations and every project check, and failed the base top on one drc
+marker: a top M3 wire inside a tile's outline, 18 nm from the corner of the
+tile's own via. The tile abstract now covers M1 to M4 whole, so the top
+lays no wire of its own on those layers over a tile; the top was routed
+again (run top-route-12) and its whole run is top-signoff-4 (*Closure of
+the base revision*). The final tile is signed off (final-tile-signoff-2);
+the final top's first whole run failed on its bench and on the same class
+of drc marker, and its run on the mended layout is final-top-signoff-2
+(*Final revision*).
 
 Clocks
 ------
@@ -156,9 +155,10 @@ FF is not recorded either.
 
 Note that these clock figures come from the layout of commit 82d292d. The
 layout has been rebuilt since (lockup latches in the RTL and the cut tile
-abstract, runs top-route-8 to top-route-11). The clocks check of sign-off
-passed on it in run top-check-4, but no insertion figure of the current
-layout is recorded.
+abstract). In run base-signoff-1 the project's clock check read the tile's
+latest register at 350.65 ps (SS) and 188.81 ps (FF), within 480 ps, and
+the top's at 627.96 ps (SS) and 342.77 ps (FF), within 700 ps; sign-off's
+clocks check passed at both levels.
 
 Resets
 ------
@@ -400,11 +400,10 @@ top chain 6    hclk   297                     yes
 
 These counts come from the chain trace of the scan shift simulation
 (``make scan-shift-tile``, ``make scan-shift-top``), on the routed tile of
-run tile-signoff-4 and the top of run top-signoff-3, where the stitching
-step still added the latches. Every chain shifted its pattern without an
-error there. The top holds 68,250 scan flops in all. The layout with the
-latches in the RTL has no recorded trace yet, and the counts of chains 4 to
-6 can move when the top is stitched again.
+run base-signoff-1 (commit ea74292, the latches in the RTL). Every chain
+shifted its pattern without an error there. The top holds 68,250 scan
+flops in all. The counts of chains 4 to 6 can move when the top is
+stitched again.
 
 ``scan_en`` is the shift enable of every scan flop and the test enable of
 every clock gate (``gat_clock_gate``, the kit's ICG), so all gates are open
@@ -586,22 +585,20 @@ Known limitations
   in the GDS, so real memory layouts must replace these cells before the
   GDS can be used further. The kit has no LVS deck either, so sign-off's
   lvs traces metal and vias to the cells' pins and extracts no device, and
-  its drc runs on a sample of windows (36 of 176 in run tile-signoff-4, 275
-  of 1,372 in run top-signoff-3).
+  its drc runs on a sample of windows (36 of 176 at the tile, 275 of 1,372
+  at the top in run base-signoff-1).
 * The unit reaches 3,494 edges a kcycle with sources of 7 to 10 edges,
-  against its 3,500 (top testbench ``degree`` run, top-signoff-3), while
+  against its 3,500 (top testbench ``degree`` run, base-signoff-1), while
   uniformly random destinations reach 3,589 (``workload`` run, the same
   run). The ingress and dealer hold no beat back in that batch. The cycles
   go to crossbar conflicts under random destinations and to the tiles'
   spread at the batch's end (*Dealer rate with sources of 7 to 10 edges*).
   This item stands in ``signoff/pending``.
-* The top has no whole sign-off run with SIGNOFF PASS (see *Sign-off state
-  of the base*). The merged layout's drc last passed in run top-signoff-3,
-  before the tile abstract was cut.
-* The project's flat timing across both levels was last recorded at
-  4049ad8, before the latches moved into the RTL: setup -0.00 ps on paths
-  into borrowing lockup latches, hold +20.3 ps at SS and +9.1 ps at FF.
-  It has no recorded run on the current layout.
+* See *Sign-off state* for the base top's whole runs.
+* The project's flat timing across both levels (run base-signoff-1): flop
+  to flop setup +11.6 ps at SS and hold +9.1 ps at FF, both inside a tile;
+  the top alone with the tile views +42.6 ps and +11.9 ps; through the
+  lockup latches at least +51.9 ps setup and +26.4 ps hold.
 * The tile view's tree midpoint lies 10.21 ps above the tile layout's mean
   arrival at SS (82d292d), and the top's tree brings the tiles' registers
   29 to 50 ps after its own mean at SS, where the budgets assume them lined

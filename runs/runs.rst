@@ -5,44 +5,50 @@ Each row is one run that decided something. Timing is at the slow corner at
 909 ps with ideal clocks unless the stage says otherwise. Overflow and DRC
 count are empty where the run stopped before global or detailed routing.
 
-===================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
-run                  level  stage       WNS (ps)    TNS (ps)   hold      ovfl.   DRC         area (um2)
-===================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
-unit trial, exp      unit   placed      +73         0          +16..34                       synthesis rec.
-unit trial, lanes    unit   placed      +53         0          +16..34                       synthesis rec.
-unit trial, accum    unit   placed      +62         0          +16..34                       synthesis rec.
-unit trial, round    unit   placed      +54         0          +16..34                       synthesis rec.
-first synthesis      tile   synthesis   -30 (est.)                                           9,884
-first synthesis      top    synthesis   +2 (est.)                                            2,491 (no tiles)
-placement, b41a1f9   tile   placed      -42.66      -3,803.8   +18.9                         8,565 cells
-placement, first     top    placed      -69.64      -1,147.0
-placement, b41a1f9   top    placed      -18.73      -25.5      +30.4
-tile-cts-1           tile   clock tree  -58.3       -141.9     +6.2                          trial
-tile-route-1         tile   routed      -53.3 (gr)             +8.0      16      331         trial
-tile-route-2         tile   routed      -2.9        -17.5      +7.4      2       0           11,584, 72%
-top-route-1          top    global rt.                                   --      --          no pin access
-top-route-2          top    global rt.                                   2,946               register block in channel
-top-route-3          top    global rt.                                   13,076              spine 50.22 um
-top-route-4          top    global rt.                                   fail                14,531 buffers
-top-route-5          top    routed      -20.3       -63.8      +3.7      0       0
-top-route-6          top    routed      -74.7       -221.5     +10.3     0       0           scan ports
-tile-signoff-2       tile   routed      -5.3 (so)              +9.9      0       0           t2 variant
-tile-signoff-3       tile   routed      +10.7       0          +9.1      0       0           30a6133
-top-route-7          top    routed      -0.0        0          +9.2      0       0           30a6133
-tile-signoff-4       tile   sign-off    +13.1 (so)  0          +8.6      0       0           42cf802, PASS
-top-signoff-1        top    sign-off    pass (so)              pass      0       2,352 EOL   82d292d, FAIL
-top-signoff-2        top    sign-off                                     0       39 shorts   stopped
-top-signoff-3        top    sign-off    pass (so)              +8.7 FF   0       2,372 EOL   4049ad8
-dealer attempt 1     top    bench       3,237 e/kc                                           queue cap, dropped
-dealer attempt 2     top    bench       3,546 e/kc                                           favoured tile, not taken
-top-route-8          top    routed      +38.6       0          +12.2     0       0           62723fe, latches in RTL
-top-check-1          top    sign-off                                     0       39 EOL      equiv, rtl, lvs pass
-top-check-2          top    sign-off                                     0       39 EOL      abstract cut +1 grid
-top-check-3          top    sign-off                                     0       0           f2df8e4, routing pass
-top-check-4          top    sign-off    +55.1 (so)  0          +11.9     0                   4d80127, 27 pass
-final tile-route-1   tile   routed      +0.8        0          +8.8      0       0           ea74292, 68.7% placed
-final top-route-1    top    routed      +55.1       0          +13.3     0       0           ea74292
-===================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
+====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
+run                   level  stage       WNS (ps)    TNS (ps)   hold      ovfl.   DRC         area (um2)
+====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
+unit trial, exp       unit   placed      +73         0          +16..34                       synthesis rec.
+unit trial, lanes     unit   placed      +53         0          +16..34                       synthesis rec.
+unit trial, accum     unit   placed      +62         0          +16..34                       synthesis rec.
+unit trial, round     unit   placed      +54         0          +16..34                       synthesis rec.
+first synthesis       tile   synthesis   -30 (est.)                                           9,884
+first synthesis       top    synthesis   +2 (est.)                                            2,491 (no tiles)
+placement, b41a1f9    tile   placed      -42.66      -3,803.8   +18.9                         8,565 cells
+placement, first      top    placed      -69.64      -1,147.0
+placement, b41a1f9    top    placed      -18.73      -25.5      +30.4
+tile-cts-1            tile   clock tree  -58.3       -141.9     +6.2                          trial
+tile-route-1          tile   routed      -53.3 (gr)             +8.0      16      331         trial
+tile-route-2          tile   routed      -2.9        -17.5      +7.4      2       0           11,584, 72%
+top-route-1           top    global rt.                                   --      --          no pin access
+top-route-2           top    global rt.                                   2,946               register block in channel
+top-route-3           top    global rt.                                   13,076              spine 50.22 um
+top-route-4           top    global rt.                                   fail                14,531 buffers
+top-route-5           top    routed      -20.3       -63.8      +3.7      0       0
+top-route-6           top    routed      -74.7       -221.5     +10.3     0       0           scan ports
+tile-signoff-2        tile   routed      -5.3 (so)              +9.9      0       0           t2 variant
+tile-signoff-3        tile   routed      +10.7       0          +9.1      0       0           30a6133
+top-route-7           top    routed      -0.0        0          +9.2      0       0           30a6133
+tile-signoff-4        tile   sign-off    +13.1 (so)  0          +8.6      0       0           42cf802, PASS
+top-signoff-1         top    sign-off    pass (so)              pass      0       2,352 EOL   82d292d, FAIL
+top-signoff-2         top    sign-off                                     0       39 shorts   stopped
+top-signoff-3         top    sign-off    pass (so)              +8.7 FF   0       2,372 EOL   4049ad8
+dealer attempt 1      top    bench       3,237 e/kc                                           queue cap, dropped
+dealer attempt 2      top    bench       3,546 e/kc                                           favoured tile, not taken
+top-route-8           top    routed      +38.6       0          +12.2     0       0           62723fe, latches in RTL
+top-check-1           top    sign-off                                     0       39 EOL      equiv, rtl, lvs pass
+top-check-2           top    sign-off                                     0       39 EOL      abstract cut +1 grid
+top-check-3           top    sign-off                                     0       0           f2df8e4, routing pass
+top-check-4           top    sign-off    +55.1 (so)  0          +11.9     0                   4d80127, 27 pass
+final tile-route-1    tile   routed      +0.8        0          +8.8      0       0           ea74292, 68.7% placed
+final top-route-1     top    routed      +55.1       0          +13.3     0       0           ea74292
+base-signoff-1        both   sign-off    +13.1 (so)  0          +8.6      0       1 M3 (top)  ea74292, tile PASS
+final tile-route-2    tile   routed      +0.8        0          +8.8      0       0           517c208, scan_en slew
+final top-route-2     top    routed      +41.2       0          +7.7      0       0           ca68ee9
+final-tile-signoff-2  tile   sign-off    +3.5 (so)   0          +8.3      0       0           6682526, PASS
+final-top-signoff-1   top    sign-off    pass (so)              pass      0       1 M2        6682526, FAIL
+top-route-12          top    routed      +21.1       0          +11.6     0       0           17f030b, M1-M4 covered
+====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
 extraction, except where "(so)" marks the sign-off command's and "(gr)"
