@@ -160,3 +160,15 @@ worst setup path between edge-triggered registers of the whole unit lies
 inside a tile (accumulate to round), and the top's own worst is the
 dealer's history register (+42.6 ps with the tile views). The lockup
 latches hold margin both ways: they no longer borrow.
+
+**top-route-12** (commit 17f030b, the tile abstract with M1 to M4
+covered): flow setup +21.1 ps, hold +11.6 ps, no fault; the tile routed
+again to the same DEF and netlist byte for byte. **top-signoff-4**
+(``make signoff-top SIGNOFF_FLAGS=--record`` on it): 28 checks pass,
+``drc`` among them (3 of 3, 275 of 1,372 windows, 4,354 s), ``routing``,
+``lvs``, ``equiv``, ``rtl``, ``slack`` (setup +33.8 ps at SS, hold +11.6 ps
+at FF); it fails ``levels`` alone: the tile's GDS file was written again
+with the reroute, and no tile run has judged that file. Without it the
+top's power and IR figures leave out the tiles. Excerpt:
+runs/signoff_top.txt. Still to run: the tile's whole run on this GDS, then
+the top's, and ``make signoff`` from a clean checkout of this commit.

@@ -120,3 +120,26 @@ routing, lvs, equiv, rtl, crossings, clocks among them); it failed:
   abstract with M1 to M4 covered ends.
 * ``levels``: it read a partial run of the final tile (``--only``), not the
   whole one; the partial runs' folders are gone.
+
+**final top-route-3** (commit fef294d): the final tile's views
+with M1 to M4 covered, the port buffer of ``ahb_hwrite`` kept by the
+routed ECO; flow setup +7.7 ps, hold +11.0 ps, no fault.
+**final-top-signoff-2** (copy of commit aba9cb0, ``-j 8 --record``): 28
+checks pass, ``drc`` among them (275 of 1,372 windows), ``design``,
+``gatesim``, ``power``, ``ir``, ``mutants`` and ``electrical`` mended; it
+fails ``levels`` alone: the final tile was routed again to the same DEF and
+netlist byte for byte (run final-tile-signoff-2's layout) but with a new
+GDS file, which no tile run has judged. Without that run the top's power
+(18.0 mW) and IR drop (0.71%) leave out the tiles. Excerpt:
+runs/signoff_top_final.txt. The final scan shift simulations pass (tile 4
+chains of 2,897 flops, top chains of 17,382, 2,929, 2,929 and 832 flops).
+
+Base against final
+------------------
+
+runs/revisions.rst (``make compare-revisions``) holds the table of both
+levels. The tile grows by 7.9% in cells and 8.8% in cell area, its worst
+setup slack falls from +13.1 to +3.5 ps (SS) and hold from +8.6 to +8.3 ps
+(FF); the top logic grows by 8.2% in cells, and its worst setup slack falls
+from +33.8 to +18.1 ps. Both top rows of power and IR there leave out the
+tiles, since neither top run counted them (``levels``).

@@ -48,6 +48,8 @@ final top-route-2     top    routed      +41.2       0          +7.7      0     
 final-tile-signoff-2  tile   sign-off    +3.5 (so)   0          +8.3      0       0           6682526, PASS
 final-top-signoff-1   top    sign-off    pass (so)              pass      0       1 M2        6682526, FAIL
 top-route-12          top    routed      +21.1       0          +11.6     0       0           17f030b, M1-M4 covered
+top-signoff-4         top    sign-off    +33.8 (so)  0          +11.6     0       0           17f030b, levels only
+final-top-signoff-2   top    sign-off    +18.1 (so)  0          +11.2     0       0           aba9cb0, levels only
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own

@@ -44,16 +44,34 @@ gat_top-base,bench_mixed_turnaround_cycles,823
 gat_top-base,bench_power_from_ns,7815.1
 gat_top-base,bench_power_to_ns,21755.6
 gat_top-base,bench_turnaround_cycles,823
-gat_top-base,cell_area_um2,4883.31
+gat_top-base,cell_area_um2,4878.18
 gat_top-base,core_area_um2,132096
 gat_top-base,die_area_um2,132096
 gat_top-base,excepted_endpoints,832
 gat_top-base,exceptions,14
-gat_top-base,hold_slack_ns,0.011907
+gat_top-base,hold_slack_ns,0.011563
 gat_top-base,max_delays_ns,0.909
 gat_top-base,period_ns,0.909
-gat_top-base,power_mw,577.072
-gat_top-base,setup_slack_ns,0.05514
+gat_top-base,power_mw,17.285
+gat_top-base,setup_slack_ns,0.033795
 gat_top-base,synth_cells,22956
 gat_top-base,timed_endpoints,30156
-gat_top-base,wire_length_um,724096
+gat_top-base,wire_length_um,732053
+gat_top-final,bench_batch_edges_per_kcycle,3212
+gat_top-final,bench_clear_write_wait_hcycles,92
+gat_top-final,bench_cycles,24145
+gat_top-final,bench_edges_per_kcycle,3599
+gat_top-final,bench_turnaround_cycles,823
+gat_top-final,cell_area_um2,5158.36
+gat_top-final,core_area_um2,132096
+gat_top-final,die_area_um2,132096
+gat_top-final,excepted_endpoints,852
+gat_top-final,exceptions,14
+gat_top-final,hold_slack_ns,0.011174
+gat_top-final,max_delays_ns,0.909
+gat_top-final,period_ns,0.909
+gat_top-final,power_mw,18.0165
+gat_top-final,setup_slack_ns,0.01815
+gat_top-final,synth_cells,24841
+gat_top-final,timed_endpoints,32616
+gat_top-final,wire_length_um,772112
