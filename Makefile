@@ -194,26 +194,32 @@ signoff-early: synth-tile synth-top
 	signoff run signoff/gat_tile.toml -D variant=$(VARIANT) --early $(call early_input,gat_tile)
 	signoff run signoff/gat_top.toml -D variant=$(VARIANT) --early $(call early_input,gat_top)
 
-# The whole sign-off: every level rebuilt to GDS (routed ECOs included) and
-# its views, the sign-off command on each level, then the project's own
-# checks. Each step runs even if one before it failed, and the target fails
-# if any did.
+# The whole sign-off of both revisions: every level rebuilt to GDS (routed
+# ECOs included) with its views, the sign-off command on each level, then
+# the scan shift simulations and the project's own checks, base and final
+# side by side (scripts/signoff_all.sh).
 signoff:
-	@failed=0; \
-	for step in finish-tile abstract-tile signoff-tile finish-top signoff-top \
-	            scan-shift-tile scan-shift-top project-checks; do \
-	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
-	done; echo "$$failed steps failed"; test $$failed -eq 0
+	MAKE="$(MAKE)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh
 
 # The final revision has a configuration of its own at each level
 # (SIGNOFF_SUFFIX = _final, set by eco/final.mk).
 SIGNOFF_SUFFIX ?=
 SIGNOFF_FLAGS ?=
 
+# Whole runs take one at a time, whichever revision they judge: each needs
+# up to half the machine's memory.
+SIGNOFF_LOCK ?= $(CURDIR)/build/signoff.lock
+SIGNOFF_TILE_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 8
+
 signoff-tile: finish-tile abstract-tile
-	signoff run signoff/gat_tile$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/gat_tile-$(VARIANT)
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
+	flock $(SIGNOFF_LOCK) signoff run signoff/gat_tile$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j $(SIGNOFF_TILE_CORES) \
+	  $(SIGNOFF_FLAGS) --out build/signoff/gat_tile-$(VARIANT)
 
 signoff-top: finish-top
-	signoff run signoff/gat_top$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/gat_top-$(VARIANT)
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
+	flock $(SIGNOFF_LOCK) signoff run signoff/gat_top$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j $(SIGNOFF_TOP_CORES) \
+	  $(SIGNOFF_FLAGS) --out build/signoff/gat_top-$(VARIANT)
 
 FORCE:

@@ -17,8 +17,10 @@ FINAL_SOURCES = $(shell git ls-files --cached --others --exclude-standard $(FINA
 
 .PHONY: final-tree final-%
 
+# runs/signoff.csv is copied but not stamped: a recorded base run rewrites
+# it, and must not renew the copy under a run at work in it.
 build/final/tree.sha: FORCE
-	$(call stamp,$(sort $(filter-out doc/%,$(FINAL_SOURCES))) eco/final.patch)
+	$(call stamp,$(sort $(filter-out doc/% runs/%,$(FINAL_SOURCES))) eco/final.patch)
 
 # The cases take the generators a quarter of an hour on one core, so they
 # are made four at a time, kept in build/final/cases and made again only
@@ -74,8 +76,22 @@ final-floorplans:
 
 final-%: $(FINAL_TREE)/.applied final-floorplans
 	$(MAKE) --no-print-directory -C $(FINAL_TREE) $* VARIANT=final FLOW_CONFIG_ROOT=eco/flow SIGNOFF_SUFFIX=_final \
+	  SIGNOFF_LOCK=$(abspath $(SIGNOFF_LOCK)) \
 	  FINAL_FLOORPLAN_gat_tile=$(call FINAL_FLOORPLAN,gat_tile) FINAL_FLOORPLAN_gat_top=$(call FINAL_FLOORPLAN,gat_top) \
 	  FLOW_EXTRA_INPUTS_gat_tile=$(call FINAL_FLOORPLAN,gat_tile) FLOW_EXTRA_INPUTS_gat_top=$(call FINAL_FLOORPLAN,gat_top)
+
+# A recorded run of the final revision writes its figures to the copy's
+# runs/signoff.csv: its rows are taken back into the base's file, whose own
+# rows stay.
+.PHONY: merge-final-records
+merge-final-records:
+	@test -r $(FINAL_TREE)/runs/signoff.csv || { echo "no runs/signoff.csv in $(FINAL_TREE)"; exit 1; }
+	awk -F, 'NR == FNR { if (FNR > 1 && $$1 ~ /-final$$/) final[++n] = $$0; next } \
+	  FNR > 1 && $$1 ~ /-final$$/ { old[++m] = $$0; next } { print } \
+	  END { if (n) for (i = 1; i <= n; i++) print final[i]; else for (i = 1; i <= m; i++) print old[i] }' \
+	  $(FINAL_TREE)/runs/signoff.csv runs/signoff.csv > runs/signoff.csv.new
+	mv runs/signoff.csv.new runs/signoff.csv
+	@echo "PASS: $$(grep -c -- '-final,' runs/signoff.csv) rows of the final revision in runs/signoff.csv"
 
 # BASE AGAINST FINAL
 # The table of runs/revisions.rst, from the whole sign-off runs of both

@@ -3,8 +3,11 @@
 # shifts a pseudo-random pattern through each of them with scan_en held
 # high. The top runs with the tile netlist in each of its six tiles.
 PYTHON ?= python3
-TILE_SCAN_NETLIST ?= build/gat_tile/pnr/results/asap7/gat_tile/$(VARIANT)/3_place.v
-TOP_SCAN_NETLIST ?= build/gat_top/pnr/results/asap7/gat_top/$(VARIANT)/3_place.v
+# The routed netlist where there is one, else the placed one.
+scan_netlist = $(firstword $(wildcard build/$(1)/pnr/results/asap7/$(1)/$(VARIANT)/6_final.v) \
+	build/$(1)/pnr/results/asap7/$(1)/$(VARIANT)/3_place.v)
+TILE_SCAN_NETLIST ?= $(call scan_netlist,gat_tile)
+TOP_SCAN_NETLIST ?= $(call scan_netlist,gat_top)
 SCAN_SIM_DIR ?= build/scan_shift
 
 SCAN_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)) \

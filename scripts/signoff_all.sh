@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# The whole sign-off of both revisions at both levels (make signoff).
+#
+# Each level is rebuilt to GDS with its views and judged by a whole run of
+# the sign-off command, then the scan shift simulations and the project's
+# own checks run on it. The base and the final revision go side by side in
+# three phases, since the final's layouts start from the base's floorplans:
+#
+#   1. base tile to GDS and views      | final revision's copy and cases
+#   2. base tile run, base top to GDS  | final tile to GDS, views, its run
+#   3. base top run, scan, own checks  | final top to GDS, its run, scan,
+#                                      | own checks
+#
+# The sign-off runs themselves take one at a time (SIGNOFF_LOCK in the
+# Makefile). Every step runs even if one before it failed; each step's
+# output is in build/signoff_all/STEP.log, and the script fails if any
+# step did. With --record among SIGNOFF_FLAGS, the final revision's rows
+# of runs/signoff.csv are taken back from its copy at the end.
+set -u
+make_cmd=${MAKE:-make}
+log=build/signoff_all
+mkdir -p "$log"
+rm -f "$log"/*.log "$log"/status
+
+# steps STEP... : make each step in turn, whatever the one before gave.
+steps() {
+  for step in "$@"; do
+    start=$(date +%s)
+    if $make_cmd --no-print-directory "$step" > "$log/$step.log" 2>&1; then
+      result=pass
+    else
+      result=FAIL
+    fi
+    minutes=$(( ($(date +%s) - start + 59) / 60 ))
+    echo "$step $result ($minutes min)" >> "$log/status"
+    echo "== $step: $result after $minutes min, log $log/$step.log"
+    grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|^SCAN SHIFT|^XCHECK (PASS|FAIL)|^(PASS|FAIL)\b' "$log/$step.log" | tail -n 12
+  done
+}
+
+steps finish-tile abstract-tile &
+steps final-tree &
+wait
+
+steps signoff-tile finish-top &
+steps final-finish-tile final-abstract-tile final-signoff-tile &
+wait
+
+steps signoff-top scan-shift-tile scan-shift-top project-checks &
+steps final-finish-top final-signoff-top final-scan-shift-tile final-scan-shift-top final-project-checks &
+wait
+
+if [[ " ${SIGNOFF_FLAGS:-} " == *" --record "* ]]; then
+  steps merge-final-records
+fi
+
+echo "== summary"
+cat "$log/status"
+failed=$(grep -c ' FAIL ' "$log/status")
+echo "$failed steps failed"
+test "$failed" -eq 0
