@@ -206,15 +206,15 @@ signoff:
 SIGNOFF_SUFFIX ?=
 SIGNOFF_FLAGS ?=
 
-# Whole runs take one at a time, whichever revision they judge: each needs
-# up to half the machine's memory.
+# Whole runs of the top take one at a time, whichever revision they judge:
+# one needs up to 25 GB, and two of them with a tile run beside them ran
+# this 48 GB machine out of memory. A tile run needs up to 10 GB.
 SIGNOFF_LOCK ?= $(CURDIR)/build/signoff.lock
 SIGNOFF_TILE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 8
 
 signoff-tile: finish-tile abstract-tile
-	@mkdir -p $(dir $(SIGNOFF_LOCK))
-	flock $(SIGNOFF_LOCK) signoff run signoff/gat_tile$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j $(SIGNOFF_TILE_CORES) \
+	signoff run signoff/gat_tile$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j $(SIGNOFF_TILE_CORES) \
 	  $(SIGNOFF_FLAGS) --out build/signoff/gat_tile-$(VARIANT)
 
 signoff-top: finish-top

@@ -8,11 +8,11 @@
 #
 #   1. base tile to GDS and views      | final revision's copy and cases
 #   2. base tile run, base top to GDS  | final tile to GDS, views, its run
-#   3. base top run, scan, own checks  | final top to GDS, its run, scan,
-#                                      | own checks
+#   3. base top run, scan, own checks  | final top to GDS, scan, own
+#                                      | checks, its run
 #
-# The sign-off runs themselves take one at a time (SIGNOFF_LOCK in the
-# Makefile). Every step runs even if one before it failed; each step's
+# The two tile runs go side by side; the top runs take one at a time
+# (SIGNOFF_LOCK in the Makefile), the base's first. Every step runs even if one before it failed; each step's
 # output is in build/signoff_all/STEP.log, and the script fails if any
 # step did. With --record among SIGNOFF_FLAGS, the final revision's rows
 # of runs/signoff.csv are taken back from its copy at the end.
@@ -47,7 +47,7 @@ steps final-finish-tile final-abstract-tile final-signoff-tile &
 wait
 
 steps signoff-top scan-shift-tile scan-shift-top project-checks &
-steps final-finish-top final-signoff-top final-scan-shift-tile final-scan-shift-top final-project-checks &
+steps final-finish-top final-scan-shift-tile final-scan-shift-top final-project-checks final-signoff-top &
 wait
 
 if [[ " ${SIGNOFF_FLAGS:-} " == *" --record "* ]]; then
