@@ -148,7 +148,10 @@ it. Test names are the bench runs (``tile:NAME`` for ``gat_tile_tb``,
        of 7 to 10 edges, listed as pending; its accounting shows no record
        copy in that batch, and the loss in the crossbar's conflicts and the
        tiles' spread at the batch's end (runs/, *Dealer rate with sources
-       of 7 to 10 edges*)
+       of 7 to 10 edges*). A third attempt, which lets the tile's issue
+       stage form a queued edge to another tile ahead of one that would
+       follow a request to the same tile, measures 3,523 and is not in the
+       released design; it awaits this review and a sign-off of both tiles.
    * - S5
      - With the one-cycle refusal rule, a refused request whose follower goes
        to the same tile is refused again when replayed in the next cycle, and

@@ -12,7 +12,7 @@ Accounting
 ----------
 
 The bench now prints, for every measured batch, what it can see at the
-ingress port (lines starting ``- ``). For the batch of sources with 7 to 10
+ingress port (the lines that start with a dash). For the batch of sources with 7 to 10
 edges, before the change::
 
   - dealer batch 3 ingress: 702 source beats, 701 edge beats (0 of more than six edges), 96 score beats, 1.99 beats a source, 600 beats taken before the edge phase
@@ -151,22 +151,112 @@ arbiter grant register          +206.9 ps  +144.7 ps
 refusal record (lost)           +203.0 ps  +121.4 ps
 ==============================  =========  ==========
 
+Attempt 3: edge choice in the tile's issue stage
+------------------------------------------------
+
+The crossbar's refusals are the largest loss that an allocation within
+round-robin can act on. The tile forms its requests strictly in queue
+order, and the destinations within a source are drawn at random, so one
+request in six follows a request to the same tile; about a third of
+requests lose arbitration, and each loss with a same-tile follower becomes
+a refused pair, which costs the follower's cycle and the empty cycle
+before the go-back replay (review case S5). The specification (*Tile source
+side*) and *lamone-gat interface* (*Where requests meet*) leave the order of
+requests to different destinations free; only the order per input and
+output pair must hold.
+
+Change: when the head edge of the issue FIFO goes to the tile of either of
+the last two requests formed, and the next FIFO entry is an edge of the
+same record whose tile is neither, the issue stage forms the next entry
+first and keeps the head. Two back, because a lost request comes back two
+cycles after it was presented, just ahead of the request formed two after
+it. The choice is made from flops alone (FIFO entries 0 and 1 and two 3-bit
+registers of the last destinations), so the grant still steers only the
+issue register's input multiplexer. Edges to one destination never pass
+each other, end markers still follow every edge of the batch, and the
+crossbar sees request sequences that the protocol model already allows
+(its sources may request any destination in any cycle, keeping the order
+per destination); the model was not run again. A new assertion bounds the
+swapped pop (two entries, a head that is not an end entry, an edge of the
+same record behind it). Cost: 6 flops, about 40 cells of the source side
+(by-unit synthesis: tile 54,079 to 54,180 cells).
+
+Counts of the ``degree`` run's last batch, from a probe module bound to the
+issue stage in a copy of the bench outside the repository:
+
+=========================================  ==============  ==============
+count                                      before          attempt 3
+=========================================  ==============  ==============
+requests presented                         9,560           9,670
+lost arbitration                           3,017           3,321
+refused behind a lost request              507             313
+empty cycles before a pair's replay        507             313
+swapped pops                               0               1,517
+last grant per tile, after ``batch_go``    1,650 to 1,698  1,644 to 1,685
+edge phase (bench), cycles                 1,717           1,703
+=========================================  ==============  ==============
+
+Figures of the committed cases (``make bench-top``, ``make bench-tile``)
+and of cases from the same generators with other seeds (not committed):
+
+==============================  =======  ==========  =======================  =======================
+figure                          before   attempt 3   other seeds, before      other seeds, attempt 3
+==============================  =======  ==========  =======================  =======================
+dealer_edges_per_kcycle         3,494    3,523       3,533 3,567 3,494 3,519  3,597 3,594 3,548 3,594
+mixed_edges_per_kcycle          3,470    3,588       3,556 3,541 3,492 3,565  3,562 3,562 3,504 3,586
+degree64_edges_per_kcycle       3,518    3,590       3,504 3,498 3,488 3,481  3,603 3,597 3,572 3,578
+edges_per_kcycle (workload)     3,589    3,668       3,595 3,560 3,591        3,647 3,651 3,660
+batch_edges_per_kcycle          3,205    3,267
+hot_edges_per_kcycle            2,792    2,821       2,089 2,378 2,822        2,105 2,384 2,791
+turnaround_cycles (every run)   823      823         823                      823
+tile edges_per_kcycle           1,000    1,000
+==============================  =======  ==========  =======================  =======================
+
+Every top bench run (12), every tile bench run (11) and every run of the
+final revision's benches (12 at each level) pass with the change; the
+final revision's ``rel_workload`` goes from 3,599 to 3,637, and
+eco/final.patch applies to the changed base unaltered. Two deliberate
+faults were seen to fail: a swap over a record start (the new assertion,
+in five tile runs) and a swap of two edges to one tile (the tile bench's
+order check and the issue stage's ``same_dest_refused`` assertion).
+Variants measured on the committed cases: against the last request only,
+3,510; against the last three, 3,535 (no clear gain over two on other
+batches); presenting the spare entry ahead of a fresh one at presentation,
+3,338 (lost arbitrations rose to 3,904, cause not established); dropped.
+
+Synthesis estimate of the tile at the slow corner with ideal clocks, the
+build that keeps each module: ``xbar_grant`` to the issue stage's data
++21.0 to +12.8 ps, the issue stage's request registers to ``xbar_req_*``
++49.1 to +66.0 ps; paths through the new logic +45 to +107 ps on the
+unrepaired netlist. No placement was made.
+
+The patch is runs/dealer_attempt3.patch (RTL of the issue stage, the edge
+queue and the source side, and the specification's *Edge choice* bullet).
+
 Decision
 --------
 
-The requirements fix the crossbar's allocation as round-robin with credits
-per tile, and the architecture its request-to-grant cycle. Attempt 2 puts
-one input ahead of the round-robin order at every output, which is another
-allocation rule, not a mending of the dealer. It stays a measured
-alternative and is not in the design, whose RTL is frozen: the base keeps
-round-robin allocation, and ``dealer_edges_per_kcycle`` stays listed in
-signoff/pending at 3,494 with its cause, the crossbar's conflicts under
-random destinations (the same loss as in the workload run, which meets
-3,500) and the tiles' spread at the end of the batch (about 18 cycles). The
-accounting lines stay in the top bench. Two attempts were made; a third,
-within round-robin allocation, would have to balance the tiles' queues
-through the dealer alone without holding the stream back, which attempt 1
-showed to cost more than it gains.
+Attempt 3 meets 3,500 on the committed case (3,523) and on four other
+seeds (3,548 to 3,597), keeps round-robin allocation, the one-cycle request
+to grant, every port and pin and the crossbar protocol, and raises every
+other rate. It changes the tile's RTL, so the signed-off tile and top of
+both revisions would have to be synthesized, laid out and signed off again.
+Release 1.0 is built from the frozen RTL and its sign-off runs (runs/,
+*Release 1.0*), so it does not carry the change: ``dealer_edges_per_kcycle``
+stays listed in signoff/pending at 3,494 for the released design, with
+attempt 3 as the mended candidate for the next revision of both tiles.
+Before it is taken, it needs the design review (it changes the tile's
+behaviour at the crossbar), a rate bound in the bench (a mutant that turns
+the swap off changes only the rate, which no bench run bounds at the top,
+so it would survive), and the sign-off command's bench, coverage and mutant
+checks. Its margin on the committed case (23) lies within the 10 to 30 by
+which one batch moves with any change of arbitration; the other seeds give
+48 to 97. The tiles' spread at the batch's end (about 18 cycles) is not
+addressed by it.
+
+Attempt 2 puts one input ahead of the round-robin order at every output,
+which is another allocation rule, not a mending of the dealer, and stays a
+measured alternative only.
 
 Open items of attempt 2
 -----------------------
