@@ -74,27 +74,26 @@ tile static IR drop          0.58%                0.49%
 tile power at the workload   93.3 mW              94.2 mW
 ===========================  ===================  ===================
 
-The base figures are run base-signoff-1's and the final tile's are run
-final-tile-signoff-2's (SIGNOFF PASS); the placed utilizations come from
-``make cell-growth-tile`` and ``make final-cell-growth-tile``. The table of
-both levels, when the final top has a whole run, is runs/revisions.rst.
+The figures are run release-signoff-1's (SIGNOFF PASS at each tile); the
+placed utilizations come from ``make cell-growth-tile`` and ``make
+final-cell-growth-tile``. The table of both levels is runs/revisions.rst.
 Where these notes give a figure without saying otherwise, it is the base
 revision's.
 
 Sign-off state
 ~~~~~~~~~~~~~~
 
-Run base-signoff-1, ``make signoff`` from a clean checkout of commit
-ea74292, gave SIGNOFF PASS for the base tile, passed the scan shift
-simulations and every project check, and failed the base top on one drc
-marker: a top M3 wire inside a tile's outline, 18 nm from the corner of the
-tile's own via. The tile abstract now covers M1 to M4 whole, so the top
-lays no wire of its own on those layers over a tile; the top was routed
-again (run top-route-12) and its whole run is top-signoff-4 (*Closure of
-the base revision*). The final tile is signed off (final-tile-signoff-2);
-the final top's first whole run failed on its bench and on the same class
-of drc marker, and its run on the mended layout is final-top-signoff-2
-(*Final revision*).
+These notes describe release 1.0. Run release-signoff-1, ``make signoff``
+from a clean checkout of commit 7a5b77d, built both revisions at both
+levels to GDS with their views and gave SIGNOFF PASS at both levels of
+both revisions (runs/, *Release 1.0*). The base revision's scan shift simulations and own
+checks pass. The final revision's scan shift simulations pass; its flat
+timing check misses by 16.9 ps at SS on one path inside a tile; its
+clock, port-budget and IR own checks, which that run did not reach, pass
+on the same build. The items
+that are not signed off stand in the project's pending list and in the
+README. The base revision is the one to integrate where relation-aware
+attention is not needed, since its models are not approved for this part.
 
 Clocks
 ------
@@ -155,10 +154,11 @@ FF is not recorded either.
 
 Note that these clock figures come from the layout of commit 82d292d. The
 layout has been rebuilt since (lockup latches in the RTL and the cut tile
-abstract). In run base-signoff-1 the project's clock check read the tile's
-latest register at 350.65 ps (SS) and 188.81 ps (FF), within 480 ps, and
-the top's at 627.96 ps (SS) and 342.77 ps (FF), within 700 ps; sign-off's
-clocks check passed at both levels.
+abstract). In run release-signoff-1 (release 1.0) the project's clock
+check read the base tile's latest register at 350.65 ps (SS) and 188.81 ps
+(FF), within 480 ps, and the base top's at 654.18 ps (SS) and 361.75 ps
+(FF), within 700 ps; sign-off's clocks check passed at every level of both
+revisions.
 
 Resets
 ------
@@ -588,21 +588,24 @@ Known limitations
   its drc runs on a sample of windows (36 of 176 at the tile, 275 of 1,372
   at the top in run base-signoff-1).
 * The unit reaches 3,494 edges a kcycle with sources of 7 to 10 edges,
-  against its 3,500 (top testbench ``degree`` run, base-signoff-1), while
-  uniformly random destinations reach 3,589 (``workload`` run, the same
-  run). The ingress and dealer hold no beat back in that batch. The cycles
-  go to crossbar conflicts under random destinations and to the tiles'
-  spread at the batch's end (*Dealer rate with sources of 7 to 10 edges*).
-  This item stands in ``signoff/pending``.
-* See *Sign-off state* for the base top's whole runs.
-* The project's flat timing across both levels (run base-signoff-1): flop
-  to flop setup +11.6 ps at SS and hold +9.1 ps at FF, both inside a tile;
-  the top alone with the tile views +42.6 ps and +11.9 ps; through the
-  lockup latches at least +51.9 ps setup and +26.4 ps hold.
+  against its 3,500 (top testbench ``degree`` run, release-signoff-1),
+  while uniformly random destinations reach 3,589 (``workload`` run, the
+  same run). The cycles go to crossbar conflicts under random destinations
+  and to the tiles' spread at the batch's end. A change of the tile's
+  issue order that reaches 3,523 is recorded but not in release 1.0
+  (*Dealer rate with sources of 7 to 10 edges*). This item stands in
+  ``signoff/pending``.
+* See *Sign-off state* for the whole runs of release 1.0.
+* The project's flat timing across both levels of the base (run
+  release-signoff-1): flop to flop setup +11.6 ps at SS and hold +9.1 ps
+  at FF, both inside a tile; the top alone with the tile views +21.1 ps
+  and +11.6 ps; through the lockup latches at least +44.0 ps setup and
+  +21.1 ps hold. For the final revision, flat setup at SS misses by
+  16.9 ps inside a tile (listed in ``signoff/pending``); the top alone
+  gives +7.7 ps and +11.0 ps.
 * The tile view's tree midpoint lies 10.21 ps above the tile layout's mean
   arrival at SS (82d292d), and the top's tree brings the tiles' registers
   29 to 50 ps after its own mean at SS, where the budgets assume them lined
   up. Flat timing passed with that offset at 82d292d.
-* The final revision has no sign-off run at either level and no top
-  layout. Its routed tile stands at 74.2% utilization against 68.2% at
-  base, with +0.8 ps of flow setup slack (final tile-route-1).
+* The final revision's routed tile stands at 74.2% utilization against
+  68.2% at base, with +3.5 ps of sign-off setup slack (release-signoff-1).

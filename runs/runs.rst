@@ -50,6 +50,10 @@ final-top-signoff-1   top    sign-off    pass (so)              pass      0     
 top-route-12          top    routed      +21.1       0          +11.6     0       0           17f030b, M1-M4 covered
 top-signoff-4         top    sign-off    +33.8 (so)  0          +11.6     0       0           17f030b, levels only
 final-top-signoff-2   top    sign-off    +18.1 (so)  0          +11.2     0       0           aba9cb0, levels only
+release-1, base tile  tile   sign-off    +13.1 (so)  0          +8.6      0       0           7a5b77d, SIGNOFF PASS
+release-1, base top   top    sign-off    +33.8 (so)  0          +11.6     0       0           7a5b77d, SIGNOFF PASS
+release-1, fin. tile  tile   sign-off    +3.5 (so)   0          +8.3      0       0           7a5b77d, SIGNOFF PASS
+release-1, fin. top   top    sign-off    +18.2 (so)  0          +11.2     0       0           7a5b77d, SIGNOFF PASS
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -59,7 +63,10 @@ global-route estimates. Overflow counts tracks at the end of global routing.
 The records beside this table are *First synthesis of the tile and the
 top*, *Trial placement of the tile and the top*, *First clock trees, routes
 and sign-off runs*, *Dealer rate with sources of 7 to 10 edges*, *Closure
-of the base revision* and *Final revision*, with the pictures
-gat_tile_routed.png (commit 30a6133) and gat_top_routed.png (commit
-4049ad8) of the routed base layouts, and the
-excerpts signoff_tile.txt and signoff_top.txt of the whole sign-off runs.
+of the base revision*, *Final revision* and *Release 1.0* (release-1 is
+run release-signoff-1), with the pictures gat_tile_routed.png,
+gat_top_routed.png, gat_tile_final_routed.png and gat_top_final_routed.png
+of the routed layouts of both revisions (run release-signoff-1, commit
+7a5b77d), and the excerpts signoff_tile.txt, signoff_top.txt,
+signoff_tile_final.txt and signoff_top_final.txt of its whole sign-off
+runs.

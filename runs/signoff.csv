@@ -12,20 +12,6 @@ gat_tile-base,setup_slack_ns,0.013098
 gat_tile-base,synth_cells,52245
 gat_tile-base,timed_endpoints,43736
 gat_tile-base,wire_length_um,335610
-gat_tile-final,bench_edges_per_kcycle,1000
-gat_tile-final,cell_area_um2,10128.8
-gat_tile-final,core_area_um2,16040.3
-gat_tile-final,die_area_um2,16040.3
-gat_tile-final,excepted_endpoints,0
-gat_tile-final,exceptions,2
-gat_tile-final,final_utilization,0.741885
-gat_tile-final,hold_slack_ns,0.008341
-gat_tile-final,period_ns,0.909
-gat_tile-final,power_mw,94.2363
-gat_tile-final,setup_slack_ns,0.003488
-gat_tile-final,synth_cells,56371
-gat_tile-final,timed_endpoints,48740
-gat_tile-final,wire_length_um,349073
 gat_top-base,bench_batch_edges_per_kcycle,3205
 gat_top-base,bench_cycles,24047
 gat_top-base,bench_dealer_batch_edges_per_kcycle,2363
@@ -52,11 +38,25 @@ gat_top-base,exceptions,14
 gat_top-base,hold_slack_ns,0.011563
 gat_top-base,max_delays_ns,0.909
 gat_top-base,period_ns,0.909
-gat_top-base,power_mw,17.285
+gat_top-base,power_mw,577.125
 gat_top-base,setup_slack_ns,0.033795
 gat_top-base,synth_cells,22956
 gat_top-base,timed_endpoints,30156
 gat_top-base,wire_length_um,732053
+gat_tile-final,bench_edges_per_kcycle,1000
+gat_tile-final,cell_area_um2,10128.8
+gat_tile-final,core_area_um2,16040.3
+gat_tile-final,die_area_um2,16040.3
+gat_tile-final,excepted_endpoints,0
+gat_tile-final,exceptions,2
+gat_tile-final,final_utilization,0.741885
+gat_tile-final,hold_slack_ns,0.008341
+gat_tile-final,period_ns,0.909
+gat_tile-final,power_mw,94.2363
+gat_tile-final,setup_slack_ns,0.003488
+gat_tile-final,synth_cells,56371
+gat_tile-final,timed_endpoints,48740
+gat_tile-final,wire_length_um,349073
 gat_top-final,bench_batch_edges_per_kcycle,3212
 gat_top-final,bench_clear_write_wait_hcycles,92
 gat_top-final,bench_cycles,24145
@@ -70,7 +70,7 @@ gat_top-final,exceptions,14
 gat_top-final,hold_slack_ns,0.011174
 gat_top-final,max_delays_ns,0.909
 gat_top-final,period_ns,0.909
-gat_top-final,power_mw,18.0165
+gat_top-final,power_mw,583.434
 gat_top-final,setup_slack_ns,0.01815
 gat_top-final,synth_cells,24841
 gat_top-final,timed_endpoints,32616
