@@ -126,8 +126,9 @@ base tile      **SIGNOFF PASS**, 29 checks, record 15 of 15 (the dealer row is
 final tile     **SIGNOFF PASS**, 29 checks, record 16 of 16
 base top       first start (18:43) ended by the kernel's out-of-memory killer beside
                the final top's run and the final tile's release run; started
-               again at 19:14 beside no other top run: not finished when this
-               record was written
+               again at 19:14 beside no other top run: at 20:28 every check
+               but drc had passed (28, mutants, bench and record among
+               them) and drc was still running; no verdict is recorded
 final top      not run: a top's release run takes about an hour, and two top
                runs do not fit side by side in this machine's memory
 =============  ================================================================
