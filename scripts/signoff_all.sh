@@ -12,9 +12,10 @@
 #                                      | checks, its run
 #
 # The two tile runs go side by side; the top runs take one at a time
-# (SIGNOFF_LOCK in the Makefile), the base's first. Every step runs even if one before it failed; each step's
-# output is in build/signoff_all/STEP.log, and the script fails if any
-# step did. With --record among SIGNOFF_FLAGS, the final revision's rows
+# (SIGNOFF_LOCK in the Makefile), the base's first. Every step runs even if one before it failed,
+# and each is made with -k, so that a failing own check does not hide the
+# checks after it; each step's output is in build/signoff_all/STEP.log, and
+# the script fails if any step did. With --record among SIGNOFF_FLAGS, the final revision's rows
 # of runs/signoff.csv are taken back from its copy at the end.
 set -u
 make_cmd=${MAKE:-make}
@@ -26,7 +27,7 @@ rm -f "$log"/*.log "$log"/status
 steps() {
   for step in "$@"; do
     start=$(date +%s)
-    if $make_cmd --no-print-directory "$step" > "$log/$step.log" 2>&1; then
+    if $make_cmd -k --no-print-directory "$step" > "$log/$step.log" 2>&1; then
       result=pass
     else
       result=FAIL
