@@ -8,10 +8,12 @@
 #
 #   1. base tile to GDS and views      | final revision's copy and cases
 #   2. base tile run, base top to GDS  | final tile to GDS, views, its run
-#   3. base top run, scan, own checks  | final top to GDS, scan, own
-#                                      | checks, its run
+#   3. base top run, scan, own checks  | final top to GDS, scan, its
+#                                      | run, own checks
 #
-# The two tile runs go side by side; the top runs take one at a time
+# The own checks of a revision follow its top's whole run, whose power
+# figures the static drop check reads. The two tile runs go side by side;
+# the top runs take one at a time
 # (SIGNOFF_LOCK in the Makefile), the base's first. Every step runs even if one before it failed,
 # and each is made with -k, so that a failing own check does not hide the
 # checks after it; each step's output is in build/signoff_all/STEP.log, and
@@ -48,7 +50,7 @@ steps final-finish-tile final-abstract-tile final-signoff-tile &
 wait
 
 steps signoff-top scan-shift-tile scan-shift-top project-checks &
-steps final-finish-top final-scan-shift-tile final-scan-shift-top final-project-checks final-signoff-top &
+steps final-finish-top final-scan-shift-tile final-scan-shift-top final-signoff-top final-project-checks &
 wait
 
 if [[ " ${SIGNOFF_FLAGS:-} " == *" --record "* ]]; then
