@@ -78,6 +78,13 @@ xcheck-top: $(CHECKS)/cells/models.f
 # Each level comes in as its final netlist and SPEF once routed; before
 # that, as the netlist of its latest database with parasitics estimated
 # from the placement, or else as its synthesized netlist without any.
+# OpenSTA's own sta times them, the timer that sign-off's timing runs: the
+# place-and-route tool's timer adds a delay for inputs of a gate that it
+# takes to switch together, which sign-off does not, and which put one path
+# inside a tile 66 ps apart between the flat design and the tile alone
+# (tools/README.rst, Flat timing). The estimate of parasitics before
+# routing needs a database, so it stays with the place-and-route tool.
+FLAT_STA ?= sta
 FLAT_TILE_LAYOUT = $(call latest_result,$(CHECK_TILE_VIEWS),$(PLACED_STAGES))
 FLAT_TOP_LAYOUT = $(call latest_result,$(CHECK_TOP_VIEWS),$(PLACED_STAGES))
 
@@ -115,13 +122,13 @@ flat-timing:
 	  FLAT_TILE_NETLIST=$(CHECKS)/flat/gat_tile.v FLAT_TOP_NETLIST=$(CHECKS)/flat/gat_top.v \
 	  FLAT_TILE_SPEF=$$(ls $(CHECKS)/flat/gat_tile.spef 2>/dev/null) FLAT_TOP_SPEF=$$(ls $(CHECKS)/flat/gat_top.spef 2>/dev/null) \
 	  FLAT_REPORT=$(CHECKS)/flat/paths_$$corner.txt \
-	  $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECKS)/flat/$$corner.log 2>&1 || failed=1; \
+	  $(FLAT_STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$$corner.log 2>&1 || failed=1; \
 	  sed -n '/^Flat timing of/,$$p' $(CHECKS)/flat/$$corner.log; \
 	  grep -q '^FLAT TIMING' $(CHECKS)/flat/$$corner.log || { tail -5 $(CHECKS)/flat/$$corner.log; echo "FLAT TIMING FAIL ($$corner): no verdict"; failed=1; }; \
 	  FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" FLAT_PARASITICS=$$(cut -d' ' -f1 $(CHECKS)/flat/gat_top.source) FLAT_TREE=$$tree FLAT_SDC=$$sdc \
 	  FLAT_TILE_VIEW=$(CHECK_TILE_VIEWS)/gat_tile_$$corner.lib FLAT_TOP_NETLIST=$(CHECKS)/flat/gat_top.v \
 	  FLAT_TILE_SPEF= FLAT_TOP_SPEF=$$(ls $(CHECKS)/flat/gat_top.spef 2>/dev/null) \
-	  $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECKS)/flat/alone_$$corner.log 2>&1 || failed=1; \
+	  $(FLAT_STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat/alone_$$corner.log 2>&1 || failed=1; \
 	  sed -n '/^Timing of gat_top alone/,$$p' $(CHECKS)/flat/alone_$$corner.log; \
 	  grep -q '^FLAT TIMING' $(CHECKS)/flat/alone_$$corner.log || { tail -5 $(CHECKS)/flat/alone_$$corner.log; echo "FLAT TIMING FAIL ($$corner, top alone): no verdict"; failed=1; }; \
 	done; exit $$failed

@@ -47,7 +47,12 @@ if {$alone} {
   read_verilog $tile_source
 }
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design -hier gat_top
+# OpenSTA keeps the hierarchy as it links; OpenROAD needs -hier for it.
+if {[llength [info commands read_db]]} {
+  link_design -hier gat_top
+} else {
+  link_design gat_top
+}
 
 set tiles {}
 foreach cell [get_cells *] {
