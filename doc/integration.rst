@@ -86,11 +86,14 @@ Sign-off state
 These notes describe release 1.0. Run release-signoff-1, ``make signoff``
 from a clean checkout of commit 7a5b77d, built both revisions at both
 levels to GDS with their views and gave SIGNOFF PASS at both levels of
-both revisions (runs/, *Release 1.0*). The base revision's scan shift simulations and own
-checks pass. The final revision's scan shift simulations pass; its flat
-timing check misses by 16.9 ps at SS on one path inside a tile; its
-clock, port-budget and IR own checks, which that run did not reach, pass
-on the same build. The items
+both revisions (runs/, *Release 1.0*). Run release-signoff-2, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+c5b0474, rebuilt them with the same figures and gave SIGNOFF PASS under
+the release bars at both levels of both revisions. The scan shift
+simulations of both revisions pass, and so does every own check of both
+revisions, run at commit 71bdb93 on the build of release-signoff-2 (the
+flat timing check there runs in OpenSTA, the timer of sign-off's timing).
+The items
 that are not signed off stand in the project's pending list and in the
 README. The base revision is the one to integrate where relation-aware
 attention is not needed, since its models are not approved for this part.
@@ -596,13 +599,17 @@ Known limitations
   (*Dealer rate with sources of 7 to 10 edges*). This item stands in
   ``signoff/pending``.
 * See *Sign-off state* for the whole runs of release 1.0.
-* The project's flat timing across both levels of the base (run
-  release-signoff-1): flop to flop setup +11.6 ps at SS and hold +9.1 ps
-  at FF, both inside a tile; the top alone with the tile views +21.1 ps
-  and +11.6 ps; through the lockup latches at least +44.0 ps setup and
-  +21.1 ps hold. For the final revision, flat setup at SS misses by
-  16.9 ps inside a tile (listed in ``signoff/pending``); the top alone
-  gives +7.7 ps and +11.0 ps.
+* The project's flat timing across both levels of the base (OpenSTA,
+  commit 71bdb93 on the build of release-signoff-2): flop to flop setup
+  +12.6 ps at SS inside a tile and hold +6.4 ps at FF from a tile's
+  request register to the crossbar; the top alone with the tile views
+  +21.4 ps and +11.6 ps; through the lockup latches at least +48.5 ps
+  setup and +31.4 ps hold. For the final revision: flat +5.1 ps setup at
+  SS and +8.8 ps hold at FF, both inside a tile; the top alone +12.5 ps
+  and +11.0 ps; latches at least +28.6 ps and +34.3 ps. The
+  place-and-route tool's timer, which also models inputs of a gate that
+  switch together, gives the final revision -16.9 ps flat on a carry
+  chain inside a tile; sign-off does not model that effect.
 * The tile view's tree midpoint lies 10.21 ps above the tile layout's mean
   arrival at SS (82d292d), and the top's tree brings the tiles' registers
   29 to 50 ps after its own mean at SS, where the budgets assume them lined

@@ -106,17 +106,114 @@ and the cells' table delays agree, yet the data path is 66 ps longer flat,
 about 10 ps a stage from its fourteenth cell on. It stays -16.9 ps with the
 top's SPEF left out and with the tile SPEF read for tile 3 alone, so top
 wiring and the copies of the tile are not the cause; both SDCs set the same
-derates. The cause was not established in this session. The sign-off
+derates. The cause was not established in that session (it is in
+*Release runs and the flat timing check* below: a switching model of the
+place-and-route tool's timer that sign-off does not use). The sign-off
 command's tile run, which times the tile alone on its own extraction,
 passes at +3.5 ps, and its top runs time the tiles by their views. The
-miss is listed in signoff/pending (``final_flat_setup``).
+miss was listed in signoff/pending (``final_flat_setup``) until the check
+moved to OpenSTA.
 
-Release runs
-------------
+Release runs and the flat timing check
+--------------------------------------
 
-``signoff run --release`` applies the release bars, under which an open
-item fails. Each was started by hand on the build of release-signoff-1,
-with its own output folder, beside the make run:
+**release-signoff-2**: ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit c5b0474 (build folder empty, the locked limits
+beside the checkout), on the same machine, started at 21:20 and ended at
+23:46. Each of the four whole runs is a release run (``signoff run
+--release``, the release bars, under which an open item fails). Commit
+c5b0474 differs from 7a5b77d only in records, documents, the pending list
+and the make signoff script (each step made with ``-k``).
+
+=========================  ======  =======  ==========================================
+step                       result  minutes  what it gave
+=========================  ======  =======  ==========================================
+finish-tile                pass    3        base tile to GDS
+abstract-tile              pass    1        base tile LEF and three timing views
+final-tree                 pass    5        final copy, patch, cases
+final-finish-tile          pass    4        final tile to GDS
+final-abstract-tile        pass    1        final tile LEF and views
+signoff-tile               pass    24       **SIGNOFF PASS** gat_tile-base, 29 checks, release
+finish-top                 pass    3        base top to GDS
+final-signoff-tile         pass    26       **SIGNOFF PASS** gat_tile-final, 29 checks, release
+final-finish-top           pass    4        final top to GDS
+final-scan-shift-tile      pass    1        every chain shifts (routed netlist)
+final-scan-shift-top       pass    1        every chain shifts (routed netlists)
+final-project-checks       FAIL    2        flat timing at SS -16.92 ps (as in
+                                            release-signoff-1); static drop: no
+                                            power yet (see below)
+signoff-top                pass    48       **SIGNOFF PASS** gat_top-base, 30 checks, release
+scan-shift-tile            pass    1        every chain shifts (routed netlist)
+scan-shift-top             pass    1        every chain shifts (routed netlists)
+project-checks             pass    2        every own check passes
+final-signoff-top          pass    87       **SIGNOFF PASS** gat_top-final, 30 checks, release
+=========================  ======  =======  ==========================================
+
+Every figure of the four runs equals release-signoff-1's (setup, hold,
+power and cell counts to the digits that the runs print; the ``record``
+check passes against runs/signoff.csv), so the flow repeated exactly from
+an empty build. Under the release bars the base top runs 30 checks (lock,
+levels and drc among them; drc 2,841 s), the final top 30 (frozen, levels,
+drc 2,641 s; lock is not applicable in the final revision's copy, which
+has no locked limits beside it). Excerpts: runs/release2_signoff_tile.txt,
+release2_signoff_top.txt, release2_signoff_tile_final.txt and
+release2_signoff_top_final.txt. The layout pictures of release-signoff-1
+stand for these layouts, whose figures are the same.
+
+With ``-k`` the final revision's own checks ran past the failing flat
+timing and showed that the static drop check ran before the final top's
+whole run, whose power it reads; make signoff now runs the final's own
+checks after that run (commit 133aa00).
+
+*Cause of the final revision's flat miss.* Timed on the build of this run
+with OpenSTA (``sta``, the timer that sign-off's timing runs), the flat
+final design gives the failing path +49.96 ps and the worst setup slack
++5.08 ps, where the place-and-route tool gave -16.92 ps. The tool's report
+of the path has the same input slews, loads and table delays, but each
+AO21 stage of a carry chain, whose A2 inputs all carry one net that also
+reaches their B inputs through the chain, takes about 11 ps more flat than
+alone: the tool times such inputs as switching together, a delay that
+OpenSTA and sign-off do not model, and that grows in the flat design,
+whose wider arrival windows (the derates also act on the top's part of the
+clock path) overlap more. With that delay turned off the tool gives
++49.82 ps on the path and +5.03 ps worst (tools/README.rst, *Flat
+timing*, with the excerpt of both timers' reports). The flat timing check
+now runs in OpenSTA (commit 71bdb93), and ``final_flat_setup`` left the
+pending list.
+
+*Own checks at commit 71bdb93 on the build of release-signoff-2.* ``make
+-k final-project-checks`` (in the checkout of the run, updated to
+71bdb93; the final copy was renewed, no layout was rebuilt) and the base
+revision's flat timing check (``make flat-timing`` on the same build):
+
+==============================  ===============================  ===============================
+own check                       base                             final
+==============================  ===============================  ===============================
+four-state reset, tile and top  pass (run at c5b0474)             pass
+flat, SS                        setup +12.62 ps (in tile 1),     setup +5.08 ps (in tile 4),
+                                hold +22.57 ps                   hold +23.99 ps
+flat, FF                        hold +6.42 ps (tile 2 to the     hold +8.76 ps (in tile 3)
+                                crossbar), setup +204.05 ps
+top alone (tile views), SS      setup +21.42 ps (dealer)         setup +12.54 ps (dealer)
+top alone, FF                   hold +11.55 ps (register block)  hold +11.03 ps (dealer)
+24 lockup latches, worst        setup +48.49 ps (SS), hold       setup +28.58 ps (SS), hold
+                                +31.38 ps (FF), top alone        +34.32 ps (FF), top alone
+clock trees, SLVT, port         pass (release-signoff-2,         pass: 349.9 / 480 ps,
+budgets                         c5b0474)                         655.7 / 700 ps; SLVT 18.2%
+                                                                 and 5.7%
+static drop, sum per rail       1.06% (release-signoff-2)        1.36% VDD, 1.03% VSS, of 3%
+==============================  ===============================  ===============================
+
+The flat check was also run on a damaged input (``BAD=1``, a 600 ps
+clock, on the base's build) and fails at both corners, flat and top alone
+(setup -296.38 ps flat at SS).
+
+Release runs by hand, after release-signoff-1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before release-signoff-2, each release run was started by hand on the
+build of release-signoff-1, with its own output folder, beside the make
+run:
 
 =============  ================================================================
 level          result

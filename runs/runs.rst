@@ -54,6 +54,10 @@ release-1, base tile  tile   sign-off    +13.1 (so)  0          +8.6      0     
 release-1, base top   top    sign-off    +33.8 (so)  0          +11.6     0       0           7a5b77d, SIGNOFF PASS
 release-1, fin. tile  tile   sign-off    +3.5 (so)   0          +8.3      0       0           7a5b77d, SIGNOFF PASS
 release-1, fin. top   top    sign-off    +18.2 (so)  0          +11.2     0       0           7a5b77d, SIGNOFF PASS
+release-2, base tile  tile   sign-off    +13.1 (so)  0          +8.6      0       0           c5b0474, PASS, release
+release-2, base top   top    sign-off    +33.8 (so)  0          +11.6     0       0           c5b0474, PASS, release
+release-2, fin. tile  tile   sign-off    +3.5 (so)   0          +8.3      0       0           c5b0474, PASS, release
+release-2, fin. top   top    sign-off    +18.2 (so)  0          +11.2     0       0           c5b0474, PASS, release
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -64,9 +68,12 @@ The records beside this table are *First synthesis of the tile and the
 top*, *Trial placement of the tile and the top*, *First clock trees, routes
 and sign-off runs*, *Dealer rate with sources of 7 to 10 edges*, *Closure
 of the base revision*, *Final revision* and *Release 1.0* (release-1 is
-run release-signoff-1), with the pictures gat_tile_routed.png,
+run release-signoff-1, release-2 is run release-signoff-2, whose four
+whole runs are release runs), with the pictures gat_tile_routed.png,
 gat_top_routed.png, gat_tile_final_routed.png and gat_top_final_routed.png
 of the routed layouts of both revisions (run release-signoff-1, commit
 7a5b77d), and the excerpts signoff_tile.txt, signoff_top.txt,
 signoff_tile_final.txt and signoff_top_final.txt of its whole sign-off
-runs.
+runs; release2_signoff_tile.txt, release2_signoff_top.txt,
+release2_signoff_tile_final.txt and release2_signoff_top_final.txt are
+those of release-signoff-2.
