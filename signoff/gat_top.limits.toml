@@ -65,6 +65,20 @@ top_supply_layer = "M9"
 figure = "bench_edges_per_kcycle"   # FIGURE edges_per_kcycle from the top bench's workload run
 min = 3500
 
+# The same rate on uniformly random destinations, whatever the sources' out-degree:
+# FIGURE lines of the top bench's degree run, one for each of its measured batches.
+[[goal]]
+figure = "bench_degree64_edges_per_kcycle"   # sources of 64 edges
+min = 3500
+
+[[goal]]
+figure = "bench_mixed_edges_per_kcycle"      # sources of 1 to 100 edges
+min = 3500
+
+[[goal]]
+figure = "bench_dealer_edges_per_kcycle"     # sources of 7 to 10 edges
+min = 3500
+
 # OUTLINE
 [[goal]]
 figure = "die_area_um2"             # six 155.52 x 103.14 um tiles, 10.368 um channels, 64.8 um spine
