@@ -453,6 +453,8 @@ Tile source side
   duplicated, and a refused request is presented again two or three cycles
   after it was refused. Requests to other destinations may be granted in
   between.
+* Edge choice: edges are formed in queue order, but for one exception
+  (section *Edge choice*).
 * End of batch: when the end-of-batch entry reaches the head, the tile forms
   one end marker for each of the six tiles, one a cycle to tiles 0 to 5 in
   order, as ordinary requests behind the batch's edges, so pair order keeps every marker behind its pair's edges.
@@ -462,6 +464,40 @@ Tile source side
   issue stage's look-ahead. ``src_level`` counts the good edges and end
   entries held in the staging buffer, edge queue and issue stage, an edge
   until its grant.
+
+Edge choice
+~~~~~~~~~~~
+
+Release 1.1 changes the order in which the issue stage forms edges; release
+1.0 formed them strictly in queue order.
+
+* Rule. Edges are formed in queue order, except that when the head edge
+  goes to the tile of either of the last two requests formed, and the next
+  edge in the issue FIFO belongs to the same record (it carries no record
+  start tag) and goes to neither, that next edge is formed first. The head
+  edge stays at the head and is considered again in the next cycle. Edges
+  to one destination tile keep their queue order, so pair order holds.
+* The last two requests formed count every request that enters the issue
+  stage's two entries: edges and end markers. Reset clears them to tile 0.
+* A swap takes the second edge's slot only; the record is the head's, and
+  where the head carries the record start tag, the swap consumes the record
+  as the head would have, and the head stays behind without that tag.
+* Why. A request that follows one to its own tile is refused whenever the
+  first loses arbitration, and the pair then costs an empty cycle and two
+  replays (section *Tile source side*, refused pair). A lost request comes
+  back two cycles later, just ahead of the request formed two after it. The
+  rule keeps such followers rare without waiting for any result. Under
+  uniformly random destinations release 1.0 fell below the unit's 3,500
+  edges a kcycle in the top bench's degree run (sources of 7 to 10 edges:
+  3,494; 1 to 100 edges: 3,470); with the rule, refused pairs fell from 507
+  to 313 in the 7-to-10 batch and the batches reached 3,523 and 3,588
+  (runs/dealer_rate.rst, attempt 3). It keeps the crossbar's round-robin
+  allocation and its one-cycle result.
+* Cost. The issue FIFO gains a read of its entry 1,
+  entry 0 a third input to its shift multiplexer, and the issue stage six
+  flops (the last two destinations formed) and a comparator. Both tiles'
+  layouts of release 1.1 are the signed-off layouts of release 1.0 changed
+  by a functional ECO (section *RTL freeze*).
 
 We chose go-back replay over a window that waits for each result, because
 such a window issues at most one request per destination every three
@@ -911,6 +947,16 @@ wait for its reset (commit 42cf802; both netlists byte-identical). The
 next RTL change named by a report is the lockup latches in front of the
 tiles' scan inputs, which the layout adds and the RTL lacks (the top's
 equiv and rtl checks, run top-signoff-3).
+
+Release 1.1 changes the RTL after the freeze for one reason from a report:
+the degree run of the top bench missed the unit's 3,500 edges a kcycle in
+two batches (sign-off pending rows ``bench_dealer_edges_per_kcycle`` and
+``bench_mixed_edges_per_kcycle``), and the edge choice of section *Edge
+choice* was measured to meet it (runs/dealer_rate.rst, attempt 3). Only the
+issue stage and the edge queue change (``gat_issue``, ``gat_src_edge_queue``
+and their connection in ``gat_src_side``); release 1.0's copies of those
+three files stand in eco/release10, from which the flow rebuilds the 1.0
+layouts that the ECO starts from.
 
 What the freeze holds, and the figures that set it:
 

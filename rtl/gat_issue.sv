@@ -10,7 +10,10 @@ module gat_issue
 
   input  logic                            head_valid,
   input  logic [15:0]                     head_slot,
+  input  logic                            second_valid,
+  input  logic [15:0]                     second_slot,
   output logic                            head_pop,
+  output logic                            head_swap,
 
   output logic                            rec_take,
   input  logic                            rec_read,
@@ -73,6 +76,8 @@ module gat_issue
   logic       consume;
   logic       marker;
   logic       fill;
+  logic [2:0] formed_last;                       // destination of the last request formed
+  logic [2:0] formed_before;                     // and of the one before it
 
   assign head_tag   = head_slot[15:14];
   assign head_end   = head_tag == TAG_END;
@@ -91,6 +96,24 @@ module gat_issue
   assign end_taken = start_end;
   assign rec_take  = !next_valid || consume;
 
+  // EDGE CHOICE
+  // A request that follows one to the same tile is refused whenever that
+  // one loses, and the pair then costs an empty cycle as well. A lost
+  // request comes back two cycles later, right ahead of the request formed
+  // two after it. So when the head edge goes to the tile of either of the
+  // last two requests formed and the next edge of the same record goes to
+  // neither, the next edge is formed first. Order per destination tile is
+  // kept. A swapped pop takes the head's record start with it, so the
+  // record is still consumed by the first edge formed.
+  logic        second_edge;
+  logic [15:0] picked_slot;
+
+  assign second_edge = second_valid && second_slot[15:14] == TAG_EDGE;
+  assign head_swap   = take_edge && second_edge
+                       && (head_slot[9:7] == formed_last || head_slot[9:7] == formed_before)
+                       && second_slot[9:7] != formed_last && second_slot[9:7] != formed_before;
+  assign picked_slot = head_swap ? second_slot : head_slot;
+
   logic [RECORD_W-1:0] rec_selected;
   logic [2:0]          formed_dest;
   logic [PW-1:0]       formed_data;
@@ -98,8 +121,8 @@ module gat_issue
   assign rec_selected = head_start ? rec_data : current_rec;
   assign formed_dest  = marker_phase ? marker_index
                       : head_end     ? 3'd0
-                      :                head_slot[9:7];
-  assign formed_data  = {parity, marker, head_slot[13:10], head_slot[6:0], rec_selected};
+                      :                picked_slot[9:7];
+  assign formed_data  = {parity, marker, picked_slot[13:10], picked_slot[6:0], rec_selected};
 
   // ISSUE DECISION
   // A request that follows a request to the same tile is refused whenever
@@ -149,6 +172,8 @@ module gat_issue
       spare_valid  <= 1'b0;
       spare_dest   <= '0;
       edge_granted <= 1'b0;
+      formed_last   <= '0;
+      formed_before <= '0;
       next_valid   <= 1'b0;
       hold         <= 1'b1;
       marker_phase <= 1'b0;
@@ -177,6 +202,10 @@ module gat_issue
       spare_valid <= fresh_valid && !take_fresh && (spare_valid || fill);
       if (fresh_valid && fill)
         spare_dest <= formed_dest;
+      if (fill) begin
+        formed_last   <= formed_dest;
+        formed_before <= formed_last;
+      end
 
       edge_granted <= last_valid && grant && !last_data[END_BIT];
 

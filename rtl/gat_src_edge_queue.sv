@@ -1,5 +1,7 @@
 // Edge queue: tagged edges four to a macro word, the partial word in flops and the issue FIFO.
-module gat_src_edge_queue (
+module gat_src_edge_queue
+  import gat_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -11,7 +13,10 @@ module gat_src_edge_queue (
 
   output logic        head_valid,
   output logic [15:0] head_slot,
-  input  logic        head_pop
+  output logic        second_valid,
+  output logic [15:0] second_slot,
+  input  logic        head_pop,
+  input  logic        head_swap                  // the pop takes the second entry
 );
 
   localparam int CAPACITY   = 512;               // slots
@@ -156,7 +161,13 @@ module gat_src_edge_queue (
 
     assign offset = 4'(i) - fifo_base;
 
-    if (i < FIFO_DEPTH - 1) begin : g_shift
+    // A swapped pop takes entry 1 and leaves entry 0 in place. Entry 0 then
+    // loses a start tag, because the popped edge took its record.
+    if (i == 0) begin : g_head
+      assign shifted = head_swap ? {fifo[0][15], 1'b0, fifo[0][13:0]}
+                     : head_pop  ? fifo[1]
+                     :             fifo[0];
+    end else if (i < FIFO_DEPTH - 1) begin : g_shift
       assign shifted = head_pop ? fifo[i + 1] : fifo[i];
     end else begin : g_last
       assign shifted = fifo[i];
@@ -177,8 +188,10 @@ module gat_src_edge_queue (
       fifo_count <= fifo_base + 4'(push_count);
   end
 
-  assign head_valid = fifo_count != 4'd0;
-  assign head_slot  = fifo[0];
+  assign head_valid   = fifo_count != 4'd0;
+  assign head_slot    = fifo[0];
+  assign second_valid = fifo_count >= 4'd2;
+  assign second_slot  = fifo[1];
 
   // CHECKS
   // Checks start once this module's reset has been low for eight edges in a
@@ -200,6 +213,8 @@ module gat_src_edge_queue (
     used <= 10'(CAPACITY));
   fifo_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     fifo_count <= 4'(FIFO_DEPTH) && !(head_pop && !head_valid));
+  swap_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !head_swap || (head_pop && second_valid && head_slot[15:14] != TAG_END && second_slot[15:14] == TAG_EDGE));
   no_read_during_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(fetch_word && word_done && read_slot[8:2] == write_slot[8:2]));
 

@@ -54,7 +54,10 @@ module gat_src_side
   // EDGE QUEUE
   logic        head_valid;
   logic [15:0] head_slot;
+  logic        second_valid;
+  logic [15:0] second_slot;
   logic        head_pop;
+  logic        head_swap;
 
   gat_src_edge_queue u_edges (
     .clk          (clk),
@@ -66,7 +69,10 @@ module gat_src_side
     .space_ok     (space_ok),
     .head_valid   (head_valid),
     .head_slot    (head_slot),
-    .head_pop     (head_pop)
+    .second_valid (second_valid),
+    .second_slot  (second_slot),
+    .head_pop     (head_pop),
+    .head_swap    (head_swap)
   );
 
   // SOURCE QUEUE
@@ -93,7 +99,10 @@ module gat_src_side
     .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_slot    (head_slot),
+    .second_valid (second_valid),
+    .second_slot  (second_slot),
     .head_pop     (head_pop),
+    .head_swap    (head_swap),
     .rec_take     (rec_take),
     .rec_read     (rec_credit),
     .rec_data     (rec_read_data),
