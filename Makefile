@@ -44,6 +44,13 @@ designs:
 TILE_FILES := $(call design_files,gat_tile,files)
 TOP_FILES := $(call design_files,gat_top,files)
 
+# Release 1.0's layouts, which release 1.1's ECO starts from, are built from
+# release 1.0's RTL: eco/release10 holds its copies of the files that 1.1
+# changed (the specification's Edge choice).
+release10 = $(foreach file,$(1),$(firstword $(wildcard eco/release10/$(notdir $(file))) $(file)))
+TILE_FILES_10 := $(call release10,$(TILE_FILES))
+TOP_FILES_10 := $(call release10,$(TOP_FILES))
+
 # SYNTHESIS
 TILE_SYNTH := build/gat_tile/synth
 TOP_SYNTH := build/gat_top/synth
@@ -54,20 +61,20 @@ synth-tile: $(TILE_SYNTH)/gat_tile.v $(TILE_SYNTH)/gat_tile.sdc
 synth-top: $(TOP_SYNTH)/gat_top.v $(TOP_SYNTH)/gat_top.sdc
 
 $(TILE_SYNTH)/inputs.sha: FORCE
-	$(call stamp,designs/gat_tile.json $(TILE_FILES) constraints/gat_tile_func.sdc tools/synth.tcl tools/tools.mk)
+	$(call stamp,designs/gat_tile.json $(TILE_FILES_10) constraints/gat_tile_func.sdc tools/synth.tcl tools/tools.mk)
 
 $(TOP_SYNTH)/inputs.sha: FORCE
-	$(call stamp,designs/gat_top.json $(TOP_FILES) constraints/gat_top_func.sdc tools/synth.tcl tools/tools.mk $(TILE_LIBERTY))
+	$(call stamp,designs/gat_top.json $(TOP_FILES_10) constraints/gat_top_func.sdc tools/synth.tcl tools/tools.mk $(TILE_LIBERTY))
 
 # The tile is built alone, its register files as black boxes with Liberty.
 $(TILE_SYNTH)/gat_tile.v: $(TILE_SYNTH)/inputs.sha
-	printf '%s\n' $(TILE_FILES) > $(TILE_SYNTH)/files.f
+	printf '%s\n' $(TILE_FILES_10) > $(TILE_SYNTH)/files.f
 	$(call synthesize,gat_tile,$(TILE_SYNTH)/files.f,constraints/gat_tile_func.sdc,$(TILE_SYNTH),-)
 
 # The top takes the tile as a black box, timed by the tile's slow view once
 # the flow has written it.
 $(TOP_SYNTH)/gat_top.v: $(TOP_SYNTH)/inputs.sha
-	printf '%s\n' $(TOP_FILES) > $(TOP_SYNTH)/files.f
+	printf '%s\n' $(TOP_FILES_10) > $(TOP_SYNTH)/files.f
 	$(call synthesize,gat_top,$(TOP_SYNTH)/files.f,constraints/gat_top_func.sdc,$(TOP_SYNTH),gat_tile,$(TILE_LIBERTY))
 
 $(TILE_SYNTH)/gat_tile.sdc: constraints/gat_tile_func.sdc
@@ -94,6 +101,7 @@ TOP_SDC := $(TOP_SYNTH)/gat_top.sdc
 -include flow/scan.mk
 -include scripts/checks.mk
 -include eco/final.mk
+-include eco/release11/release11.mk
 
 # The flow's floorplan stamps hash the netlists, so these come first.
 $(TILE_STAMPS)/floorplan.sha: $(TILE_NETLIST) $(TILE_SDC)

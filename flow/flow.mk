@@ -149,8 +149,12 @@ $(3)/6_final.gds: $(4)/finish.sha $(3)/5_route.def
 $(3)/6_final.def $(3)/6_final.v $(3)/6_final.spef: $(3)/6_final.gds ;
 endef
 
+# A variant named with 11 is release 1.1, whose routed layouts come from the
+# ECO stage on release 1.0's (eco/release11/release11.mk).
+ifeq ($(filter %11,$(VARIANT)),)
 $(eval $(call later_stages,gat_tile,tile,$(TILE_RESULTS),$(TILE_STAMPS)))
 $(eval $(call later_stages,gat_top,top,$(TOP_RESULTS),$(TOP_STAMPS),$(TILE_RESULTS)/6_final.gds))
+endif
 
 # Floorplan and scan targets: $(call check_floorplan,LEVEL,DEF,LEFS)
 define check_floorplan
