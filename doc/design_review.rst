@@ -273,3 +273,341 @@ the final revision's benches.
 F8 was not tested with a planted fault (a wrong entry picked in a case of
 tiny totals); the runs named compare their special and neutral results bit
 for bit.
+
+Review of release 1.1's edge choice
+-----------------------------------
+
+Release 1.1 lets the tile's issue stage form the second queued edge of a
+record ahead of the head (*lamone-gat specification*, section *Edge
+choice*). It changes the order of a tile's requests after the RTL freeze, so
+it had the same review: one reader with only the requirements, the
+specification, the interface and the change itself (that section and the
+modules ``gat_issue``, ``gat_src_edge_queue`` and ``gat_src_side``), working
+cases cycle by cycle through the changed RTL by hand. Nothing was simulated
+for this review. No functional fault was found: every case below keeps
+order per destination tile, loses and duplicates nothing, and keeps every
+end marker behind its pair's edges. The findings are four gaps in what the
+specification states or what the released tests can see, one ECO hazard in
+scan and one timing note.
+
+Tests named ``check:NAME`` are assertions of a checker module bound into
+``gat_src_side`` of every tile in both benches, and ``case:NAME`` directed
+tile cases. Neither exists yet, so each is written out below precisely
+enough to be coded from this text. The existing assertions named are those
+of ``gat_issue`` and ``gat_src_edge_queue``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The released benches cannot tell a wrong choice from a right one.
+       Order across destination tiles is free at the ports, and results
+       within the interval do not depend on the order of edges from one
+       tile. So with ``head_swap`` tied low (release 1.0's order), with
+       the test of the second edge's tile against ``formed_last`` removed
+       (which lets two edges to one tile change places), or with
+       ``formed_before`` loading ``formed_dest``, we expect every bench run
+       to pass and such mutants of the new logic to survive. This is
+       reasoned, not run; the benches were not read, so whether a run
+       fails on the lower rate of release 1.0's order is not known here.
+     - moderate
+     - A checker bound into ``gat_src_side`` (the five checks below).
+       It must be seen to fail once on each of the three mutants named.
+     - check:choice, check:swap_fifo, check:tile_order, check:bypass,
+       check:history (all below)
+   * - E2
+     - The six new flops (``formed_last`` and ``formed_before``) are added
+       to the signed-off 1.0 layouts by a functional ECO. If the ECO adds
+       them as plain flops, or as scan flops left off the chains, they
+       break the rule that every flop but the synchronizers' is a scan
+       flop, and a chain that does take them is six flops longer than in
+       release 1.0, in every tile and in the top chains 0 to 3 that pass
+       through the tiles.
+     - moderate
+     - The ECO swaps the six flops for scan flops and stitches them into
+       one chain of the tile by location. The chain lengths of the 1.1
+       netlists are recorded and used by the scan shift simulation.
+     - scan shift simulation through every chain of the 1.1 tile and top
+       netlists, with each chain's length read from that netlist (one
+       chain of each tile 6 longer than in 1.0); the CI check of chains on
+       the placed tile, which must count the six flops
+   * - E3
+     - The specification says that the last two requests formed count end
+       markers and that reset clears them to tile 0, but not that
+       ``batch_go`` keeps them. A model that clears them at the boundary
+       differs from the RTL at the first edge of every batch after the
+       first (E10: tiles 5 and 4 are kept, and the first edge to tile 5
+       is swapped although no request is in flight).
+     - minor
+     - Specification: state that the boundary leaves them, so every batch
+       after the first starts from tiles 5 and 4 and the first batch after
+       a reset from 0 and 0. No RTL change: the swap is legal, and the
+       rates measured include it.
+     - check:history; case:choice_boundary (below)
+   * - E4
+     - "The next edge in the issue FIFO ... carries no record start tag"
+       also fits an end-of-batch entry, and the specification does not say
+       that a head that starts a record forms nothing, and swaps nothing,
+       until its record is read ahead, nor that an edge pushed into entry 1
+       in the cycle of the decision is not seen. The RTL does all three
+       (E8, E11, E13); a model written from the words alone could swap an
+       edge past the end entry or form the second edge ahead of its record.
+     - minor
+     - Specification: the second is entry 1 as held at the start of the
+       cycle, and must be an edge tagged ``00``; an end entry is never
+       passed, and a head that starts a record waits for its look-ahead.
+     - assertion ``swap_bound`` (entry 1 valid and tagged ``00``, head not
+       an end entry); check:choice
+   * - E5
+     - Which edge is formed depends on when slots reach the issue FIFO,
+       which no document gives, so the order of requests at the tile port
+       cannot be predicted from the specification. That is allowed (order
+       across destination tiles is free, *lamone-gat interface*, *Where
+       requests meet*), but a bench that compares the port's order with
+       a model's fails.
+     - minor
+     - None needed in the design. Checks predict the choice from the FIFO
+       itself (check:choice) and compare order only per destination tile
+       (check:tile_order).
+     - check:choice, check:tile_order
+   * - E6
+     - The choice adds a path from ``fifo[1]``, ``fifo[0]`` and the six
+       flops through four 3-bit comparators and ``head_swap`` into the
+       select of the formed fields (``fresh_data``, ``spare_fields``,
+       ``fresh_dest``, ``spare_dest``, ``formed_last``) and of entry 0's
+       multiplexer. It does not touch the grant: ``head_swap`` depends on
+       flops alone, and the grant-steered multiplexers in front of
+       ``req_data`` and ``fresh_data`` are unchanged.
+     - minor
+     - None in the RTL. The ECO'd layouts are timed at both corners like
+       any other change.
+     - tile sign-off timing of both revisions' 1.1 layouts; the
+       ``xbar_grant`` port budget is unchanged
+
+The checks of E1 to E5, for the checker bound into ``gat_src_side``. It
+keeps its own queue of every slot that the staging buffer writes into the
+edge queue (``pack_slots`` and ``pack_count``, in order), its own copy of
+the last two destinations formed (h1, h2), and the records written to the
+source queue in order.
+
+* check:history. h1 and h2 are 0 after reset. On every formed request h2
+  takes h1 and h1 the request's tile: for an edge, bits [9:7] of the slot
+  that left the checker's queue; for the end entry, 0; for the five
+  markers after it, 1 to 5. ``batch_go`` leaves them. Each cycle
+  ``formed_last`` equals h1 and ``formed_before`` equals h2.
+* check:choice. In every cycle with ``head_pop`` and a head that is not an
+  end entry, ``head_swap`` is high exactly when the queue holds two or
+  more slots ahead of the FIFO's input (``second_valid``), entry 1 is
+  tagged ``00``, the head's tile is h1 or h2 and entry 1's tile is
+  neither. In every other cycle ``head_swap`` is low.
+* check:swap_fifo. ``head_slot`` equals the first slot of the checker's
+  queue, and ``second_slot`` the second while ``second_valid`` is high. A
+  pop removes the first slot, and a swapped pop the second, after which
+  the first slot loses its start tag (``01`` becomes ``00``).
+* check:tile_order. Each removed edge is appended, with the record that
+  its start tag selects, to a list for its destination tile. Each granted
+  request (``last_valid`` and ``grant`` in ``gat_issue``) that is an edge
+  must equal the front of its tile's list in row, relation, feature slice
+  and score, and takes it off. When the end marker for tile k is granted,
+  the list of tile k is empty.
+* check:bypass. A slot at entry 0 sees at most two swapped pops before it
+  is itself popped.
+
+The cases below held. Each gives the trace, the reason it is safe and the
+test that should cover it. In the traces cycle n is the time between two
+clock edges, values are the flops' in n and take effect in n+1, a slot is
+written name:tag:tile with tags S (record start), E (edge) and X (end of
+batch), and L and B are ``formed_last`` and ``formed_before``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - worked case
+     - severity
+     - fix
+     - covered by
+   * - E7
+     - A lost request with a swapped pop behind it, its replay, and a
+       second loss that makes a refused pair (trace E7).
+     - holds
+     - None needed: the swap only changes which slot is formed, and the
+       replay works on what was formed, so go-back replay and the
+       refused-pair rule act as in release 1.0.
+     - case:choice_replay (the queue of trace E7, with the crossbar losing
+       p in cycles 2, 4 and 6: presented order q p b p c p a - p a d);
+       assertions ``replay_unchanged``, ``refused_in_order``,
+       ``same_dest_refused``; check:tile_order
+   * - E8
+     - End markers after a swap (trace E8).
+     - holds
+     - None needed: a swap needs entry 1 tagged ``00``, so the end entry is
+       never passed and reaches the head only after the held edge is
+       formed; markers then enter L and B like edges.
+     - case:choice_end; check:history, check:tile_order (every marker
+       granted after its tile's list is empty)
+   * - E9
+     - A record start behind the head, and a head that starts a record and
+       is swapped, with the swapped edge waiting in the spare entry
+       (trace E9).
+     - holds
+     - None needed: entry 1 tagged ``01`` is never taken, and a swap of a
+       start head consumes the record and clears the head's tag, so the
+       record is read once and both edges carry it.
+     - case:choice_record; check:swap_fifo, check:tile_order (record of
+       every granted edge)
+   * - E10
+     - Back-to-back batches: history and parity across ``batch_go``
+       (trace E10).
+     - holds
+     - None needed in the RTL (E3 for the specification): nothing is formed
+       or swapped while ``hold`` is high, and parity changes with the
+       sixth marker, before any edge of the next batch is formed.
+     - case:choice_boundary; check:history
+   * - E11
+     - Record look-ahead not ready when the head starts a record.
+     - holds
+     - None needed: ``take_edge`` needs ``next_valid`` for a start head and
+       ``head_swap`` needs ``take_edge``, so nothing is formed and entry 1,
+       which needs the same record, waits too. A head tagged ``00`` does
+       not wait for the look-ahead, and its swap takes ``current_rec``.
+     - check:choice (low while the start head waits); case:choice_record
+       with the source queue's read held back
+   * - E12
+     - A core reset in mid-batch with a swap due (trace E12).
+     - holds
+     - None needed: ``fifo_count``, the six flops and every issue register
+       reset together, and entry 1 is read only once two slots have been
+       pushed after the reset.
+     - top:reset_core (reset in mid-traffic); check:history (0 and 0 at
+       the first edge after reset); case:choice_reset
+   * - E13
+     - A slot pushed into entry 1 in the cycle of the decision: count 1
+       with h:E:1 and L = 1, and b:E:2 arriving. ``second_valid`` is low,
+       so h is formed and b lands at entry 0. With no pop, b lands at entry
+       1 and takes part from the next cycle.
+     - holds
+     - None needed: the decision reads flops only (E4 asks the
+       specification to say so).
+     - check:choice
+   * - E14
+     - A full FIFO: count 8 with h:E:1 and s:E:2 in entries 0 and 1, L = 1.
+       The swap gives ``fifo_base`` 7, entries 1 to 6 take entries 2 to 7,
+       entry 0 keeps h and the count is 7. No push meets a count of 8,
+       because a word is fetched only while count and pending word are 4
+       or less and the tail only while the count is 5 or less.
+     - holds
+     - None needed.
+     - assertion ``fifo_bound``; check:swap_fifo
+   * - E15
+     - Order per destination tile, nothing lost or duplicated, and a head
+       passed for ever.
+     - holds
+     - None needed. The head's tile is in {L, B} and a swapped edge's is
+       not, so the two differ, and slots behind the head keep their order
+       among themselves. Each pop takes exactly one slot, entry 0 or
+       entry 1. A head passed once has tile L or B; after a swap of s1 the
+       set is {s1, L}, so only a head of tile L can be passed again, and
+       after s2 the set is {s2, s1}, which excludes it. A head is passed
+       at most twice.
+     - check:tile_order, check:bypass
+   * - E16
+     - Scan shift through the new flops and the FIFO's clock gate.
+     - holds in the RTL (E2 for the ECO)
+     - None needed in the RTL: the six flops are on the ungated ``clk``
+       with a synchronous reset, which the scan multiplexer bypasses in
+       shift. ``scan_en`` opens ``u_fifo_gate`` in shift, and in function
+       ``head_swap`` implies ``head_pop``, which opens the gate, so the
+       tag clear of entry 0 is never lost to a closed gate. With
+       ``scan_en`` high in function an entry outside the shift or push
+       range is not assigned and keeps its value.
+     - assertion ``swap_bound`` (``head_pop`` with every swap); the scan
+       shift simulation of E2
+
+Trace E7. Before cycle 1, q (tile 5) was formed in cycle -1 and p (tile 1)
+in cycle 0, so L = 1 and B = 5. A request formed in cycle n is presented in
+n+2 when nothing is refused, and its grant is seen in n+3::
+
+  cycle  FIFO            L B  pop/swap  formed      presented  grant seen
+  1      a:E:1 b:E:2     1 5  1/1       b -> fresh  q
+         c:E:3 d:E:4
+  2      a c d           2 1  1/1       c -> fresh  p          q: 1
+  3      a d             3 2  1/0       a -> spare  b          p: 0
+  4      d               1 3  0/0       (spare      p (t+2)    b: 1
+                                        full)
+  5      d               1 3  1/0       d -> fresh  c          p: 1
+  6      -               4 1                        a
+  7                                                 d
+
+In cycle 3 the refused p and the presented b go to different tiles, so p is
+repeated in 4 and c, not a, follows it. Release 1.0 formed p a b c d, a
+followed p to tile 1 in cycle 3 and was refused with it, nothing was
+presented in 4, and d went in 9 instead of 7. If p loses again in cycle 4,
+c is presented in 5, p again in 6 and a in 7. If p then loses in 6 as well,
+a in 7 follows a loss to its tile and is refused by the crossbar's rule:
+``replay_valid`` is set, nothing is presented in 8, p in 9, a in 10 and d
+in 11, as *Tile source side* requires of a refused pair. The rule could
+not keep a from p here, because p was three requests back when a was
+formed.
+
+Trace E8. L = 2, B = 3, and the FIFO holds a:E:2 b:E:4 x:X::
+
+  cycle  FIFO        L B  pop/swap  formed
+  0      a b x       2 3  1/1       b (tile 4)
+  1      a x         4 2  1/0       a (tile 2), entry 1 is the end entry
+  2      x           2 4  1/0       end entry: marker to tile 0
+  3-7    -           0 2            markers to tiles 1 to 5
+  8                  5 4            hold, parity changed
+
+The markers to tiles 2 and 4 are formed in cycles 4 and 6, after a and b,
+so pair order keeps them behind both.
+
+Trace E9. With current record Q and look-ahead R ready (``next_valid``),
+the FIFO holds a:E:2 (record Q) and s:S:4 (record R), with L = 2. Entry 1
+is tagged ``01``, so a is formed with Q and s waits; a swap would have
+formed s with ``current_rec``, which is Q. In the second part the FIFO holds
+s:S:2 b:E:4 c:E:2 with L = 2 and B = 0, and ``fresh`` holds a request that
+is not taken in cycle 0 (its predecessor was refused), so the formed edge
+goes to the spare entry::
+
+  cycle  FIFO         L B  pop/swap  formed          record
+  0      s b c        2 0  1/1       b -> spare      R (consume)
+  1      s':E:2 c     4 2  0/0       none, spare     b moves to fresh
+                                     full            with current_rec = R
+  2      s' c         4 2  1/0       s'              R from current_rec
+
+In cycle 0 ``consume`` loads R into ``current_rec`` and asks the source queue
+for the next record, and entry 0 keeps s with its tag cleared. When b moves
+from the spare entry into ``fresh`` it takes ``current_rec``, which is still
+R, because nothing is formed while the spare entry is full. In cycle 2 s' is
+no longer a start, so it needs no look-ahead and takes R as well. Had the
+tag been kept, s' would have waited for the next record, consumed it and
+carried its features.
+
+Trace E10. After trace E8, L = 5 and B = 4. The next batch's slots
+s:S:5 e:E:0 f:E:5 wait behind the end entry. While ``hold`` is high
+``take_edge`` and ``head_swap`` are low and entry 0 keeps its start tag.
+``batch_go`` comes in cycle g. In g+1, with R' read ahead, s (tile 5) is in
+{5, 4} and e (tile 0) is not, so e is formed first with R' and the new
+parity, and s follows in g+2 with ``current_rec`` = R'. No request is in
+flight at the boundary, so this swap avoids nothing and here puts s and f,
+both to tile 5, next to each other. That is legal and inside the measured
+rates.
+
+Trace E12. The tile's ``rst_n`` falls for cycle r with FIFO a:E:1 b:E:2 and
+L = 1. In r ``head_swap`` may still be high from the old flops, and the
+gated FIFO may shift once, but at the end of r ``fifo_count``, L, B,
+``fresh``, ``spare``, the request, replay and look-ahead flags are cleared,
+``hold`` is set and parity is 0. From r+1 ``head_valid`` and
+``second_valid`` are low, so nothing is popped or swapped. After the clear
+and ``batch_go`` the FIFO fills from entry 0, and entry 1 (which may still
+hold b, or X after power-up) is compared only when ``fifo_count`` is 2 or
+more, after a new slot was written there. The first batch after the reset
+starts from L = B = 0.
