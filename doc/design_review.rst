@@ -335,8 +335,9 @@ of ``gat_issue`` and ``gat_src_edge_queue``.
        netlists are recorded and used by the scan shift simulation.
      - scan shift simulation through every chain of the 1.1 tile and top
        netlists, with each chain's length read from that netlist (one
-       chain of each tile 6 longer than in 1.0); the CI check of chains on
-       the placed tile, which must count the six flops
+       chain of each tile 6 flops longer than in 1.0, and the top chain
+       through it 36 longer); the CI check of chains on the placed tile,
+       which must count the six flops
    * - E3
      - The specification says that the last two requests formed count end
        markers and that reset clears them to tile 0, but not that
@@ -402,16 +403,18 @@ source queue in order.
   markers after it, 1 to 5. ``batch_go`` leaves them. Each cycle
   ``formed_last`` equals h1 and ``formed_before`` equals h2.
 * check:choice. In every cycle with ``head_pop`` and a head that is not an
-  end entry, ``head_swap`` is high exactly when the queue holds two or
-  more slots ahead of the FIFO's input (``second_valid``), entry 1 is
-  tagged ``00``, the head's tile is h1 or h2 and entry 1's tile is
-  neither. In every other cycle ``head_swap`` is low.
-* check:swap_fifo. ``head_slot`` equals the first slot of the checker's
-  queue, and ``second_slot`` the second while ``second_valid`` is high. A
+  end entry, ``head_swap`` is high exactly when ``second_valid`` is high
+  (the issue FIFO holds two slots or more), entry 1 is tagged ``00``, the
+  head's tile is h1 or h2 and entry 1's tile is neither. In every other cycle ``head_swap`` is low.
+* check:swap_fifo. While ``head_valid`` is high ``head_slot`` equals the
+  first slot of the checker's queue, and while ``second_valid`` is high
+  ``second_slot`` equals the second. A
   pop removes the first slot, and a swapped pop the second, after which
   the first slot loses its start tag (``01`` becomes ``00``).
-* check:tile_order. Each removed edge is appended, with the record that
-  its start tag selects, to a list for its destination tile. Each granted
+* check:tile_order. Records are numbered in the order the source queue is
+  written, and each slot takes the number of its record as it enters the
+  checker's queue (a start tag moves to the next). Each removed edge is
+  appended, with its record, to a list for its destination tile. Each granted
   request (``last_valid`` and ``grant`` in ``gat_issue``) that is an edge
   must equal the front of its tile's list in row, relation, feature slice
   and score, and takes it off. When the end marker for tile k is granted,
