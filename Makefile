@@ -32,6 +32,7 @@ define stamp
 endef
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' designs/$(1).json)
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(1).json)
 bench_runs = $(shell python3 -c 'import json, sys; print("|".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$(1).json)
 first_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/$(1).json)
 
@@ -153,11 +154,11 @@ build/bench/icg_model.v: Makefile
 
 define bench_rules
 build/bench/$(1)/inputs.sha: FORCE
-	$$(call stamp,designs/$(1).json $(call design_files,$(1),files) tb/$(1)_tb.sv rtl/models/*.v)
+	$$(call stamp,designs/$(1).json $(call design_files,$(1),files) $(call bench_files,$(1)) rtl/models/*.v)
 
 build/bench/$(1)/V$(1)_tb: build/bench/$(1)/inputs.sha build/bench/icg_model.v
 	verilator --binary --timing -Wno-fatal -j 4 --top-module $(1)_tb -Mdir build/bench/$(1) -o V$(1)_tb \
-		$(call design_files,$(1),files) rtl/models/*.v build/bench/icg_model.v tb/$(1)_tb.sv > build/bench/$(1)/build.log 2>&1 \
+		$(call design_files,$(1),files) rtl/models/*.v build/bench/icg_model.v $(call bench_files,$(1)) > build/bench/$(1)/build.log 2>&1 \
 		|| { tail -30 build/bench/$(1)/build.log; exit 1; }
 endef
 $(foreach level,gat_tile gat_top,$(eval $(call bench_rules,$(level))))
