@@ -152,13 +152,18 @@ build/bench/icg_model.v: Makefile
 	mkdir -p $(@D)
 	$(file >$@,$(clock_gate_model))
 
+# The edge choice checker is bound into every tile of both benches here.
+# Sign-off builds the benches from designs/*.json alone, whose design check
+# refuses any bind, so it is not listed there.
+EDGE_CHOICE_CHECK := tb/gat_edge_choice_check.sv tb/gat_edge_choice_bind.sv
+
 define bench_rules
 build/bench/$(1)/inputs.sha: FORCE
-	$$(call stamp,designs/$(1).json $(call design_files,$(1),files) $(call bench_files,$(1)) rtl/models/*.v)
+	$$(call stamp,designs/$(1).json $(call design_files,$(1),files) $(call bench_files,$(1)) $(EDGE_CHOICE_CHECK) rtl/models/*.v)
 
 build/bench/$(1)/V$(1)_tb: build/bench/$(1)/inputs.sha build/bench/icg_model.v
 	verilator --binary --timing -Wno-fatal -j 4 --top-module $(1)_tb -Mdir build/bench/$(1) -o V$(1)_tb \
-		$(call design_files,$(1),files) rtl/models/*.v build/bench/icg_model.v $(call bench_files,$(1)) > build/bench/$(1)/build.log 2>&1 \
+		$(call design_files,$(1),files) rtl/models/*.v build/bench/icg_model.v $(EDGE_CHOICE_CHECK) $(call bench_files,$(1)) > build/bench/$(1)/build.log 2>&1 \
 		|| { tail -30 build/bench/$(1)/build.log; exit 1; }
 endef
 $(foreach level,gat_tile gat_top,$(eval $(call bench_rules,$(level))))

@@ -160,10 +160,10 @@ set core_clock {{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}}
 write_design $units gat_tile [ordered $units gat_tile] \
     [list $core_clock] \
     [list {{"port": "rst_n", "active": "low", "sync": true}}] \
-    [list tb/gat_edge_choice_check.sv tb/gat_tile_tb.sv] [runs tile_*.hex gat_tile]
+    tb/gat_tile_tb.sv [runs tile_*.hex gat_tile]
 
 # TOP
 write_design $units gat_top [ordered $units gat_top] \
     [list $core_clock {{"port": "hclk", "period_ns": 1.25, "target_ns": 1.25}}] \
     [list {{"port": "rst_n", "active": "low", "sync": false}} {{"port": "hrst_n", "active": "low", "sync": false}}] \
-    [list tb/gat_edge_choice_check.sv tb/gat_top_tb.sv] [runs top_*_in.hex gat_top] gat_tile
+    tb/gat_top_tb.sv [runs top_*_in.hex gat_top] gat_tile

@@ -35,7 +35,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "gat_tile_tb",
-    "files": ["tb/gat_edge_choice_check.sv", "tb/gat_tile_tb.sv"],
+    "files": ["tb/gat_tile_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [

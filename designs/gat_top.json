@@ -51,7 +51,7 @@
   "more_resets": [{"port": "hrst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "gat_top_tb",
-    "files": ["tb/gat_edge_choice_check.sv", "tb/gat_top_tb.sv"],
+    "files": ["tb/gat_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [
