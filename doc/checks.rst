@@ -447,3 +447,143 @@ What these runs leave open:
 * The top's tree brings the tiles' registers 29 to 50 ps after its own mean
   at SS, where the port budgets assume them lined up. Flat timing passes
   with that offset.
+
+Edge choice checker
+-------------------
+
+The tile's issue stage forms a queued edge ahead of the head by the rule of
+*lamone-gat specification*, section *Edge choice*. The benches print the
+edge rate but do not bound it, so a tile that never swaps still passes them.
+``tb/gat_edge_choice_check.sv`` holds two checkers, and
+``tb/gat_edge_choice_bind.sv`` binds them into every tile that
+``make bench-tile`` and ``make bench-top`` build (``EDGE_CHOICE_CHECK`` in the
+Makefile), in both revisions.
+
+``gat_edge_choice_check`` reads only the tile's ports:
+
+* It keeps its own model of the edge queue from the dealer beats: the good
+  slots of record and edge beats in their order, the first after a record
+  tagged as a record start, and an end entry for each end beat. Each slot
+  keeps the record it belongs to and the cycle it was dealt.
+* It takes the formed order from the crossbar requests that are not
+  replays. A replay is expected where *Tile source side* puts it (two cycles
+  after a lost request, or the pause and two replays of a refused pair), and
+  it must come unchanged.
+* Each new request must be the model's head or, when the rule picks it, the
+  second entry, with its tile, row, relation and record. The last two formed
+  count edges and end markers and start at tile 0 after reset. A swap
+  leaves the head in place without its start tag. After the end entry the
+  six end markers must follow, to tiles 0 to 5.
+* The edges granted to each tile must be the edges dealt to it, in dealt
+  order and each once, and a tile's end marker must be granted after the
+  last edge of its batch.
+
+The ports do not show whether the second entry has reached the issue FIFO.
+So a head formed where the rule would swap is a failure only when the
+second entry was dealt at least 24 cycles before the request could have been
+formed (no earlier than the new request two before it was presented). Where
+the second was dealt later, the head is accepted as well.
+
+``gat_edge_choice_queue_check`` sits at the edge queue's ports, where that
+presence is known, and requires every pop to be swapped exactly when the
+rule says so. It follows the last two formed from the pops, with tiles 5 and
+4 after an end entry.
+
+Each port checker prints its counts whenever a batch's last end marker is
+granted. With the checkers in, all 11 runs of ``make bench-tile`` and all 12
+of ``make bench-top`` pass. The last counts of each run (six tiles summed at
+the top) are:
+
+=====================  ======  =======  ==========  ===========  ===========  =======  ======
+run                    edges   swapped  swaps, in   start tag    lost, swap   batch    reset
+                                        FIFO        behind head  behind, re-  started  in a
+                                                                 played       queued   batch
+=====================  ======  =======  ==========  ===========  ===========  =======  ======
+tile workload             298       74          70           13           19        3       0
+tile backtoback           250       55          52           12           34        5       0
+tile collide               57       14          10            1            0        3       0
+tile exact                 61       17          14            2            0        7       0
+tile powerlaw            1765      516         513           25          179        2       0
+tile random               769      215         214           16           53        3       0
+tile random seed 2        769      215         211           16           30        3       0
+tile reset_mid            444      104          99           21           39        4       1
+tile reset_min            222       56          52            5           26        2       1
+tile specials              55        9           8            7            6        1       0
+tile starve               310       63          60            8           15        2       0
+top workload            73728    19428       19413         1299         7024       18       0
+top degree              24288     6500        6479          478         2333       23       0
+top reset_core           7523     2073        1981          109          727       24       6
+top reset_min            5194     1474        1132          119          573      108       6
+=====================  ======  =======  ==========  ===========  ===========  =======  ======
+
+The other top runs count alike. A lost request with a swapped edge behind
+it and its replay, a record start behind a head that would otherwise be
+passed, batches started with their edges already queued, and a core reset
+with edges still queued are therefore seen in the existing runs. An end
+entry formed within two requests of a swapped edge was never seen, in any
+run of either bench. No directed case covers it yet.
+
+Sign-off does not run these checkers. Its design check refuses any
+``bind`` in a bench (``bench/inside``: "2 places where the bench reaches
+inside the design" when they were listed in ``designs/*.json``), and the
+released benches cannot instantiate them. Sign-off's mutant runs also take
+the tile flattened, so the edge queue checker would find nothing to bind to
+there. A mutant of the edge choice is therefore caught in sign-off only
+where it breaks the benches' own checks.
+
+Each of four broken edge choices, given as patches in ``tests/edge_choice``,
+fails the tile's ``random`` run. ``tests/edge_choice/run.sh PATCH [TEST...]``
+applies one to a copy of the committed sources under ``build/scratch``,
+builds the tile bench with the checkers and prints the first errors; the
+RTL in ``rtl/`` is never changed::
+
+    for m in swap_off neither_dropped inverted across_start; do
+      tests/edge_choice/run.sh tests/edge_choice/$m.patch random
+    done
+
+=====================  ==================================  ===============================================
+patch                  change to ``gat_issue``             first failures (``gat_edge_choice_check.sv``)
+=====================  ==================================  ===============================================
+``swap_off``           ``head_swap`` tied to 0             line 431 at 260 ns: "pop of the head where
+                                                           the rule swaps", and line 115, cycle 305: "head
+                                                           edge to tile 2 formed, where the rule forms the
+                                                           second edge to tile 4"
+``neither_dropped``    second's "neither of the last two"  line 431: "pop swapped where the rule takes the
+                       test dropped                        head", and line 115, cycle 290: "second edge to
+                                                           tile 3 formed ahead of the head edge to tile 2
+                                                           against the rule"
+``inverted``           swap condition inverted             line 431: "pop swapped where the rule takes the
+                                                           head", and line 115, cycle 287: "second edge to
+                                                           tile 2 formed ahead of the head edge to tile 2"
+``across_start``       second may carry a record start     line 431: "pop swapped where the rule takes the
+                                                           head", and line 115, cycle 335: "request to tile
+                                                           5 ... is neither the head edge (tile 2) nor the
+                                                           second"
+=====================  ==================================  ===============================================
+
+Only ``swap_off`` passes the released benches on their own. The three others
+also fail the tile bench's order check, and ``across_start`` the edge queue's
+``swap_bound`` assertion.
+
+Sign-off's mutant check of the tile (``signoff run signoff/gat_tile.toml
+--only lock,design,bench,coverage,mutants -j 4 --out
+build/signoff/mutants_tile``, with the released benches) passes: 29 of 30
+caught over all modules and 18 of 20 in control logic. The survivors are
+the register file's read enable stuck at 1 (``gat_rf128x64.sv:13``), the
+total accumulator's ``sum_near_forward`` stuck at 0 (``gat_accum.sv:217``)
+and the enable of the edge queue's tail clock gate stuck at 1
+(``gat_src_edge_queue.sv:64``). The last is release 1.0's logic: the tail
+then loads every cycle, but slots beyond the tail count are written before
+they are read, so no output changes, and the proof did not decide it in
+time. Eight mutants of the draw lie in ``gat_issue`` and
+``gat_src_edge_queue``, all caught, and none of them on the edge choice
+itself (the swap condition or the head entry's shift), so the draw says
+nothing about it.
+
+What is open:
+
+* A directed case for end markers right after a swap, and a bench that
+  sign-off can run with the checker (an extra bench of the tile that
+  instantiates it), are not written.
+* A missed swap whose second entry was dealt less than 24 cycles before is
+  not seen by the port checker. The queue checker sees it, in make's runs.
