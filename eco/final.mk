@@ -74,8 +74,12 @@ final-floorplans:
 	  if cmp -s $$out.new $$out; then rm $$out.new; else mv $$out.new $$out; fi; \
 	done
 
+# FINAL_VARIANT = final11 makes the target for release 1.1 of the final
+# revision (eco/release11/release11.mk).
+FINAL_VARIANT ?= final
+
 final-%: $(FINAL_TREE)/.applied final-floorplans
-	$(MAKE) --no-print-directory -C $(FINAL_TREE) $* VARIANT=final FLOW_CONFIG_ROOT=eco/flow SIGNOFF_SUFFIX=_final \
+	$(MAKE) --no-print-directory -C $(FINAL_TREE) $* VARIANT=$(FINAL_VARIANT) FLOW_CONFIG_ROOT=eco/flow SIGNOFF_SUFFIX=_final \
 	  SIGNOFF_LOCK=$(abspath $(SIGNOFF_LOCK)) \
 	  FINAL_FLOORPLAN_gat_tile=$(call FINAL_FLOORPLAN,gat_tile) FINAL_FLOORPLAN_gat_top=$(call FINAL_FLOORPLAN,gat_top) \
 	  FLOW_EXTRA_INPUTS_gat_tile=$(call FINAL_FLOORPLAN,gat_tile) FLOW_EXTRA_INPUTS_gat_top=$(call FINAL_FLOORPLAN,gat_top)
@@ -99,5 +103,5 @@ merge-final-records:
 .PHONY: compare-revisions
 compare-revisions:
 	python3 scripts/compare_revisions.py runs/revisions.rst \
-	  gat_tile build/signoff/gat_tile-base/report.json $(FINAL_WORK)/signoff/gat_tile-final/report.json \
-	  gat_top build/signoff/gat_top-base/report.json $(FINAL_WORK)/signoff/gat_top-final/report.json
+	  gat_tile build/signoff/gat_tile-base11/report.json $(FINAL_WORK)/signoff/gat_tile-final11/report.json \
+	  gat_top build/signoff/gat_top-base11/report.json $(FINAL_WORK)/signoff/gat_top-final11/report.json

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Continuous-integration steps: function checks, the flow to GDS at both
-# levels, early sign-off, floorplan, routed and scan checks, and
-# equivalence of the routed netlists.
+# levels, early sign-off, floorplan, routed and scan checks, equivalence of
+# the routed netlists, and release 1.1's ECO of the base tile.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -53,6 +53,15 @@ step tile-routed-check python3 scripts/routed_check.py gat_tile build/gat_tile/p
 step tile-equivalence make equiv-tile TILE_EQ_NETLIST=$TILE/6_final.v TILE_EQ_DIR=build/gat_tile/equiv_routed
 step tile-scan-shift make scan-shift-tile TILE_SCAN_NETLIST=$TILE/6_final.v
 step tile-abstract make abstract-tile
+
+# RELEASE 1.1 ECO OF THE TILE
+# The ECO stage on the routed tile above, its router and slack check,
+# equivalence with release 1.1's RTL and the scan shift simulation.
+ECO=build/gat_tile/pnr/results/asap7/gat_tile/base11
+step tile-eco make VARIANT=base11 finish-tile
+step tile-eco-routed-check python3 scripts/routed_check.py gat_tile build/gat_tile/pnr/logs/asap7/gat_tile/base11 --eco-log 5_5_eco.log
+step tile-eco-equivalence make VARIANT=base11 eco-equiv-tile
+step tile-eco-scan-shift make scan-shift-tile TILE_SCAN_NETLIST=$ECO/6_final.v SCAN_SIM_DIR=build/scan_shift_eco
 
 # TOP FLOW
 TOP=build/gat_top/pnr/results/asap7/gat_top/base

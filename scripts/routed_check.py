@@ -7,7 +7,10 @@ Reads the routed ECO stage's log (its slack lines, FLW-0950, on extracted
 parasitics) and the router's last count of violations. A missing log, a
 missing line or a line that does not parse fails the check.
 
-    scripts/routed_check.py LEVEL LOG_DIR [--pending signoff/pending]
+    scripts/routed_check.py LEVEL LOG_DIR [--eco-log NAME] [--pending signoff/pending]
+
+--eco-log names another stage's log, such as 5_5_eco.log of release 1.1's
+ECO stage, which writes the same lines.
 """
 import argparse
 import pathlib
@@ -39,10 +42,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("log_dir", type=pathlib.Path)
+    parser.add_argument("--eco-log", default="5_4_eco.log")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
     args = parser.parse_args()
 
-    eco_log = args.log_dir / "5_4_eco.log"
+    eco_log = args.log_dir / args.eco_log
     route_log = args.log_dir / "5_2_route.log"
     if not eco_log.is_file():
         fail(f"no routed ECO log {eco_log}")

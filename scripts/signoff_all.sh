@@ -19,8 +19,15 @@
 # checks after it; each step's output is in build/signoff_all/STEP.log, and
 # the script fails if any step did. With --record among SIGNOFF_FLAGS, the final revision's rows
 # of runs/signoff.csv are taken back from its copy at the end.
+#
+# Release 1.1 is signed off: VARIANT=base11 and FINAL_VARIANT=final11 make
+# each level's layout as release 1.0's routed layout with the ECO of the
+# specification's Edge choice (eco/release11/release11.mk), after the flow
+# has rebuilt release 1.0's layouts from its own RTL. eco-equiv-tile proves
+# each ECO'd tile equal to release 1.1's RTL.
 set -u
 make_cmd=${MAKE:-make}
+export VARIANT=base11 FINAL_VARIANT=final11
 log=build/signoff_all
 mkdir -p "$log"
 rm -f "$log"/*.log "$log"/status
@@ -49,8 +56,8 @@ steps signoff-tile finish-top &
 steps final-finish-tile final-abstract-tile final-signoff-tile &
 wait
 
-steps signoff-top scan-shift-tile scan-shift-top project-checks &
-steps final-finish-top final-scan-shift-tile final-scan-shift-top final-signoff-top final-project-checks &
+steps signoff-top eco-equiv-tile scan-shift-tile scan-shift-top project-checks &
+steps final-finish-top final-eco-equiv-tile final-scan-shift-tile final-scan-shift-top final-signoff-top final-project-checks &
 wait
 
 if [[ " ${SIGNOFF_FLAGS:-} " == *" --record "* ]]; then

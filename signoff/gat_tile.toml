@@ -3,10 +3,11 @@ name = "gat_tile-$variant"
 design = "designs/gat_tile.json"
 
 [vars]
-variant = "base"
+variant = "base11"
+start = "base"
 
 [files]
-synth = "build/gat_tile/synth/gat_tile.v"
+synth = "build/gat_tile/synth11/gat_tile.v"
 def = "build/gat_tile/pnr/results/asap7/gat_tile/$variant/6_final.def"
 gds = "build/gat_tile/pnr/results/asap7/gat_tile/$variant/6_final.gds"
 
@@ -66,3 +67,11 @@ output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
+
+# RELEASE 1.1
+# Release 1.1's tile is release 1.0's routed tile changed by a functional
+# ECO (the specification's Edge choice). Outline, pins, pin order and ports
+# stay, and no cell of release 1.0 moves or goes.
+[frozen]
+start = "build/gat_tile/pnr/results/asap7/gat_tile/$start/6_final.def"
+keep = ["outline", "pins", "pin_order", "ports", "placement"]

@@ -1,16 +1,16 @@
 # The final revision of the tile, signed off in the final revision's copy
 # of the project (eco/final.mk), where designs/, rtl/ and build/ are the
-# final revision's and $base is the base revision's build folder.
+# final revision's.
 include = "signoff/gat_tile.limits.toml"
 name = "gat_tile-$variant"
 design = "designs/gat_tile.json"
 
 [vars]
-variant = "final"
-base = "../.."
+variant = "final11"
+start = "final"
 
 [files]
-synth = "build/gat_tile/synth/gat_tile.v"
+synth = "build/gat_tile/synth11/gat_tile.v"
 def = "build/gat_tile/pnr/results/asap7/gat_tile/$variant/6_final.def"
 gds = "build/gat_tile/pnr/results/asap7/gat_tile/$variant/6_final.gds"
 
@@ -64,12 +64,15 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
 
-# FINAL REVISION
-# The final tile starts from the base tile's database and keeps its
-# outline, pins, pin order and ports.
+# RELEASE 1.1
+# Release 1.1's final tile is release 1.0's final tile changed by a
+# functional ECO (the specification's Edge choice). Release 1.0's final
+# tile kept the base tile's outline, pins, pin order and ports (its own
+# [frozen] run, release-signoff-2); release 1.1 keeps them, and no cell of
+# release 1.0 moves or goes.
 [frozen]
-start = "$base/gat_tile/pnr/results/asap7/gat_tile/base/6_final.def"
-keep = ["outline", "pins", "pin_order", "ports"]
+start = "build/gat_tile/pnr/results/asap7/gat_tile/$start/6_final.def"
+keep = ["outline", "pins", "pin_order", "ports", "placement"]
 
 # The specification's utilization of the final revision, 66% at least, is
 # met on the placed tile (the project's floorplan check); here it is held

@@ -3,7 +3,8 @@ name = "gat_top-$variant"
 design = "designs/gat_top.json"
 
 [vars]
-variant = "base"
+variant = "base11"
+start = "base"
 
 [files]
 synth = "build/gat_top/synth/gat_top.v"
@@ -125,3 +126,11 @@ reason = "handshake toggles and each side's view of the other side's reset, each
 scheme = "qualified"
 from = ["u_regs.write_control", "u_regs.write_data", "u_regs_core.held_*"]
 reason = "held words, stable from their toggle until the acknowledge returns and sampled once the synchronized toggle moves"
+
+# RELEASE 1.1
+# Release 1.1's top is release 1.0's routed top, unchanged, with release
+# 1.1's tiles (the ECO of the specification's Edge choice) in its GDS and
+# timing views.
+[frozen]
+start = "build/gat_top/pnr/results/asap7/gat_top/$start/6_final.def"
+keep = ["outline", "pins", "pin_order", "ports", "netlist", "placement"]

@@ -30,7 +30,7 @@ proc eco_extract {results name} {
 }
 
 proc eco_report {what} {
-  utl::info FLW 960 [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $what \
+  utl::info FLW 950 [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $what \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 }
 

@@ -61,7 +61,7 @@ $(TOP_STAMPS)/finish.sha: FORCE $(TILE_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/finish.sha $(TILE_ABSTRACT)
 	rm -rf $(TOP_RESULTS)
-	mkdir -p $(TOP_RESULTS)
+	mkdir -p $(TOP_RESULTS) build/gat_top/pnr/logs/asap7/gat_top/$(VARIANT) build/gat_top/pnr/reports/asap7/gat_top/$(VARIANT)
 	cp $(addprefix $(ECO_START_TOP)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) $(TOP_RESULTS)/
 	$(call flow_make,gat_top,do-gds)
 
