@@ -9,6 +9,9 @@ const
   FOLLOWER_NOT_LOST : true;    -- a request refused by that rule does not count as lost
   LOST_FOR_CREDIT   : true;    -- a request refused for want of a credit counts as lost
   IDLE_CYCLES       : true;    -- a source may form nothing although it could
+  EDGE_CHOICE       : false;   -- an edge may be formed ahead of the queue head (release 1.1)
+  PASS_OTHER_TILE   : true;    -- an edge formed ahead of the head goes to another tile
+  PICKS   : EDGE_CHOICE ? DESTS + DESTS * DESTS : DESTS;
 
 type
   source_id  : 0..SOURCES-1;
@@ -17,7 +20,7 @@ type
   edges_t    : 0..EDGES;
   fill_t     : 0..DEPTH;
   parity_t   : 0..1;
-  pick_t     : 0..DESTS;       -- 0 no new request, d+1 a new edge to d
+  pick_t     : 0..PICKS;       -- 0 nothing, d+1 the head edge to d, then head and edge ahead
   kind_t     : enum { EDGE, MARKER };
   phase_t    : enum { ISSUE, MARKERS, HOLD };
 
@@ -28,6 +31,13 @@ type
     dest     : dest_id;
     sequence : sequence_t;
     granted  : boolean;        -- grant bit, seen by the tile in the next cycle
+  end;
+
+  -- QUEUE HEAD PASSED BY A LATER EDGE
+  held_t : record
+    valid    : boolean;
+    dest     : dest_id;
+    sequence : sequence_t;
   end;
 
   -- CROSSBAR PAYLOAD
@@ -46,6 +56,7 @@ type
     left   : edges_t;                    -- edges still queued ahead of the end entry
     marker : dest_id;                    -- next end marker to form
     sent   : array [dest_id] of edges_t; -- edges formed so far, per destination
+    held   : held_t;                     -- queue head left behind, still queued
     issue  : request_t;                  -- presented in this cycle
     last   : request_t;                  -- presented in the last cycle, result seen now
     replay : request_t;                  -- refused request waiting for its replay
@@ -99,12 +110,29 @@ begin
   return p2;
 end;
 
+function ahead_of(pick : pick_t) : dest_id;
+begin
+  return (pick - DESTS - 1) / DESTS;
+end;
+
+function passing(pick : pick_t) : dest_id;
+begin
+  return (pick - DESTS - 1) % DESTS;
+end;
+
+-- A pick past DESTS names the tile of the queue head and that of a later edge
+-- formed ahead of it. The head keeps its place and its sequence number.
 function pick_allowed(s : source_id; pick : pick_t) : boolean;
 begin
   if pick = 0 then return IDLE_CYCLES | !may_form(s); end;
   if !may_form(s) then return false; end;
-  if tile[s].phase = ISSUE & tile[s].left > 0 then return true; end;
-  return pick = 1;
+  if tile[s].phase != ISSUE | tile[s].left = 0 then return pick = 1; end;
+  if pick <= DESTS then
+    return !tile[s].held.valid | tile[s].held.dest = pick - 1;
+  end;
+  return tile[s].left >= 2
+         & (!tile[s].held.valid | tile[s].held.dest = ahead_of(pick))
+         & (!PASS_OTHER_TILE | ahead_of(pick) != passing(pick));
 end;
 
 function source_empty(s : source_id) : boolean;
@@ -156,6 +184,8 @@ begin
   t.left := EDGES;
   t.marker := 0;
   for d : dest_id do t.sent[d] := 0; end;
+  undefine t.held;
+  t.held.valid := false;
 end;
 
 startstate
@@ -190,9 +220,12 @@ end;
 -- ONE CORE CYCLE
 -- pops has a bit per destination that takes its buffer head this cycle. The
 -- picks say for each source whether a new request is formed and, for an edge,
--- its destination. Sources past SOURCES keep pick 0.
+-- its destination. Sources past SOURCES keep pick 0, and pick2 has no other
+-- value below three sources, because every value multiplies the rules tried
+-- in each state.
 
-ruleset pops : 0..POPS-1; pick0 : pick_t; pick1 : pick_t; pick2 : pick_t do
+ruleset pops : 0..POPS-1; pick0 : pick_t; pick1 : pick_t;
+        pick2 : 0..(SOURCES > 2 ? PICKS : 0) do
 rule "cycle"
   forall d : dest_id do ((pops >> d) & 1) = 1 -> output[d].fill > 0 end
   & forall s : 0..2 do
@@ -209,6 +242,8 @@ var blocked     : array [source_id] of boolean;
 var candidate   : source_id;
 var head        : payload_t;
 var pick        : pick_t;
+var dest        : dest_id;
+var ahead       : dest_id;
 var repeat_last : boolean;
 var go          : boolean;
 var all_marked  : boolean;
@@ -284,10 +319,35 @@ begin
       if pick != 0 & tile[s].phase = ISSUE & tile[s].left > 0 then
         next_tile[s].issue.valid := true;
         next_tile[s].issue.kind := EDGE;
-        next_tile[s].issue.dest := pick - 1;
-        next_tile[s].issue.sequence := tile[s].sent[pick - 1];
         next_tile[s].issue.granted := false;
-        next_tile[s].sent[pick - 1] := tile[s].sent[pick - 1] + 1;
+        if pick <= DESTS then
+          -- queue head
+          dest := pick - 1;
+          if tile[s].held.valid then
+            next_tile[s].issue.sequence := tile[s].held.sequence;
+            next_tile[s].held.valid := false;
+            undefine next_tile[s].held.dest;
+            undefine next_tile[s].held.sequence;
+          else
+            next_tile[s].issue.sequence := tile[s].sent[dest];
+          end;
+        else
+          -- edge formed ahead of the head, numbered in queue order
+          ahead := ahead_of(pick);
+          dest := passing(pick);
+          if !tile[s].held.valid then
+            next_tile[s].held.valid := true;
+            next_tile[s].held.dest := ahead;
+            next_tile[s].held.sequence := tile[s].sent[ahead];
+          end;
+          if ahead = dest then             -- only without PASS_OTHER_TILE
+            next_tile[s].issue.sequence := tile[s].sent[dest] + 1;
+          else
+            next_tile[s].issue.sequence := tile[s].sent[dest];
+          end;
+        end;
+        next_tile[s].issue.dest := dest;
+        next_tile[s].sent[dest] := tile[s].sent[dest] + 1;
         next_tile[s].left := tile[s].left - 1;
       elsif pick != 0 then
         -- end markers as ordinary requests, one a cycle, to tiles in order
@@ -423,3 +483,5 @@ cover "refused end marker presented again" exists s : source_id do
 cover "refused request followed by one to the same tile" exists s : source_id do
   refused_last(s) & same_dest(s) end;
 cover "input buffer full" exists d : dest_id do output[d].fill = DEPTH end;
+cover "edge formed ahead of the queue head" !EDGE_CHOICE | exists s : source_id do
+  tile[s].held.valid end;
