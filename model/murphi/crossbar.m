@@ -11,7 +11,8 @@ const
   IDLE_CYCLES       : true;    -- a source may form nothing although it could
   EDGE_CHOICE       : false;   -- an edge may be formed ahead of the queue head (release 1.1)
   PASS_OTHER_TILE   : true;    -- an edge formed ahead of the head goes to another tile
-  PICKS   : EDGE_CHOICE ? DESTS + DESTS * DESTS : DESTS;
+  SPAN    : PASS_OTHER_TILE ? DESTS - 1 : DESTS;
+  PICKS   : EDGE_CHOICE ? DESTS + DESTS * SPAN : DESTS;
 
 type
   source_id  : 0..SOURCES-1;
@@ -112,16 +113,20 @@ end;
 
 function ahead_of(pick : pick_t) : dest_id;
 begin
-  return (pick - DESTS - 1) / DESTS;
+  return (pick - DESTS - 1) / SPAN;
 end;
 
 function passing(pick : pick_t) : dest_id;
+var rest : 0..DESTS-1;
 begin
-  return (pick - DESTS - 1) % DESTS;
+  rest := (pick - DESTS - 1) % SPAN;
+  if PASS_OTHER_TILE & rest >= ahead_of(pick) then return rest + 1; end;
+  return rest;
 end;
 
 -- A pick past DESTS names the tile of the queue head and that of a later edge
--- formed ahead of it. The head keeps its place and its sequence number.
+-- formed ahead of it, another tile unless PASS_OTHER_TILE is off. The head
+-- keeps its place and its sequence number.
 function pick_allowed(s : source_id; pick : pick_t) : boolean;
 begin
   if pick = 0 then return IDLE_CYCLES | !may_form(s); end;
@@ -131,8 +136,7 @@ begin
     return !tile[s].held.valid | tile[s].held.dest = pick - 1;
   end;
   return tile[s].left >= 2
-         & (!tile[s].held.valid | tile[s].held.dest = ahead_of(pick))
-         & (!PASS_OTHER_TILE | ahead_of(pick) != passing(pick));
+         & (!tile[s].held.valid | tile[s].held.dest = ahead_of(pick));
 end;
 
 function source_empty(s : source_id) : boolean;
