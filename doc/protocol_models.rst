@@ -10,7 +10,7 @@ that states differ only in what is live.
 
 The models are ``model/murphi/crossbar.m`` and ``model/murphi/destination.m``.
 ``make model`` generates each verifier with rumur, compiles it with
-``cc -O2 -mcx16`` and runs it with four threads, in ``build/murphi``. It runs
+``cc -O2 -mcx16`` and runs it with ``MURPHI_THREADS`` threads (four unless set), in ``build/murphi``. It runs
 outside CI and needs the Debian package ``rumur``, which the Makefile does not
 install. Each rule of the specification that a model depends on is a constant
 at the top of the model. ``make model-counterexamples`` turns them off one at
@@ -35,7 +35,16 @@ destination takes its buffer head or not in each cycle, chosen freely. Each
 source holds a number of edges and then the end-of-batch entry, and the
 destination tile of an edge is chosen when the edge is formed into a request.
 A source may also form nothing in a cycle in which it could, which stands for
-an empty queue ("idle cycles" below). A batch ends with ``batch_go`` once every
+an empty queue ("idle cycles" below).
+
+A source forms its edges in queue order, as in release 1.0. With
+``EDGE_CHOICE`` on it may instead form the edge behind its queue head first
+whenever the two go to different tiles, and do so again while the head waits.
+This is wider than the rule of *Edge choice*, which also asks that the head
+go to the tile of one of the last two requests formed, that the second go to
+neither, and that both belong to one record. An edge carries its sequence
+number in queue order, so an edge formed ahead of an older edge of its own
+pair reaches the destination out of order. A batch ends with ``batch_go`` once every
 destination has taken all end markers and every source holds with nothing left
 to present, and the next batch starts with the other parity.
 
@@ -66,23 +75,38 @@ reach                                           covers for two sources on one ou
                                                 follower rule with a credit free, requests to
                                                 one tile in two cycles running, a refused edge,
                                                 a refused end marker, a refused request
-                                                followed by one to the same tile, and a full
-                                                input buffer
+                                                followed by one to the same tile, a full
+                                                input buffer and, with ``EDGE_CHOICE``, an
+                                                edge formed ahead of the queue head
 ==============================================  ==============================================
 
-Results of ``make model`` on the project machine (four threads):
+Results of ``make model MURPHI_THREADS=2`` on the project machine, with
+rumur 2025.02.02 (Debian package 2025.02.02-1) and GCC 12.4, each verifier
+on two threads pinned to two cores. The in-order rows ran on the model of
+commit 07fe0c4 and the edge choice rows on that of dcbcf54, which changed
+only the picks that form an edge ahead of the head:
 
-=======  =====  =====  =====  =========  ==========  ========  ===========
-sources  dests  edges  depth  idle       states      time (s)  result
+=======  =====  =====  =====  =========  ========  ==========  ========  ===========
+sources  dests  edges  depth  idle       order     states      time (s)  result
                               cycles
-=======  =====  =====  =====  =========  ==========  ========  ===========
-2        2      2      1      yes        317,796     61        pass
-2        2      3      1      yes        1,152,768   24        pass, no
-                                                               liveness
-2        2      4      8      no         258,541     66        pass
-3        2      2      1      no         5,941,627   130       pass, no
-                                                               liveness
-=======  =====  =====  =====  =========  ==========  ========  ===========
+=======  =====  =====  =====  =========  ========  ==========  ========  ===========
+2        2      2      1      yes        queue     317,796     49        pass
+2        2      3      1      yes        queue     1,152,768   30        pass, no
+                                                                         liveness
+2        2      4      8      no         queue     258,541     51        pass
+3        2      2      1      no         queue     5,941,627   253       pass, no
+                                                                         liveness
+2        2      2      1      yes        choice    344,300     94        pass
+2        2      3      1      yes        choice    1,510,784   74        pass, no
+                                                                         liveness
+2        2      4      8      no         choice    @248@
+3        2      2      1      no         choice    @321@
+=======  =====  =====  =====  =========  ========  ==========  ========  ===========
+
+"queue" is the in-order source of release 1.0 and "choice" the source with
+``EDGE_CHOICE`` on. The queue rows give the same states as the model before
+the option was added. Every cover, the one of an edge formed ahead of the
+head included, is hit in every row that passed.
 
 Edges are per source and batch. Times varied by about 10% between runs on the
 same machine. Without idle cycles the larger sizes finish in time, but the
@@ -107,6 +131,9 @@ The model leaves out:
   batch (all edges of a batch are queued at its start);
 * the score credits, the configuration and the dealer condition of
   ``batch_go``, and reset and the macro clear;
+* the conditions of the edge choice (the last two requests formed and the
+  record start tag), because the model may pass the head whenever the tiles
+  differ, and the issue FIFO's own swap;
 * payload data other than source, kind, parity and sequence number;
 * more than three sources or two destinations, and more than two sources with
   idle cycles;
@@ -187,6 +214,8 @@ constant                                  rule (section)                        
 ``REPLAY_GAP``, ``FOLLOWER_NOT_LOST``     nothing in t+2 after a refused pair, and a     X1
                                           refusal by the follower rule is not a loss
                                           (*Tile source side*, *Top crossbar*)
+``PASS_OTHER_TILE``                       an edge formed ahead of the head goes to       X4
+                                          another tile (*Edge choice*)
 ``TOTAL_BYPASS_D1``                       a D1 read that meets a write takes the total   C5
                                           from the write history
 ``CARRY_SCORE``                           the same read takes the score from the write   C1
@@ -199,7 +228,8 @@ constant                                  rule (section)                        
 ``HOLD_SCORE_SWEEP``                      no score write while the sweep reads its row   C3
 ========================================  =============================================  ====
 
-The last six rules are in *Tile destination side*. ``REPLAY_GAP`` and
+``PASS_OTHER_TILE`` is checked with ``EDGE_CHOICE`` on, and the last six
+rules are in *Tile destination side*. ``REPLAY_GAP`` and
 ``FOLLOWER_NOT_LOST`` need only one another. The crossbar model passes at
 two sources, two edges and a depth of 1 with either one turned off (292,220
 states without the gap, 317,796 with follower refusals counted as lost), and
@@ -325,6 +355,17 @@ X3: a refusal for want of a credit not counted as lost
   cycle 7 and the marker is granted ahead of E. The bench case of X2 covers
   it.
 
+X4: an edge formed ahead of an older edge to its own tile
+  Rules: ``EDGE_CHOICE`` on, ``PASS_OTHER_TILE`` off. In cycle 0 source 1
+  forms edge 1 of its pair to tile 1 ahead of edge 0, which stays at the
+  head. Edge 1 is granted in cycle 1 and takes tile 1's only credit, so edge
+  0 is refused in cycle 2 and waits for the credit. Edge 1 reaches the input
+  buffer in cycle 4 and leaves it in cycle 5 ahead of edge 0, and the
+  destination's order check fires. No bench case is proposed. The issue
+  stage keeps the rule by its condition, since the head goes to one of the
+  last two tiles formed and the second to neither, and the tile bench already
+  compares every edge request with the next edge dealt to its tile.
+
 C1: score read during a total write
   Rule: ``CARRY_SCORE`` off.
 
@@ -430,6 +471,14 @@ These follow from the rules above. The models do not measure them.
 * The gap after a refused pair costs one idle cycle each time, although the
   crossbar model shows it is not needed while a refusal by the follower rule
   does not count as lost.
+* The edge choice adds no request stream to the crossbar model. The tile of
+  an edge is chosen freely when the edge is formed, and a source that keeps
+  the order of each pair presents what an in-order source with a reordered
+  queue would present. The ``EDGE_CHOICE`` runs can therefore fail only
+  through the numbering of the edges or the held head, and they add little to
+  the in-order runs beyond that. The risk of release 1.1 lies in the issue
+  FIFO's swap (entry 0 kept in place and its record start tag taken away) and
+  in the entries formed ahead, which the model leaves out.
 
 Checks seen to fail
 -------------------
@@ -441,6 +490,7 @@ by hand. These runs are not part of ``make``, except the rules turned off by
 =====================================================  ======================================
 fault put in                                           check that failed
 =====================================================  ======================================
+``EDGE_CHOICE`` on, ``PASS_OTHER_TILE`` off (X4)       edge lost, doubled or out of order
 ``REPLAY_GAP`` and ``FOLLOWER_NOT_LOST`` off (X1)      batch boundary reachable (liveness)
 ``REFUSE_FOLLOWER`` or ``LOST_FOR_CREDIT`` off         younger request of a refused pair
                                                        granted
