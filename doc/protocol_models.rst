@@ -99,8 +99,9 @@ sources  dests  edges  depth  idle       order     states      time (s)  result
 2        2      2      1      yes        choice    344,300     94        pass
 2        2      3      1      yes        choice    1,510,784   74        pass, no
                                                                          liveness
-2        2      4      8      no         choice    @248@
-3        2      2      1      no         choice    @321@
+2        2      4      8      no         choice    260,909     93        pass
+3        2      2      1      no         choice    over        over      not finished,
+                                                   410,000     52        no verdict
 =======  =====  =====  =====  =========  ========  ==========  ========  ===========
 
 "queue" is the in-order source of release 1.0 and "choice" the source with
@@ -537,3 +538,10 @@ Not run
 * Any model of the dealer, the ingress, the egress, the register block or the
   resets.
 * The bench cases above. They are proposals and none has been run.
+* The destination model in the ``make model`` run of the table above, which
+  reaches it after the crossbar sizes.
+* ``make model-counterexamples`` as a whole since the edge choice was added.
+  Only its new run (X4, ``PASS_OTHER_TILE`` off) ran, so the traces X1 to X3
+  were not seen again on the changed model.
+* The in-order rows on the model of dcbcf54, whose change does not reach an
+  in-order source.
