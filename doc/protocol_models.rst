@@ -100,14 +100,16 @@ sources  dests  edges  depth  idle       order     states      time (s)  result
 2        2      3      1      yes        choice    1,510,784   74        pass, no
                                                                          liveness
 2        2      4      8      no         choice    260,909     93        pass
-3        2      2      1      no         choice    over        over      not finished,
-                                                   410,000     52        no verdict
+3        2      2      1      no         choice    5,942,635   910       pass, no
+                                                                         liveness
 =======  =====  =====  =====  =========  ========  ==========  ========  ===========
 
 "queue" is the in-order source of release 1.0 and "choice" the source with
 ``EDGE_CHOICE`` on. The queue rows give the same states as the model before
 the option was added. Every cover, the one of an edge formed ahead of the
-head included, is hit in every row that passed.
+head included, is hit in every row. The whole run passed, the destination
+model included. The choice at three sources takes about 15 minutes, because
+its 500 rules are tried in every state against 108 in order.
 
 Edges are per source and batch. Times varied by about 10% between runs on the
 same machine. Without idle cycles the larger sizes finish in time, but the
@@ -180,7 +182,7 @@ reach                                           covers for the D1 read and the D
 
 Results of ``make model`` on the project machine (four threads): 2 rows,
 4 updates per batch, 2 end markers per batch, 749,541 states, 48 to 60 s over
-six runs, pass. Five updates per batch gave 3,030,860 states in 256 s in an
+six runs, pass, and 70 s on two threads in the run of the crossbar table. Five updates per batch gave 3,030,860 states in 256 s in an
 earlier form of the model, too close to the limit of five minutes.
 
 The model leaves out:
@@ -538,8 +540,6 @@ Not run
 * Any model of the dealer, the ingress, the egress, the register block or the
   resets.
 * The bench cases above. They are proposals and none has been run.
-* The destination model in the ``make model`` run of the table above, which
-  reaches it after the crossbar sizes.
 * ``make model-counterexamples`` as a whole since the edge choice was added.
   Only its new run (X4, ``PASS_OTHER_TILE`` off) ran, so the traces X1 to X3
   were not seen again on the changed model.
