@@ -172,6 +172,13 @@ define run_bench
 done; exit $$failed
 endef
 
+# RATES
+# The top bench's rates of releases 1.0 and 1.1 in both revisions, each
+# variant built in its own folder under build/rates, written to runs/rates.rst.
+.PHONY: rates
+rates: build/bench/icg_model.v final-tree
+	python3 scripts/rates.py
+
 # MODEL CHECKS
 ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk
