@@ -281,3 +281,105 @@ Open items of attempt 2
   allocation, and such a change gets the design review.
 * Case S4 of *lamone-gat design review* names record copies as the cause,
   and the accounting above shows none in that batch.
+
+Release 1.1
+-----------
+
+Release 1.1 takes attempt 3's edge choice into the tile of both revisions.
+We measured the top bench's rates of release 1.0 and release 1.1 in the base
+and final revisions with ``make rates`` (scripts/rates.py), which writes
+runs/rates.rst. Each of the four variants is built by Verilator in its own
+folder under build/rates. Release 1.0 is a copy of the revision's RTL with
+the three files of eco/release10 in its place, so rtl/ is not touched. The
+final revision's copy comes from ``make final-tree``.
+
+Seed 1 is the committed case with the bench's default seed. The
+``+seed`` plusarg alone does not move these figures, because the degree
+and workload runs draw no random gaps or stalls (seeds 1 and 2 on the
+committed degree case gave the same figures to the cycle). Each other
+seed N is therefore a new case from the revision's own generator, drawn
+from the stream ``top-NAME-N``, and it is run with ``+seed=N``. Seed 1
+drawn this way gives the committed files byte for byte. Seeds 2 to 4 of
+the degree case, and 2 and 3 of the workload, give the same figures before
+and with attempt 3 as the last three (two) of attempt 3's other seeds above.
+
+Figures from the run that wrote runs/rates.rst at the commit of this
+section. Every one of the 40 bench runs passed.
+
+==================  =========  =========  ==========  ==========
+degree64 batch      base 1.0   base 1.1   final 1.0   final 1.1
+==================  =========  =========  ==========  ==========
+seed 1 (committed)  3,518      3,590      3,518       3,590
+seed 2              3,498      3,597      3,498       3,597
+seed 3              3,488      3,572      3,488       3,572
+seed 4              3,481      3,578      3,481       3,578
+seed 5              3,529      3,471      3,529       3,471
+minimum             3,481      3,471      3,481       3,471
+==================  =========  =========  ==========  ==========
+
+==================  =========  =========  ==========  ==========
+mixed batch         base 1.0   base 1.1   final 1.0   final 1.1
+==================  =========  =========  ==========  ==========
+seed 1 (committed)  3,470      3,588      3,470       3,588
+seed 2              3,541      3,562      3,541       3,562
+seed 3              3,492      3,504      3,492       3,504
+seed 4              3,565      3,586      3,565       3,586
+seed 5              3,537      3,558      3,537       3,558
+minimum             3,470      3,504      3,470       3,504
+==================  =========  =========  ==========  ==========
+
+==================  =========  =========  ==========  ==========
+dealer batch        base 1.0   base 1.1   final 1.0   final 1.1
+==================  =========  =========  ==========  ==========
+seed 1 (committed)  3,494      3,523      3,494       3,523
+seed 2              3,567      3,594      3,567       3,594
+seed 3              3,494      3,548      3,494       3,548
+seed 4              3,519      3,594      3,519       3,594
+seed 5              3,472      3,533      3,472       3,533
+minimum             3,472      3,523      3,472       3,523
+==================  =========  =========  ==========  ==========
+
+==================  =========  =========  ==========  ==========
+workload            base 1.0   base 1.1   final 1.0   final 1.1
+==================  =========  =========  ==========  ==========
+seed 1 (committed)  3,589      3,668      3,599       3,637
+seed 2              3,560      3,651      3,591       3,668
+seed 3              3,591      3,660      3,595       3,644
+seed 4              3,577      3,640      3,585       3,628
+seed 5              3,581      3,648      3,586       3,650
+minimum             3,560      3,640      3,585       3,628
+==================  =========  =========  ==========  ==========
+
+The final revision's workload is its ``rel_workload`` run, on cases of its
+own. Its degree figures equal the base's on every seed: the degree cases
+leave the relation table at reset, and the final revision's changes do not
+move the cycle counts of these batches.
+
+Goals of release 1.1 at 3,500, in both revisions:
+
+=================================  ==================  ===================
+goal                               committed case      all five cases
+=================================  ==================  ===================
+bench_degree64_edges_per_kcycle    met (3,590)         missed (3,471)
+bench_mixed_edges_per_kcycle       met (3,588)         met (3,504)
+bench_dealer_edges_per_kcycle      met (3,523)         met (3,523)
+bench_edges_per_kcycle             met (3,668, 3,637)  met (3,640, 3,628)
+=================================  ==================  ===================
+
+Sign-off judges the committed cases, on which every goal is met in both
+revisions. Release 1.0 misses the mixed and dealer goals there (3,470 and
+3,494), as signoff/pending records.
+
+The degree64 batch of seed 5 falls from 3,529 in release 1.0 to 3,471 in
+release 1.1, 29 short of the goal. This is the only figure that the edge
+choice lowers, and its cause was not established: no probe was run on that
+case. The margins of release 1.1 over the five cases are small elsewhere
+too (mixed 4 at seed 3, dealer 23 on the committed case), within the 10 to
+30 by which one batch moves with any change of arbitration.
+
+The final revision's top bench now has the degree run (eco/runs), so its
+three degree goals are judged from its own FIGURE lines. It needed nothing
+that eco/final.patch lacks: the patched bench keeps the degree run, and the
+patched generator writes its case. To stay within twelve runs, starve left
+the final bench's list (the base bench keeps it). With the new list,
+``make final-bench-top`` passes all twelve runs.
