@@ -110,6 +110,12 @@ class Design:
         return matches[0]
 
 
+def odb_name(name):
+    """A netlist name as the database keeps it: brackets that are part of a
+    name, not a bus index, are escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -230,7 +236,7 @@ def main():
     flops = []
     for name, (cell, pins) in sorted(patch.items()):
         if cell.startswith("DFF"):
-            new_name = "u_src.u_issue." + name
+            new_name = "u_src.u_issue." + odb_name(name)
             cells.append((new_name, SCAN_FLOP))
             flops.append(new_name)
         else:
@@ -302,7 +308,7 @@ def main():
         out.write("}\n")
         out.write("set eco_rewire {\n")
         for inst, pin, net in rewire:
-            out.write(f"  {{{{{inst}}} {pin} {{{net}}}}}\n")
+            out.write(f"  {{{{{odb_name(inst)}}} {pin} {{{net}}}}}\n")
         out.write("}\n")
     print(f"eco_plan: {len(cells)} cells ({len(flops)} scan flops), {len(new_nets)} new nets, "
           f"{len(rewire)} pins moved, reset from {port_nets['reset']}, chain ahead of {anchor}")
