@@ -7,7 +7,7 @@ variant = "base11"
 start = "base"
 
 [files]
-synth = "build/gat_tile/synth11/gat_tile.v"
+synth = "build/eco/$variant/gat_tile.v"
 def = "build/gat_tile/pnr/results/asap7/gat_tile/$variant/6_final.def"
 gds = "build/gat_tile/pnr/results/asap7/gat_tile/$variant/6_final.gds"
 

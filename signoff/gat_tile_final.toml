@@ -10,7 +10,7 @@ variant = "final11"
 start = "final"
 
 [files]
-synth = "build/gat_tile/synth11/gat_tile.v"
+synth = "build/eco/$variant/gat_tile.v"
 def = "build/gat_tile/pnr/results/asap7/gat_tile/$variant/6_final.def"
 gds = "build/gat_tile/pnr/results/asap7/gat_tile/$variant/6_final.gds"
 

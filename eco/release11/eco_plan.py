@@ -8,6 +8,11 @@ layout ECO (eco_tile.tcl). It stops with an error where a pin cannot be
 told to one side, so that no guess reaches the layout.
 
 usage: eco_plan.py NETLIST_1_0.v DEF_1_0.def PATCH.v LEF... -o PLAN.tcl
+       eco_plan.py SYNTH_1_0.v - PATCH.v LEF... --verilog ECO_SYNTH.v
+
+The second form applies the same edits to release 1.0's synthesized
+netlist, which has neither placement nor scan, and writes the netlist that
+sign-off's equiv check compares with the ECO'd layout.
 """
 import argparse
 import collections
@@ -24,7 +29,7 @@ PREFIX = "eco11_"
 def parse_netlist(path):
     text = open(path).read()
     instances = {}
-    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", text, re.M | re.S):
         cell, name, body = match.groups()
         if cell in ("module", "input", "output", "wire", "assign", "inout"):
             continue
@@ -116,18 +121,64 @@ def odb_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
+def verilog_name(name):
+    return name if re.match(r"^[A-Za-z_][A-Za-z0-9_]*$", name) else "\\" + name + " "
+
+
+def write_verilog(source, target, cells, connections, rewire, new_nets):
+    """The synthesized netlist with the patch's cells and nets added and the
+    moved pins on their new nets."""
+    text = open(source).read()
+    moves = {}
+    for inst, pin, net in rewire:
+        moves.setdefault(inst, []).append((pin, net))
+    for inst, pin_moves in moves.items():
+        pattern = re.compile(r"^(\s*\w+\s+)" + re.escape(verilog_name(inst)).replace("\\ ", "\\s*")
+                             + r"(\s*\()(.*?)(\);)", re.M | re.S)
+        match = pattern.search(text)
+        if not match:
+            sys.exit(f"eco_plan: instance {inst} not found in {source}")
+        body = match.group(3)
+        for pin, net in pin_moves:
+            body, count = re.subn(r"(\.%s\s*\()\s*[^()]*?\s*(\))" % pin, lambda m: m.group(1) + verilog_name(net).strip() + m.group(2), body)
+            if count != 1:
+                sys.exit(f"eco_plan: pin {inst}/{pin} found {count} times in {source}")
+        text = text[:match.start(3)] + body + text[match.end(3):]
+    # Nets are declared ahead of any use, right after the module header.
+    header = re.search(r"^module\b.*?\);\n", text, re.M | re.S)
+    if not header:
+        sys.exit(f"eco_plan: no module header in {source}")
+    wires = [f"  wire {verilog_name(net).strip()};" for net in sorted(new_nets)]
+    text = text[:header.end()] + "\n".join(wires) + "\n" + text[header.end():]
+    added = ["  // release 1.1 ECO: the edge choice's patch (eco/release11/eco_plan.py)"]
+    pins = {}
+    for inst, pin, net in connections:
+        pins.setdefault(inst, []).append(f".{pin}({verilog_name(net).strip()})")
+    for name, master in cells:
+        added.append(f"  {master} {verilog_name(name)}({', '.join(pins[name])});")
+    end = text.rfind("endmodule")
+    if end < 0:
+        sys.exit(f"eco_plan: no endmodule in {source}")
+    text = text[:end] + "\n".join(added) + "\n" + text[end:]
+    with open(target, "w") as out:
+        out.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("def_file")
     parser.add_argument("patch")
     parser.add_argument("lefs", nargs="+")
-    parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("-o", "--output")
+    parser.add_argument("--verilog")
     args = parser.parse_args()
+    if bool(args.output) == bool(args.verilog):
+        sys.exit("eco_plan: give either -o PLAN.tcl or --verilog ECO.v")
 
     directions = pin_directions(args.lefs)
     design = Design(parse_netlist(args.netlist), directions)
-    locations = def_locations(args.def_file)
+    locations = def_locations(args.def_file) if args.def_file != "-" else None
     patch = parse_netlist(args.patch)
 
     def qn(pattern):
@@ -152,7 +203,7 @@ def main():
     anchor = design.flop(r"^u_src\.u_issue\.spare_valid\$")
     anchor_cell, anchor_pins = design.instances[anchor]
     port_nets["clk"] = anchor_pins["CLK"]
-    anchor_xy = locations[anchor]
+    anchor_xy = locations[anchor] if locations else (0, 0)
 
     # The source side's reset register drives a buffer tree; its QN is the
     # reset, active high. The patch takes the net of that polarity whose
@@ -169,7 +220,10 @@ def main():
         seen.add(net)
         if active_high:
             driver = design.driver[net][0]
-            candidates.append((abs(locations[driver][0] - anchor_xy[0]) + abs(locations[driver][1] - anchor_xy[1]), net))
+            if locations:
+                candidates.append((abs(locations[driver][0] - anchor_xy[0]) + abs(locations[driver][1] - anchor_xy[1]), net))
+            else:
+                candidates.append((0 if net == start else 1, net))
         for name, pin in design.loads[net]:
             cell = design.instances[name][0]
             if BUFFER.match(cell) or INVERTER.match(cell):
@@ -233,17 +287,24 @@ def main():
         new_nets.add(name)
         return name
 
+    scan = "SI" in anchor_pins
     flops = []
     for name, (cell, pins) in sorted(patch.items()):
         if cell.startswith("DFF"):
-            new_name = "u_src.u_issue." + odb_name(name)
-            cells.append((new_name, SCAN_FLOP))
+            new_name = "u_src.u_issue." + (odb_name(name) if args.output else name)
+            cells.append((new_name, SCAN_FLOP if scan else cell))
             flops.append(new_name)
         else:
             new_name = PREFIX + re.sub(r"\W", "_", name).strip("_")
             cells.append((new_name, cell))
         for pin, net in pins.items():
             connections.append((new_name, pin, net_of(net)))
+
+    if args.verilog:
+        write_verilog(args.netlist, args.verilog, cells, connections, rewire, new_nets)
+        print(f"eco_plan: {len(cells)} cells, {len(new_nets)} new nets, {len(rewire)} pins moved, "
+              f"reset from {port_nets['reset']}, written to {args.verilog}")
+        return
 
     scan_in = anchor_pins["SI"]
     scan_enable = anchor_pins["SE"]

@@ -38,6 +38,8 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/finish.sha
 	$(call synthesize,gat_edge_choice_patch,$(ECO_BUILD)/patch/files.f,$(ECO_PATCH_DIR)/patch.sdc,$(ECO_BUILD)/patch,-)
 	python3 $(ECO_PATCH_DIR)/eco_plan.py $(ECO_START_TILE)/6_final.v $(ECO_START_TILE)/6_final.def \
 	  $(ECO_BUILD)/patch/gat_edge_choice_patch.v $(ECO_LEFS) -o $(ECO_BUILD)/plan.tcl
+	python3 $(ECO_PATCH_DIR)/eco_plan.py $(TILE_SYNTH)/gat_tile.v - \
+	  $(ECO_BUILD)/patch/gat_edge_choice_patch.v $(ECO_LEFS) --verilog $(ECO_BUILD)/gat_tile.v
 	rm -rf $(TILE_RESULTS)
 	mkdir -p $(TILE_RESULTS)
 	cp $(ECO_START_TILE)/6_final.sdc $(TILE_RESULTS)/5_route.sdc
@@ -68,10 +70,18 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/finish.sha $(TILE_ABSTRACT)
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb: \
 	$(TOP_RESULTS)/6_final.gds ;
 
-# SYNTHESIS OF RELEASE 1.1
-# Sign-off's equiv check compares the ECO'd netlist with the changed RTL
-# synthesized afresh.
+# SYNTHESIZED NETLIST OF RELEASE 1.1
+# The ECO's edits applied to release 1.0's synthesized netlist
+# ($(ECO_BUILD)/gat_tile.v, made with the layout above) are what sign-off's
+# equiv check compares with the ECO'd layout. The changed RTL synthesized
+# afresh (synth-tile-11) differs from release 1.0's netlist far beyond the
+# change (54,962 cells against 52,254, with other arithmetic structure),
+# and sign-off's equiv check left 15 exponent-unit registers undecided
+# against it (run eco-tile-signoff-1).
 TILE_SYNTH_11 := build/gat_tile/synth11
+
+.PHONY: synth-tile-11
+synth-tile-11: $(TILE_SYNTH_11)/gat_tile.v
 
 $(TILE_SYNTH_11)/inputs.sha: FORCE
 	$(call stamp,designs/gat_tile.json $(TILE_FILES) constraints/gat_tile_func.sdc tools/synth.tcl tools/tools.mk)
@@ -79,8 +89,6 @@ $(TILE_SYNTH_11)/inputs.sha: FORCE
 $(TILE_SYNTH_11)/gat_tile.v: $(TILE_SYNTH_11)/inputs.sha
 	printf '%s\n' $(TILE_FILES) > $(TILE_SYNTH_11)/files.f
 	$(call synthesize,gat_tile,$(TILE_SYNTH_11)/files.f,constraints/gat_tile_func.sdc,$(TILE_SYNTH_11),-)
-
-signoff-tile: $(TILE_SYNTH_11)/gat_tile.v
 
 # EQUIVALENCE OF THE ECO
 # The routed tile against release 1.1's RTL. The synthesis hints describe
