@@ -60,6 +60,9 @@ module gat_edge_choice_check #(
   logic [2:0] formed_before;
   int         markers_left;
   int         next_marker;
+  // The two histories below are shifted one element at a time. The
+  // simulator assigned a pattern such as '{new, history[0]} in place, so the
+  // second element took the new value as well.
   int         fresh_times [2];                   // cycles of the last two new requests
   bit         swap_history [2];                  // the last two requests formed were swapped edges
   bit         report_due;
@@ -268,7 +271,8 @@ module gat_edge_choice_check #(
       return;
     end
     formed_edges++;
-    swap_history = '{swapped, swap_history[0]};
+    swap_history[1] = swap_history[0];
+    swap_history[0] = swapped;
     note_formed(dest);
   endtask
 
@@ -365,7 +369,8 @@ module gat_edge_choice_check #(
         end
       if (!replay && req_valid === 1'b1) begin
         take_formed(req_dest, req_data, swapped);
-        fresh_times = '{cycle, fresh_times[0]};
+        fresh_times[1] = fresh_times[0];
+        fresh_times[0] = cycle;
       end
 
       prev_valid[1]   = prev_valid[0];
