@@ -35,6 +35,14 @@ names = ["cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_da
          "xbar_in_data[151]", "xbar_in_data[152]", "xbar_in_data[153]", "xbar_in_data[154]"]
 reason = "the gain half of a configuration word and the relation field are read only by the final revision"
 
+# EDGE CHOICE BENCH
+# The released tile bench with the port-level edge choice checker beside it,
+# on the bench's nets to the tile's ports.
+[[extra_bench]]
+top = "gat_tile_choice_tb"
+files = ["tb/gat_tile_choice_tb.sv", "tb/gat_edge_choice_check.sv", "tb/gat_tile_tb.sv"]
+plusargs = ["+test=backtoback", "+test=exact", "+test=powerlaw", "+test=random", "+test=random +seed=3", "+test=reset_mid", "+test=starve"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
