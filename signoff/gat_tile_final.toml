@@ -32,6 +32,14 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# EDGE CHOICE BENCH
+# The final revision's tile bench with the port-level edge choice checker
+# beside it, on the bench's nets to the tile's ports.
+[[extra_bench]]
+top = "gat_tile_choice_tb"
+files = ["tb/gat_tile_choice_tb.sv", "tb/gat_edge_choice_check.sv", "tb/gat_tile_tb.sv"]
+plusargs = ["+test=backtoback", "+test=exact", "+test=powerlaw", "+test=random", "+test=rel_random", "+test=reset_mid", "+test=starve"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
