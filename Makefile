@@ -161,8 +161,9 @@ build/bench/icg_model.v: Makefile
 	$(file >$@,$(clock_gate_model))
 
 # The edge choice checker is bound into every tile of both benches here.
-# Sign-off builds the benches from designs/*.json alone, whose design check
-# refuses any bind, so it is not listed there.
+# Sign-off's design check refuses any bind, so designs/*.json do not list
+# it. Sign-off runs the port checker in the tile's extra bench instead
+# (gat_tile_choice_tb, [[extra_bench]] in signoff/gat_tile*.toml).
 EDGE_CHOICE_CHECK := tb/gat_edge_choice_check.sv tb/gat_edge_choice_bind.sv
 
 define bench_rules

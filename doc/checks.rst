@@ -454,10 +454,18 @@ Edge choice checker
 The tile's issue stage forms a queued edge ahead of the head by the rule of
 *lamone-gat specification*, section *Edge choice*. The benches print the
 edge rate but do not bound it, so a tile that never swaps still passes them.
-``tb/gat_edge_choice_check.sv`` holds two checkers, and
-``tb/gat_edge_choice_bind.sv`` binds them into every tile that
-``make bench-tile`` and ``make bench-top`` build (``EDGE_CHOICE_CHECK`` in the
-Makefile), in both revisions.
+``tb/gat_edge_choice_check.sv`` holds two checkers, which run in two places:
+
+==================================  ======================================  ===================================
+build                               checkers                                how they are attached
+==================================  ======================================  ===================================
+``make bench-tile``,                both, in every tile                     ``bind``, from
+``make bench-top`` (both                                                    ``tb/gat_edge_choice_bind.sv``
+revisions)                                                                  (``EDGE_CHOICE_CHECK`` in the
+                                                                            Makefile)
+sign-off of the tile, base and      ``gat_edge_choice_check`` only          extra bench ``gat_tile_choice_tb``
+final (coverage and mutants)                                                (``tb/gat_tile_choice_tb.sv``)
+==================================  ======================================  ===================================
 
 ``gat_edge_choice_check`` reads only the tile's ports:
 
@@ -489,53 +497,190 @@ presence is known, and requires every pop to be swapped exactly when the
 rule says so. It follows the last two formed from the pops, with tiles 5 and
 4 after an end entry.
 
+Counts in make's benches
+~~~~~~~~~~~~~~~~~~~~~~~~
+
 Each port checker prints its counts whenever a batch's last end marker is
 granted. With the checkers in, all 11 runs of ``make bench-tile`` and all 12
 of ``make bench-top`` pass. The last counts of each run (six tiles summed at
 the top) are:
 
-=====================  ======  =======  ==========  ===========  ===========  =======  ======
-run                    edges   swapped  swaps, in   start tag    lost, swap   batch    reset
-                                        FIFO        behind head  behind, re-  started  in a
-                                                                 played       queued   batch
-=====================  ======  =======  ==========  ===========  ===========  =======  ======
-tile workload             298       74          70           13           19        3       0
-tile backtoback           250       55          52           12           34        5       0
-tile collide               57       14          10            1            0        3       0
-tile exact                 61       17          14            2            0        7       0
-tile powerlaw            1765      516         513           25          179        2       0
-tile random               769      215         214           16           53        3       0
-tile random seed 2        769      215         211           16           30        3       0
-tile reset_mid            444      104          99           21           39        4       1
-tile reset_min            222       56          52            5           26        2       1
-tile specials              55        9           8            7            6        1       0
-tile starve               310       63          60            8           15        2       0
-top workload            73728    19428       19413         1299         7024       18       0
-top degree              24288     6500        6479          478         2333       23       0
-top reset_core           7523     2073        1981          109          727       24       6
-top reset_min            5194     1474        1132          119          573      108       6
-=====================  ======  =======  ==========  ===========  ===========  =======  ======
+=====================  ======  =======  ==========  ===========  ===========  ========  =======  ======
+run                    edges   swapped  swaps, in   start tag    lost, swap   end two   batch    reset
+                                        FIFO        behind head  behind, re-  after a   started  in a
+                                                                 played       swap      queued   batch
+=====================  ======  =======  ==========  ===========  ===========  ========  =======  ======
+tile workload             298       74          70           13           19         0        3       0
+tile backtoback           250       55          50           11           34         2        5       0
+tile collide               57       14           9            1            0         1        3       0
+tile exact                 61       17          14            2            0         3        7       0
+tile powerlaw            1765      516         513           25          179         0        2       0
+tile random               769      215         213           15           53         0        3       0
+tile random seed 2        769      215         211           15           30         0        3       0
+tile reset_mid            444      104          99           20           39         1        4       1
+tile reset_min            222       56          52            5           26         0        2       1
+tile specials              55        9           8            7            6         1        1       0
+tile starve               310       63          60            8           15         2        2       0
+top workload            73728    19428       19408         1299         7024         3       18       0
+top degree              24288     6500        6473          477         2333         6       23       0
+top reset_core           7523     2073        1972          108          727         7       24       6
+top reset_min            5194     1474        1062          119          573         0      108       6
+top starve               8590     2002        1939          114          744        16       30       0
+=====================  ======  =======  ==========  ===========  ===========  ========  =======  ======
 
 The other top runs count alike. A lost request with a swapped edge behind
 it and its replay, a record start behind a head that would otherwise be
-passed, batches started with their edges already queued, and a core reset
-with edges still queued are therefore seen in the existing runs. An end
-entry formed within two requests of a swapped edge was never seen, in any
-run of either bench. No directed case covers it yet.
+passed, an end entry shortly after a swap, batches started with their
+edges already queued, and a core reset with edges still queued are
+therefore seen in the existing runs.
 
-Sign-off does not run these checkers. Its design check refuses any
-``bind`` in a bench (``bench/inside``: "2 places where the bench reaches
-inside the design" when they were listed in ``designs/*.json``), and the
-released benches cannot instantiate them. Sign-off's mutant runs also take
-the tile flattened, so the edge queue checker would find nothing to bind to
-there. A mutant of the edge choice is therefore caught in sign-off only
-where it breaks the benches' own checks.
+An end entry is never formed right after a swapped edge. A swap needs the
+second entry to be a plain edge, and it leaves the passed edge at the head,
+while the end entry is formed only from the head. So at least the passed
+head edge comes between them. The closest case is a swap whose second entry
+is the last edge before the end entry: the head edge is formed next and the
+end entry right after it. The column "end two after a swap" counts exactly
+that, and it is reached in 6 of the 11 tile runs and in 11 of the 12 top
+runs, so no directed case was written for it.
+
+The checker shifts its two histories (the times of the last two new
+requests and whether the last two formed edges were swapped) one element
+at a time. The simulator assigned a pattern such as ``'{new, history[0]}``
+in place, so the second element took the new value as well. Before that was
+changed the count of end entries after a swap stayed at 0 in every run, and
+the 24-cycle test above took the last new request instead of the one two
+before, which is stricter than described. No run failed from it, and the
+counts above are from the corrected checker.
+
+Sign-off's extra bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's design check refuses any ``bind`` in a bench (``bench/inside``:
+"2 places where the bench reaches inside the design" when the bind file was
+listed in ``designs/*.json``), and the released benches cannot be changed.
+Sign-off therefore runs the port checker through an extra bench of the
+tile, listed under ``[[extra_bench]]`` in ``signoff/gat_tile.toml`` and
+``signoff/gat_tile_final.toml``. Its top module ``gat_tile_choice_tb``
+instantiates the released bench ``gat_tile_tb`` unchanged and the checker
+beside it. The checker's inputs are hierarchical references to the bench's
+own nets that connect to the tile's ports (``bench.xbar_req_valid`` and the
+like), so nothing reaches into the design. The edge queue checker needs
+the design's inner signals and is left out.
+
+========================  =====================================================================
+configuration             runs of the extra bench
+========================  =====================================================================
+``gat_tile.toml``         ``backtoback``, ``exact``, ``powerlaw``, ``random``,
+                          ``random +seed=3``, ``reset_mid``, ``starve``
+``gat_tile_final.toml``   the same, with the final revision's ``rel_random`` in place of
+                          ``random +seed=3``
+========================  =====================================================================
+
+Every run has swaps (17 to 516), and ``backtoback``, ``exact``, ``reset_mid``
+and ``starve`` also reach an end entry two after a swap. Each run took 0.02 to
+0.05 s on a plain Verilator build of the same files.
+
+The first form tried was accepted, so no wrapper was needed. Sign-off said,
+for ``signoff run signoff/gat_tile.toml --only design,bench -j 4``:
+
+* design: 14 of 14 items passed, with ``bench/inside`` "0 places where the
+  bench reaches inside the design" and ``bench/runs`` "11 runs (at most
+  12)".
+* bench: 14 of 14 passed, with ``dut`` "gat_tile must stand once, as dut;
+  found: gat_tile_tb.dut".
+
+Both items name only the design's own bench. The design and bench checks
+neither build nor run an extra bench. It is built and run only by coverage
+and mutants, as sign-off's description of ``[[extra_bench]]`` says, and
+whether the design check reads its files at all is not shown in its report.
+
+The extra bench was seen to fail on a broken edge choice. A copy of the
+committed sources was made under ``build/scratch/extra_bad`` with
+``tests/edge_choice/swap_off.patch`` applied (``head_swap`` tied to 0), and
+sign-off was run there; ``rtl/`` of the branch was not changed::
+
+    root=$(pwd)
+    mkdir -p build/scratch/extra_bad
+    git archive HEAD | tar x -C build/scratch/extra_bad
+    cd build/scratch/extra_bad
+    patch -p1 < $root/tests/edge_choice/swap_off.patch
+    signoff run signoff/gat_tile.toml --only design,bench -j 4 --out $root/build/signoff/extra_bad
+    signoff run signoff/gat_tile.toml --only design,bench,coverage -j 4 --out $root/build/signoff/extra_bad_coverage
+    signoff run signoff/gat_tile.toml --only mutants -j 4 --out $root/build/signoff/extra_bad_mutants
+
+============================  ==================  ===================================================
+checks on the broken copy     verdict             what failed
+============================  ==================  ===================================================
+design, bench                 PARTIAL, both pass  nothing: neither check runs the extra bench, and
+                                                  the released bench passes with the swap off
+design, bench, coverage       FAIL                coverage: "run test=backtoback of
+                                                  gat_tile_choice_tb does not pass:
+                                                  %Error: gat_edge_choice_check.sv:118: Assertion
+                                                  failed ... cycle 311: head edge to tile 4
+                                                  formed, where the rule forms the second edge to
+                                                  tile 2 (last two formed: 4, 1)"
+mutants                       FAIL                "with no mutant on, run test=backtoback of
+                                                  gat_tile_choice_tb does not pass on the RTL as
+                                                  Yosys reads it: ... cycle 308: head edge to tile
+                                                  4 formed, where the rule forms the second edge
+                                                  to tile 2"
+============================  ==================  ===================================================
+
+In the coverage run all seven runs of the extra bench failed, each at line
+118 (the checker's ``fail``) with "head edge to tile H formed, where the
+rule forms the second edge to tile S", first at cycle 311 (``backtoback``),
+769 (``exact``), 305 (``powerlaw``), 364 (``random``), 297 (``random
++seed=3``), 330 (``reset_mid``) and 303 (``starve``). So a run of ``--only
+design,bench`` cannot show a broken edge choice, and coverage or mutants
+must be in the run for the extra bench to count.
+
+On the intact tree both configurations pass. The final revision's run was
+made in its copy from ``make final-tree``::
+
+    signoff run signoff/gat_tile.toml --only lock,design,bench,coverage,mutants -j 4 \
+      --out build/signoff/extra_mutants
+    cd build/final/tree
+    signoff run signoff/gat_tile_final.toml --only design,bench,coverage,mutants -j 4 \
+      --out build/signoff/final_extra_mutants
+
+========================  ====================  ==================  ==================
+configuration             verdict               mutants, all        mutants, control
+========================  ====================  ==================  ==================
+``gat_tile.toml``         PARTIAL, all passed   29 of 30 (96.7%)    18 of 20 (90%)
+``gat_tile_final.toml``   PARTIAL, all passed   29 of 30 (96.7%)    18 of 20 (90%)
+========================  ====================  ==================  ==================
+
+Coverage is 99.7% of lines and branches in both. The survivors are the same
+three as without the extra bench: the register file's read enable stuck at
+1 (``gat_rf128x64.sv:13``), the total accumulator's ``sum_near_forward``
+stuck at 0 (``gat_accum.sv:217``) and the enable of the edge queue's tail
+clock gate stuck at 1 (``gat_src_edge_queue.sv:64``). The last is release
+1.0's logic: the tail then loads every cycle, but slots beyond the tail
+count are written before they are read, so no output changes, and the proof
+did not decide it in time. Nine mutants of the base draw lie in ``gat_issue``
+and ``gat_src_edge_queue``, eight caught and the tail clock gate's enable
+above, and none of them is on the edge choice itself (the swap condition of
+``gat_issue.sv`` lines 112 to 114, or the head entry's shift). The extra bench
+therefore adds no catch to this draw. It counts where a drawn mutant
+breaks the edge choice, as the broken copy shows.
+
+An extra bench does not count at a release. Sign-off's description of
+``[[extra_bench]]`` says "counts for both checks, but not at a release",
+and every coverage and mutants result above carries the note "by the
+design's own bench alone, which is what binds at a release" (lines 99.7%,
+all mutants 96.7%, control 90.0%). At ``--release`` the bars are judged on
+the released bench alone, which passes with the swap turned off, so a
+mutant of the edge choice caught only by the checker would count there as
+a survivor. A ``--release`` run was not made.
+
+Broken edge choices in make's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each of four broken edge choices, given as patches in ``tests/edge_choice``,
 fails the tile's ``random`` run. ``tests/edge_choice/run.sh PATCH [TEST...]``
 applies one to a copy of the committed sources under ``build/scratch``,
-builds the tile bench with the checkers and prints the first errors; the
-RTL in ``rtl/`` is never changed::
+builds the tile bench with both checkers bound and prints the first errors;
+the RTL in ``rtl/`` is never changed::
 
     for m in swap_off neither_dropped inverted across_start; do
       tests/edge_choice/run.sh tests/edge_choice/$m.patch random
@@ -544,19 +689,19 @@ RTL in ``rtl/`` is never changed::
 =====================  ==================================  ===============================================
 patch                  change to ``gat_issue``             first failures (``gat_edge_choice_check.sv``)
 =====================  ==================================  ===============================================
-``swap_off``           ``head_swap`` tied to 0             line 431 at 260 ns: "pop of the head where
-                                                           the rule swaps", and line 115, cycle 305: "head
+``swap_off``           ``head_swap`` tied to 0             line 436 at 260 ns: "pop of the head where
+                                                           the rule swaps", and line 118, cycle 305: "head
                                                            edge to tile 2 formed, where the rule forms the
                                                            second edge to tile 4"
-``neither_dropped``    second's "neither of the last two"  line 431: "pop swapped where the rule takes the
-                       test dropped                        head", and line 115, cycle 290: "second edge to
+``neither_dropped``    second's "neither of the last two"  line 436: "pop swapped where the rule takes the
+                       test dropped                        head", and line 118, cycle 290: "second edge to
                                                            tile 3 formed ahead of the head edge to tile 2
                                                            against the rule"
-``inverted``           swap condition inverted             line 431: "pop swapped where the rule takes the
-                                                           head", and line 115, cycle 287: "second edge to
+``inverted``           swap condition inverted             line 436: "pop swapped where the rule takes the
+                                                           head", and line 118, cycle 287: "second edge to
                                                            tile 2 formed ahead of the head edge to tile 2"
-``across_start``       second may carry a record start     line 431: "pop swapped where the rule takes the
-                                                           head", and line 115, cycle 335: "request to tile
+``across_start``       second may carry a record start     line 436: "pop swapped where the rule takes the
+                                                           head", and line 118, cycle 335: "request to tile
                                                            5 ... is neither the head edge (tile 2) nor the
                                                            second"
 =====================  ==================================  ===============================================
@@ -565,25 +710,17 @@ Only ``swap_off`` passes the released benches on their own. The three others
 also fail the tile bench's order check, and ``across_start`` the edge queue's
 ``swap_bound`` assertion.
 
-Sign-off's mutant check of the tile (``signoff run signoff/gat_tile.toml
---only lock,design,bench,coverage,mutants -j 4 --out
-build/signoff/mutants_tile``, with the released benches) passes: 29 of 30
-caught over all modules and 18 of 20 in control logic. The survivors are
-the register file's read enable stuck at 1 (``gat_rf128x64.sv:13``), the
-total accumulator's ``sum_near_forward`` stuck at 0 (``gat_accum.sv:217``)
-and the enable of the edge queue's tail clock gate stuck at 1
-(``gat_src_edge_queue.sv:64``). The last is release 1.0's logic: the tail
-then loads every cycle, but slots beyond the tail count are written before
-they are read, so no output changes, and the proof did not decide it in
-time. Eight mutants of the draw lie in ``gat_issue`` and
-``gat_src_edge_queue``, all caught, and none of them on the edge choice
-itself (the swap condition or the head entry's shift), so the draw says
-nothing about it.
+What is open
+~~~~~~~~~~~~
 
-What is open:
-
-* A directed case for end markers right after a swap, and a bench that
-  sign-off can run with the checker (an extra bench of the tile that
-  instantiates it), are not written.
-* A missed swap whose second entry was dealt less than 24 cycles before is
-  not seen by the port checker. The queue checker sees it, in make's runs.
+* At a release the extra bench does not count for coverage or mutants, so
+  there a broken edge choice is caught only where it breaks the released
+  bench's own checks. ``swap_off`` does not.
+* Sign-off runs only the port checker. A missed swap whose second entry was
+  dealt less than 24 cycles before is not seen by it. The queue checker
+  sees it, in make's runs only.
+* The top's sign-off has no extra bench with the checker, so the six tiles
+  at the top are checked for the edge choice only in ``make bench-top``.
+* The current mutant draw holds no mutant of the swap condition, so the
+  extra bench's catch in sign-off is shown by the broken copy above and not
+  by a drawn mutant.
