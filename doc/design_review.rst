@@ -614,3 +614,46 @@ and ``batch_go`` the FIFO fills from entry 0, and entry 1 (which may still
 hold b, or X after power-up) is compared only when ``fifo_count`` is 2 or
 more, after a new slot was written there. The first batch after the reset
 starts from L = B = 0.
+
+Covering tests as built
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks proposed above were built as two checkers in
+``tb/gat_edge_choice_check.sv`` (*lamone-gat project checks*, section *Edge
+choice checker*), not as a module bound into ``gat_src_side``, and the
+directed cases were not written. The situations of the cases are reached by
+the existing runs, which the checkers count.
+
+==========  ==================================================================
+finding     test as built
+==========  ==================================================================
+E1          ``gat_edge_choice_check`` (the tile's ports: every new request
+            against the rule, the last two formed, the swapped head without
+            its start tag, grants per tile in dealt order and each once) in
+            every tile of ``make bench-tile`` and ``make bench-top`` and in
+            sign-off's extra bench ``gat_tile_choice_tb``;
+            ``gat_edge_choice_queue_check`` (every pop swapped exactly when
+            the rule says) in make's benches. Seen to fail on four broken
+            edge choices, among them the three mutants named (tests/edge_choice).
+E2          The scan shift simulation of each release 1.1 tile (chain 2 of
+            the base tile grows from 2,587 to 2,593 flops) and sign-off's
+            equiv and rtl checks with ``scan_en`` held low.
+E3, E4      The specification's *Edge choice* now states both; the checkers
+            follow it (the last two formed kept across ``batch_go``, tiles 0
+            after reset) and ``swap_bound`` holds in every run.
+E5          The port checker predicts the choice from its own model of the
+            queue and compares order only per destination tile.
+E6          Sign-off's slack check of both release 1.1 tiles.
+E7 to E14   The counts of the checkers: lost requests with a swapped edge
+            behind them and their replays, record starts behind a head, end
+            entries two after a swap, batches started with edges queued and
+            core resets with edges queued are each reached in several runs
+            of both benches (*lamone-gat project checks*). No directed case
+            was written for any of them.
+E15         Per-tile order, loss and duplication: the port checker. The
+            bound of two passes a head (check:bypass) was not built.
+E16         ``swap_bound`` and the scan shift simulation, as E2.
+==========  ==================================================================
+
+At a release, sign-off counts mutants by the design's own bench alone, so
+a mutant of the edge choice that only the checkers see is a survivor there.

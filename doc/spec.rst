@@ -477,8 +477,15 @@ Release 1.1 changes the order in which the issue stage forms edges; release
   start tag) and goes to neither, that next edge is formed first. The head
   edge stays at the head and is considered again in the next cycle. Edges
   to one destination tile keep their queue order, so pair order holds.
+* The second edge is entry 1 of the issue FIFO as held at the start of the
+  cycle, and it must be a plain edge (tag ``00``): an edge pushed into entry
+  1 in the same cycle is not seen, and an end-of-batch entry is never
+  passed. A head that starts a record forms nothing, and lets nothing pass,
+  until its record has been read ahead.
 * The last two requests formed count every request that enters the issue
-  stage's two entries: edges and end markers. Reset clears them to tile 0.
+  stage's two entries: edges and end markers. Reset clears them to tile 0;
+  ``batch_go`` leaves them, so every batch after the first starts from
+  tiles 5 and 4 (its tile's last two end markers).
 * A swap takes the second edge's slot only; the record is the head's, and
   where the head carries the record start tag, the swap consumes the record
   as the head would have, and the head stays behind without that tag.
