@@ -1,13 +1,13 @@
 # The final revision of the top, signed off in the final revision's copy
 # of the project (eco/final.mk), where designs/, rtl/ and build/ are the
-# final revision's.
+# final revision's and $base is the base revision's build folder.
 include = ["signoff/gat_top.limits.toml", "signoff/gat_top_sources.toml"]
 name = "gat_top-$variant"
 design = "designs/gat_top.json"
 
 [vars]
 variant = "final11"
-start = "final"
+base = "../.."
 
 [files]
 synth = "build/gat_top/synth/gat_top.v"
@@ -131,10 +131,11 @@ from = ["u_regs.write_control", "u_regs.write_address", "u_regs.write_data", "u_
 reason = "held words, stable from their toggle until the acknowledge returns and sampled once the synchronized toggle moves"
 
 # RELEASE 1.1
-# Release 1.1's final top is release 1.0's routed final top, unchanged,
-# with release 1.1's final tiles in its GDS and timing views. Release 1.0's
-# final top kept the base top's outline, pins, pin order and ports (its own
-# [frozen] run, release-signoff-2).
+# Release 1.1's final top is release 1.0's routed final top, its DEF byte
+# for byte, with release 1.1's final tiles in its GDS and timing views.
+# Sign-off refuses a start equal to the final layout, so the table holds it,
+# as at release 1.0, to the base top's outline, pins, pin order and ports
+# ($base is the base revision's build folder).
 [frozen]
-start = "build/gat_top/pnr/results/asap7/gat_top/$start/6_final.def"
-keep = ["outline", "pins", "pin_order", "ports", "netlist", "placement"]
+start = "$base/gat_top/pnr/results/asap7/gat_top/base/6_final.def"
+keep = ["outline", "pins", "pin_order", "ports"]

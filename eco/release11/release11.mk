@@ -65,6 +65,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/finish.sha $(TILE_ABSTRACT)
 	rm -rf $(TOP_RESULTS)
 	mkdir -p $(TOP_RESULTS) build/gat_top/pnr/logs/asap7/gat_top/$(VARIANT) build/gat_top/pnr/reports/asap7/gat_top/$(VARIANT)
 	cp $(addprefix $(ECO_START_TOP)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) $(TOP_RESULTS)/
+	cmp $(ECO_START_TOP)/6_final.def $(TOP_RESULTS)/6_final.def && echo "top layout: release 1.0's, byte for byte"
 	$(call flow_make,gat_top,do-gds)
 
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb: \
@@ -89,6 +90,13 @@ $(TILE_SYNTH_11)/inputs.sha: FORCE
 $(TILE_SYNTH_11)/gat_tile.v: $(TILE_SYNTH_11)/inputs.sha
 	printf '%s\n' $(TILE_FILES) > $(TILE_SYNTH_11)/files.f
 	$(call synthesize,gat_tile,$(TILE_SYNTH_11)/files.f,constraints/gat_tile_func.sdc,$(TILE_SYNTH_11),-)
+
+# PICTURE
+# The ECO'd tile around the new cells, highlighted (runs/gat_tile_eco11.png).
+.PHONY: eco-picture-tile
+eco-picture-tile: $(TILE_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_ZOOM_FILE=build/gat_tile/eco_$(VARIANT).png \
+	  LEF_FILES="$(PICTURE_LEFS)" $(OPENROAD_VIEW) -gui -no_init -no_splash $(ECO_PATCH_DIR)/picture_eco.tcl < /dev/null
 
 # EQUIVALENCE OF THE ECO
 # The routed tile against release 1.1's RTL. The synthesis hints describe
