@@ -304,82 +304,132 @@ the degree case, and 2 and 3 of the workload, give the same figures before
 and with attempt 3 as the last three (two) of attempt 3's other seeds above.
 
 Figures from the run that wrote runs/rates.rst at the commit of this
-section. Every one of the 40 bench runs passed.
+section, on the committed case and nine other seeds. Every one of the 80
+bench runs passed.
 
-==================  =========  =========  ==========  ==========
-degree64 batch      base 1.0   base 1.1   final 1.0   final 1.1
-==================  =========  =========  ==========  ==========
-seed 1 (committed)  3,518      3,590      3,518       3,590
-seed 2              3,498      3,597      3,498       3,597
-seed 3              3,488      3,572      3,488       3,572
-seed 4              3,481      3,578      3,481       3,578
-seed 5              3,529      3,471      3,529       3,471
-minimum             3,481      3,471      3,481       3,471
-==================  =========  =========  ==========  ==========
+==================  =========  =========  =========  =========
+degree64 batch      base 1.0   base 1.1   final 1.0  final 1.1
+==================  =========  =========  =========  =========
+seed 1 (committed)  3,518      3,590      3,518      3,590
+seed 2              3,498      3,597      3,498      3,597
+seed 3              3,488      3,572      3,488      3,572
+seed 4              3,481      3,578      3,481      3,578
+seed 5              3,529      3,471      3,529      3,471
+seed 6              3,442      3,618      3,442      3,618
+seed 7              3,522      3,588      3,522      3,588
+seed 8              3,524      3,561      3,524      3,561
+seed 9              3,529      3,488      3,529      3,488
+seed 10             3,490      3,543      3,490      3,543
+minimum             3,442      3,471      3,442      3,471
+==================  =========  =========  =========  =========
 
-==================  =========  =========  ==========  ==========
-mixed batch         base 1.0   base 1.1   final 1.0   final 1.1
-==================  =========  =========  ==========  ==========
-seed 1 (committed)  3,470      3,588      3,470       3,588
-seed 2              3,541      3,562      3,541       3,562
-seed 3              3,492      3,504      3,492       3,504
-seed 4              3,565      3,586      3,565       3,586
-seed 5              3,537      3,558      3,537       3,558
-minimum             3,470      3,504      3,470       3,504
-==================  =========  =========  ==========  ==========
+==================  =========  =========  =========  =========
+mixed batch         base 1.0   base 1.1   final 1.0  final 1.1
+==================  =========  =========  =========  =========
+seed 1 (committed)  3,470      3,588      3,470      3,588
+seed 2              3,541      3,562      3,541      3,562
+seed 3              3,492      3,504      3,492      3,504
+seed 4              3,565      3,586      3,565      3,586
+seed 5              3,537      3,558      3,537      3,558
+seed 6              3,462      3,610      3,462      3,610
+seed 7              3,514      3,519      3,514      3,519
+seed 8              3,554      3,594      3,554      3,594
+seed 9              3,554      3,582      3,554      3,582
+seed 10             3,502      3,579      3,502      3,579
+minimum             3,462      3,504      3,462      3,504
+==================  =========  =========  =========  =========
 
-==================  =========  =========  ==========  ==========
-dealer batch        base 1.0   base 1.1   final 1.0   final 1.1
-==================  =========  =========  ==========  ==========
-seed 1 (committed)  3,494      3,523      3,494       3,523
-seed 2              3,567      3,594      3,567       3,594
-seed 3              3,494      3,548      3,494       3,548
-seed 4              3,519      3,594      3,519       3,594
-seed 5              3,472      3,533      3,472       3,533
-minimum             3,472      3,523      3,472       3,523
-==================  =========  =========  ==========  ==========
+==================  =========  =========  =========  =========
+dealer batch        base 1.0   base 1.1   final 1.0  final 1.1
+==================  =========  =========  =========  =========
+seed 1 (committed)  3,494      3,523      3,494      3,523
+seed 2              3,567      3,594      3,567      3,594
+seed 3              3,494      3,548      3,494      3,548
+seed 4              3,519      3,594      3,519      3,594
+seed 5              3,472      3,533      3,472      3,533
+seed 6              3,556      3,610      3,556      3,610
+seed 7              3,496      3,554      3,496      3,554
+seed 8              3,521      3,554      3,521      3,554
+seed 9              3,533      3,590      3,533      3,590
+seed 10             3,519      3,582      3,519      3,582
+minimum             3,472      3,523      3,472      3,523
+==================  =========  =========  =========  =========
 
-==================  =========  =========  ==========  ==========
-workload            base 1.0   base 1.1   final 1.0   final 1.1
-==================  =========  =========  ==========  ==========
-seed 1 (committed)  3,589      3,668      3,599       3,637
-seed 2              3,560      3,651      3,591       3,668
-seed 3              3,591      3,660      3,595       3,644
-seed 4              3,577      3,640      3,585       3,628
-seed 5              3,581      3,648      3,586       3,650
-minimum             3,560      3,640      3,585       3,628
-==================  =========  =========  ==========  ==========
+==================  =========  =========  =========  =========
+workload            base 1.0   base 1.1   final 1.0  final 1.1
+==================  =========  =========  =========  =========
+seed 1 (committed)  3,589      3,668      3,599      3,637
+seed 2              3,560      3,651      3,591      3,668
+seed 3              3,591      3,660      3,595      3,644
+seed 4              3,577      3,640      3,585      3,628
+seed 5              3,581      3,648      3,586      3,650
+seed 6              3,583      3,634      3,574      3,630
+seed 7              3,585      3,638      3,603      3,653
+seed 8              3,589      3,644      3,597      3,647
+seed 9              3,601      3,659      3,572      3,648
+seed 10             3,586      3,643      3,604      3,642
+minimum             3,560      3,634      3,572      3,628
+==================  =========  =========  =========  =========
 
 The final revision's workload is its ``rel_workload`` run, on cases of its
 own. Its degree figures equal the base's on every seed: the degree cases
 leave the relation table at reset, and the final revision's changes do not
 move the cycle counts of these batches.
 
-Goals of release 1.1 at 3,500, in both revisions:
+Goals of release 1.1 at 3,500 in both revisions, with the base's figure
+first where the two differ:
 
 =================================  ==================  ===================
-goal                               committed case      all five cases
+goal                               committed case      all ten cases
 =================================  ==================  ===================
 bench_degree64_edges_per_kcycle    met (3,590)         missed (3,471)
 bench_mixed_edges_per_kcycle       met (3,588)         met (3,504)
 bench_dealer_edges_per_kcycle      met (3,523)         met (3,523)
-bench_edges_per_kcycle             met (3,668, 3,637)  met (3,640, 3,628)
+bench_edges_per_kcycle             met (3,668, 3,637)  met (3,634, 3,628)
 =================================  ==================  ===================
 
 Sign-off judges the committed cases, on which every goal is met in both
 revisions. Release 1.0 misses the mixed and dealer goals there (3,470 and
-3,494), as signoff/pending records.
+3,494), as signoff/pending records, and misses three of the four goals over
+the ten cases. The two pending rows of these goals were left as they are.
+With release 1.1 nothing fails under them on the committed cases, so they
+must be taken out before the sign-off command judges release 1.1.
 
-The degree64 batch of seed 5 falls from 3,529 in release 1.0 to 3,471 in
-release 1.1, 29 short of the goal. This is the only figure that the edge
-choice lowers, and its cause was not established: no probe was run on that
-case. The margins of release 1.1 over the five cases are small elsewhere
-too (mixed 4 at seed 3, dealer 23 on the committed case), within the 10 to
-30 by which one batch moves with any change of arbitration.
+The degree64 batch falls with the edge choice on two cases: from 3,529 to
+3,471 at seed 5 and from 3,529 to 3,488 at seed 9, 29 and 12 short of the
+goal. Every other figure rises. The bench's ingress lines place the loss
+after the ingress. Release 1.1 takes the batch's end beat earlier (cycle
+795 of the edge phase against 812 at seed 5, 800 against 817 at seed 9),
+and the first result comes later after it (975 cycles against 929, 961
+against 924). No probe was run inside the unit on these cases, so the cause
+was not established. The margins of release 1.1 are small elsewhere too
+(mixed 4 at seed 3, dealer 23 on the committed case), within the 10 to 30
+by which one batch moves with any change of arbitration.
 
 The final revision's top bench now has the degree run (eco/runs), so its
 three degree goals are judged from its own FIGURE lines. It needed nothing
 that eco/final.patch lacks: the patched bench keeps the degree run, and the
-patched generator writes its case. To stay within twelve runs, starve left
-the final bench's list (the base bench keeps it). With the new list,
-``make final-bench-top`` passes all twelve runs.
+patched generator writes its case. To stay within twelve runs, rel_random
+left the final top bench's list (the final tile bench keeps its own). We
+first took starve out instead, because in a line and branch coverage build
+of the final bench it reached nothing that the other runs missed. The
+sign-off command's mutant check then gave a new survivor::
+
+  note: survivor 23 (all): rtl/gat_batch.sv:54: u_batch.ends_seen[1] stuck at 0 (Yosys's $dff, pin Q, bit 1 of 2)
+
+That fault never raises ``score_hold``, and a copy of the final RTL with it
+fails starve alone of the thirteen runs. In that mutant run, every mutant
+that was caught was caught first by a run other than rel_random, which also
+reached nothing unique in the coverage build, so rel_random went instead.
+A copy with the mutant that reset_core caught (``held_edges`` taken under
+the inverted condition) fails reset_core alone, so that run stays too.
+
+With the list as committed, the sign-off command's function checks of the
+final top (``--only design,bench,coverage,mutants``) pass: design 14 of 14,
+bench 16 of 16, coverage 3 of 3 and mutants 2 of 2. The survivors are 5,
+22 and 105, the three of release 1.0's sign-off of the final top. The same
+run reports ``bench_degree64_edges_per_kcycle=3590``,
+``bench_mixed_edges_per_kcycle=3588``, ``bench_dealer_edges_per_kcycle=3523``
+and ``bench_edges_per_kcycle=3637``. The goals check itself was not run,
+since it needs the whole run. ``make final-bench-top`` passes all twelve
+runs with either list.

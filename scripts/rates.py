@@ -240,7 +240,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "rates"))
     parser.add_argument("--table", default=os.path.join(ROOT, "runs", "rates.rst"))
-    parser.add_argument("--seeds", type=int, default=5)
+    parser.add_argument("--seeds", type=int, default=10)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--clock-gate-model", default=os.path.join(ROOT, "build", "bench", "icg_model.v"))
     args = parser.parse_args()
