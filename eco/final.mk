@@ -90,12 +90,12 @@ final-%: $(FINAL_TREE)/.applied final-floorplans
 .PHONY: merge-final-records
 merge-final-records:
 	@test -r $(FINAL_TREE)/runs/signoff.csv || { echo "no runs/signoff.csv in $(FINAL_TREE)"; exit 1; }
-	awk -F, 'NR == FNR { if (FNR > 1 && $$1 ~ /-final$$/) final[++n] = $$0; next } \
-	  FNR > 1 && $$1 ~ /-final$$/ { old[++m] = $$0; next } { print } \
+	awk -F, 'NR == FNR { if (FNR > 1 && $$1 ~ /-final[0-9]*$$/) final[++n] = $$0; next } \
+	  FNR > 1 && $$1 ~ /-final[0-9]*$$/ { old[++m] = $$0; next } { print } \
 	  END { if (n) for (i = 1; i <= n; i++) print final[i]; else for (i = 1; i <= m; i++) print old[i] }' \
 	  $(FINAL_TREE)/runs/signoff.csv runs/signoff.csv > runs/signoff.csv.new
 	mv runs/signoff.csv.new runs/signoff.csv
-	@echo "PASS: $$(grep -c -- '-final,' runs/signoff.csv) rows of the final revision in runs/signoff.csv"
+	@echo "PASS: $$(grep -c -E -- '-final[0-9]*,' runs/signoff.csv) rows of the final revision in runs/signoff.csv"
 
 # BASE AGAINST FINAL
 # The table of runs/revisions.rst, from the whole sign-off runs of both

@@ -12,6 +12,19 @@ gat_tile-base,setup_slack_ns,0.013098
 gat_tile-base,synth_cells,52245
 gat_tile-base,timed_endpoints,43736
 gat_tile-base,wire_length_um,335610
+gat_tile-base11,bench_edges_per_kcycle,1000
+gat_tile-base11,cell_area_um2,9318.38
+gat_tile-base11,core_area_um2,16040.3
+gat_tile-base11,die_area_um2,16040.3
+gat_tile-base11,excepted_endpoints,0
+gat_tile-base11,exceptions,2
+gat_tile-base11,hold_slack_ns,0.008643
+gat_tile-base11,period_ns,0.909
+gat_tile-base11,power_mw,93.3359
+gat_tile-base11,setup_slack_ns,0.013088
+gat_tile-base11,synth_cells,52333
+gat_tile-base11,timed_endpoints,43760
+gat_tile-base11,wire_length_um,336200
 gat_top-base,bench_batch_edges_per_kcycle,3205
 gat_top-base,bench_cycles,24047
 gat_top-base,bench_dealer_batch_edges_per_kcycle,2363
@@ -43,6 +56,37 @@ gat_top-base,setup_slack_ns,0.033795
 gat_top-base,synth_cells,22956
 gat_top-base,timed_endpoints,30156
 gat_top-base,wire_length_um,732053
+gat_top-base11,bench_batch_edges_per_kcycle,3267
+gat_top-base11,bench_cycles,23592
+gat_top-base11,bench_dealer_batch_edges_per_kcycle,2376
+gat_top-base11,bench_dealer_edges_per_kcycle,3523
+gat_top-base11,bench_dealer_turnaround_cycles,823
+gat_top-base11,bench_degree64_batch_edges_per_kcycle,2425
+gat_top-base11,bench_degree64_edges_per_kcycle,3590
+gat_top-base11,bench_degree64_turnaround_cycles,823
+gat_top-base11,bench_edges_per_kcycle,3668
+gat_top-base11,bench_hot_batch_edges_per_kcycle,1845
+gat_top-base11,bench_hot_edges_per_kcycle,2821
+gat_top-base11,bench_hot_turnaround_cycles,823
+gat_top-base11,bench_mixed_batch_edges_per_kcycle,2405
+gat_top-base11,bench_mixed_edges_per_kcycle,3588
+gat_top-base11,bench_mixed_turnaround_cycles,823
+gat_top-base11,bench_power_from_ns,7669.7
+gat_top-base11,bench_power_to_ns,21342.9
+gat_top-base11,bench_turnaround_cycles,823
+gat_top-base11,cell_area_um2,4878.18
+gat_top-base11,core_area_um2,132096
+gat_top-base11,die_area_um2,132096
+gat_top-base11,excepted_endpoints,832
+gat_top-base11,exceptions,14
+gat_top-base11,hold_slack_ns,0.011563
+gat_top-base11,max_delays_ns,0.909
+gat_top-base11,period_ns,0.909
+gat_top-base11,power_mw,17.6541
+gat_top-base11,setup_slack_ns,0.033795
+gat_top-base11,synth_cells,22956
+gat_top-base11,timed_endpoints,30156
+gat_top-base11,wire_length_um,732053
 gat_tile-final,bench_edges_per_kcycle,1000
 gat_tile-final,cell_area_um2,10128.8
 gat_tile-final,core_area_um2,16040.3
@@ -57,6 +101,20 @@ gat_tile-final,setup_slack_ns,0.003488
 gat_tile-final,synth_cells,56371
 gat_tile-final,timed_endpoints,48740
 gat_tile-final,wire_length_um,349073
+gat_tile-final11,bench_edges_per_kcycle,1000
+gat_tile-final11,cell_area_um2,10139.1
+gat_tile-final11,core_area_um2,16040.3
+gat_tile-final11,die_area_um2,16040.3
+gat_tile-final11,excepted_endpoints,0
+gat_tile-final11,exceptions,2
+gat_tile-final11,final_utilization,0.742644
+gat_tile-final11,hold_slack_ns,0.008341
+gat_tile-final11,period_ns,0.909
+gat_tile-final11,power_mw,94.2872
+gat_tile-final11,setup_slack_ns,0.002827
+gat_tile-final11,synth_cells,56459
+gat_tile-final11,timed_endpoints,48764
+gat_tile-final11,wire_length_um,349763
 gat_top-final,bench_batch_edges_per_kcycle,3212
 gat_top-final,bench_clear_write_wait_hcycles,92
 gat_top-final,bench_cycles,24145
