@@ -105,3 +105,15 @@ compare-revisions:
 	python3 scripts/compare_revisions.py runs/revisions.rst \
 	  gat_tile build/signoff/gat_tile-base11/report.json $(FINAL_WORK)/signoff/gat_tile-final11/report.json \
 	  gat_top build/signoff/gat_top-base11/report.json $(FINAL_WORK)/signoff/gat_top-final11/report.json
+
+# RELEASE 1.0 AGAINST RELEASE 1.1
+# The tables of runs/releases.rst, from release 1.0's figures (run
+# release-signoff-2, runs/release10_figures.json) and the whole runs of
+# release 1.1 at both levels of both revisions (scripts/compare_releases.py).
+.PHONY: compare-releases
+compare-releases:
+	python3 scripts/compare_releases.py runs/releases.rst runs/release10_figures.json \
+	  gat_tile-base build/signoff/gat_tile-base11/report.json \
+	  gat_top-base build/signoff/gat_top-base11/report.json \
+	  gat_tile-final $(FINAL_WORK)/signoff/gat_tile-final11/report.json \
+	  gat_top-final $(FINAL_WORK)/signoff/gat_top-final11/report.json
