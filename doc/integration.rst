@@ -98,6 +98,45 @@ that are not signed off stand in the project's pending list and in the
 README. The base revision is the one to integrate where relation-aware
 attention is not needed, since its models are not approved for this part.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the order in which each tile forms its crossbar
+requests (*lamone-gat specification*, section *Edge choice*). Nothing at
+the unit's ports changes: the registers, the ID register included, the
+interfaces, the results and the pipeline latency are release 1.0's. Only
+the rate under uniformly random destinations rises (the top bench's degree
+run, committed case: 3,494 to 3,523 edges a kcycle with sources of 7 to
+10 edges, 3,470 to 3,588 with sources of 1 to 100, 3,518 to 3,590 with
+sources of 64, and the workload 3,589 to 3,668). Software cannot tell the
+releases apart.
+
+Both tiles of release 1.1 are release 1.0's routed tiles with 88 cells
+added by a functional ECO, and both tops are release 1.0's routed tops,
+their DEF byte for byte, with the new tiles merged into their GDS
+(runs/release11.rst). For a SoC that integrated release 1.0:
+
+===============================  ==============================================
+view                             in release 1.1
+===============================  ==============================================
+tile LEF abstract                release 1.0's, byte for byte
+tile GDS, netlist, parasitics    new (the ECO's cells and wiring)
+tile and top timing views        written again; the tile's arcs move by the
+                                 clock leaf that took the six new flops
+top GDS                          new, with the new tiles merged
+top DEF, netlist, parasitics     release 1.0's
+scan chains                      chain 2 of each tile six flops longer
+                                 (2,593 in the base tile), so the top's
+                                 chain 2, which runs through all six tiles,
+                                 36 flops longer
+===============================  ==============================================
+
+Release 1.1 is built as the variants ``base11`` and ``final11``: ``make
+VARIANT=base11 handoff`` and ``make final-handoff FINAL_VARIANT=final11``
+write its views under build/handoff/base11/ and the final build folder's
+handoff/final11/. Each first rebuilds release 1.0's layouts from release
+1.0's RTL (eco/release10) and then runs the ECO on them.
+
 Clocks
 ------
 
