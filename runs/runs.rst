@@ -58,6 +58,13 @@ release-2, base tile  tile   sign-off    +13.1 (so)  0          +8.6      0     
 release-2, base top   top    sign-off    +33.8 (so)  0          +11.6     0       0           c5b0474, PASS, release
 release-2, fin. tile  tile   sign-off    +3.5 (so)   0          +8.3      0       0           c5b0474, PASS, release
 release-2, fin. top   top    sign-off    +18.2 (so)  0          +11.2     0       0           c5b0474, PASS, release
+synth-11              tile   synthesis   -132 (est.)                                          54,962 cells, 1.1 afresh
+eco-tile-1            tile   routed ECO  +10.7       0          +9.1      0       0           36b8868, base, 88 added
+eco-final-tile-1      tile   routed ECO  +0.8        0          +8.7      0       0           36b8868, final, 88 added
+eco-tile-signoff-1    tile   sign-off    +13.1 (so)  0          +8.6      0       0           36b8868, FAIL (4 checks)
+eco-tile-signoff-2    tile   sign-off    +13.1 (so)  0          +8.6      0       0           b4d00aa, PASS, recorded
+eco-final-tile-so-1   tile   sign-off    +2.8 (so)   0          +8.3      0       0           b4d00aa, PASS, recorded
+eco-top-signoff-1     top    sign-off    +33.8 (so)  0          +11.6     0       no drc      b4d00aa, FAIL (2 checks)
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -76,4 +83,6 @@ of the routed layouts of both revisions (run release-signoff-1, commit
 signoff_tile_final.txt and signoff_top_final.txt of its whole sign-off
 runs; release2_signoff_tile.txt, release2_signoff_top.txt,
 release2_signoff_tile_final.txt and release2_signoff_top_final.txt are
-those of release-signoff-2.
+those of release-signoff-2. Release 1.1's runs (eco-*) are recorded in *Release 1.1: the edge
+choice as a functional ECO* (release11.rst), with the picture
+gat_tile_eco11.png of the base tile's new cells.
