@@ -58,7 +58,7 @@ release-2, base tile  tile   sign-off    +13.1 (so)  0          +8.6      0     
 release-2, base top   top    sign-off    +33.8 (so)  0          +11.6     0       0           c5b0474, PASS, release
 release-2, fin. tile  tile   sign-off    +3.5 (so)   0          +8.3      0       0           c5b0474, PASS, release
 release-2, fin. top   top    sign-off    +18.2 (so)  0          +11.2     0       0           c5b0474, PASS, release
-synth-11              tile   synthesis   -132 (est.)                                          54,962 cells, 1.1 afresh
+synth-11              tile   synthesis   -132 (est)                                           54,962 cells, 1.1 afresh
 eco-tile-1            tile   routed ECO  +10.7       0          +9.1      0       0           36b8868, base, 88 added
 eco-final-tile-1      tile   routed ECO  +0.8        0          +8.7      0       0           36b8868, final, 88 added
 eco-tile-signoff-1    tile   sign-off    +13.1 (so)  0          +8.6      0       0           36b8868, FAIL (4 checks)
