@@ -1,5 +1,7 @@
 set level $::env(CHECK_LEVEL)
 set variant $::env(CHECK_VARIANT)
+# Release 1.1 (base11, final11) is held to its revision's targets.
+set revision [regsub {11$} $variant {}]
 
 # TARGETS
 # Numbers from the specification: tile utilization, channel in front of a
@@ -145,7 +147,7 @@ if {$level eq "gat_tile"} {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-  set target [dict get $utilization_min $variant]
+  set target [dict get $utilization_min $revision]
   result [expr {$utilization >= $target}] [format \
     "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2), target %.0f%%" \
     $utilization $cell_area $core_area $macro_area $target]

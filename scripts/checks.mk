@@ -207,7 +207,10 @@ IR_LIMITS := signoff/gat_tile.limits.toml signoff/gat_top.limits.toml
 # and VSS offset by half a pitch. The grid's straps are fixed from the
 # floorplan on, so the plan is drawn from the floorplan's DEF.
 BUMP_PLAN := signoff/gat_top_sources.toml
-BUMP_PLAN_DEF = $(CHECK_TOP_VIEWS)/2_floorplan.def
+# Release 1.1's top keeps release 1.0's layout and has no floorplan of its
+# own, so its plan is drawn from release 1.0's.
+BUMP_PLAN_DEF = $(firstword $(wildcard $(CHECK_TOP_VIEWS)/2_floorplan.def) \
+	build/gat_top/pnr/results/asap7/gat_top/$(VARIANT:%11=%)/2_floorplan.def)
 BUMP_PITCH := 40
 BUMP_PAD := 16
 bump_plan = python3 scripts/bump_plan.py --def $(BUMP_PLAN_DEF) --pitch $(1) --pad $(BUMP_PAD) --output $(2)
