@@ -82,7 +82,7 @@ gat_top-base11,exceptions,14
 gat_top-base11,hold_slack_ns,0.011563
 gat_top-base11,max_delays_ns,0.909
 gat_top-base11,period_ns,0.909
-gat_top-base11,power_mw,17.6541
+gat_top-base11,power_mw,577.669
 gat_top-base11,setup_slack_ns,0.033795
 gat_top-base11,synth_cells,22956
 gat_top-base11,timed_endpoints,30156
@@ -133,3 +133,30 @@ gat_top-final,setup_slack_ns,0.01815
 gat_top-final,synth_cells,24841
 gat_top-final,timed_endpoints,32616
 gat_top-final,wire_length_um,772112
+gat_top-final11,bench_batch_edges_per_kcycle,3243
+gat_top-final11,bench_clear_write_wait_hcycles,92
+gat_top-final11,bench_cycles,23871
+gat_top-final11,bench_dealer_batch_edges_per_kcycle,2376
+gat_top-final11,bench_dealer_edges_per_kcycle,3523
+gat_top-final11,bench_dealer_turnaround_cycles,823
+gat_top-final11,bench_degree64_batch_edges_per_kcycle,2425
+gat_top-final11,bench_degree64_edges_per_kcycle,3590
+gat_top-final11,bench_degree64_turnaround_cycles,823
+gat_top-final11,bench_edges_per_kcycle,3637
+gat_top-final11,bench_mixed_batch_edges_per_kcycle,2405
+gat_top-final11,bench_mixed_edges_per_kcycle,3588
+gat_top-final11,bench_mixed_turnaround_cycles,823
+gat_top-final11,bench_turnaround_cycles,823
+gat_top-final11,cell_area_um2,5158.36
+gat_top-final11,core_area_um2,132096
+gat_top-final11,die_area_um2,132096
+gat_top-final11,excepted_endpoints,852
+gat_top-final11,exceptions,14
+gat_top-final11,hold_slack_ns,0.011174
+gat_top-final11,max_delays_ns,0.909
+gat_top-final11,period_ns,0.909
+gat_top-final11,power_mw,584.032
+gat_top-final11,setup_slack_ns,0.01815
+gat_top-final11,synth_cells,24841
+gat_top-final11,timed_endpoints,32616
+gat_top-final11,wire_length_um,772112
