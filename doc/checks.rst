@@ -448,6 +448,27 @@ What these runs leave open:
   at SS, where the port budgets assume them lined up. Flat timing passes
   with that offset.
 
+Release 1.1
+-----------
+
+Release 1.1 is the variant ``base11`` of the base revision and ``final11``
+of the final one, so every check above runs on it with ``VARIANT=base11``
+(or ``final11``). Its top keeps release 1.0's layout and has no floorplan of
+its own: the drop check draws its bump plan from release 1.0's top
+floorplan, and the floorplan and clock checks hold each release 1.1 variant
+to its revision's targets. Two checks belong to the ECO itself:
+
+* ``make VARIANT=base11 eco-equiv-tile`` (``final-eco-equiv-tile`` with
+  ``FINAL_VARIANT=final11``) proves the ECO'd routed tile equal to release
+  1.1's RTL with the equivalence checker (tools/README.rst). It passed on
+  both revisions' tiles (40 s and 90 s). With ``ECO_EQ_NETLIST`` naming
+  release 1.0's routed tile it fails, as it must: NOT EQUIVALENT, the
+  first difference at ``xbar_req_data[144]``.
+* ``eco/release11/eco_record.py`` compares the ECO'd tile's DEF with
+  release 1.0's and prints what changed (runs/release11.rst). It reads
+  every component and net of both files and fails on a line it cannot
+  read; it is a report and has no bar.
+
 Edge choice checker
 -------------------
 

@@ -114,3 +114,38 @@ check, then made against the changed RTL synthesized afresh, left 15
 registers of the exponent unit undecided; it now compares with release
 1.1's synthesized netlist above, and sign-off's rtl check, which passed,
 compares the layout with the RTL itself.
+
+Sign-off runs
+-------------
+
+Whole runs of both tiles and runs of both tops with every check but drc
+(``--record``) gave the figures that runs/signoff.csv now holds for
+release 1.1. Against release 1.0 (run release-signoff-2):
+
+===================================  ==============  ==============
+figure                               base tile       final tile
+===================================  ==============  ==============
+verdict (eco-tile-signoff-2,         SIGNOFF PASS    SIGNOFF PASS
+eco-final-tile-so-1)
+setup, func, SS (1.0 to 1.1)         +13.1 to +13.1  +3.5 to +2.8
+hold, func, FF (1.0 to 1.1)          +8.6 to +8.6    +8.3 to +8.3
+cells placed                         64,031 to       68,775 to
+                                     64,119          68,863
+cell area (um2)                      9,308.0 to      10,128.8 to
+                                     9,318.4         10,139.1
+power at the workload (mW)           93.3 to 93.3    94.2 to 94.3
+sign-off's [frozen] figures          88 added, 0     88 added, 0
+                                     removed, 0      removed, 0
+                                     resized, 0      resized, 0
+                                     moved, 144      moved, 151
+                                     nets rerouted   nets rerouted
+===================================  ==============  ==============
+
+The final tile's worst setup path moved by 0.7 ps: the clock leaf that
+took the six flops now arrives a little later at the registers beside
+them. The tops (eco-top-signoff-2, eco-final-top-signoff-1) passed every
+check that ran, setup +33.8 and +18.2 ps and hold +11.6 and +11.2 ps as at
+release 1.0, with the unit's power at 577.7 and 584.0 mW. Sign-off's levels
+check takes a tile's run only on the same GDS, and the flow's GDS is not the
+same byte for byte when it is written again, so the tops' runs were made
+after their tiles' runs on the same build.
