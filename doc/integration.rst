@@ -83,7 +83,13 @@ revision's.
 Sign-off state
 ~~~~~~~~~~~~~~
 
-These notes describe release 1.0. Run release-signoff-1, ``make signoff``
+These notes describe release 1.1 (section *Release 1.1*). Run
+release-signoff-3, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit 54fdc68, rebuilt release 1.0's layouts, made release
+1.1's by the ECO and gave SIGNOFF PASS under the release bars at both
+levels of both revisions, with the ECO's equivalence, the scan shift
+simulations and every own check passing (runs/release11.rst). For release
+1.0: run release-signoff-1, ``make signoff``
 from a clean checkout of commit 7a5b77d, built both revisions at both
 levels to GDS with their views and gave SIGNOFF PASS at both levels of
 both revisions (runs/, *Release 1.0*). Run release-signoff-2, ``make

@@ -149,3 +149,41 @@ release 1.0, with the unit's power at 577.7 and 584.0 mW. Sign-off's levels
 check takes a tile's run only on the same GDS, and the flow's GDS is not the
 same byte for byte when it is written again, so the tops' runs were made
 after their tiles' runs on the same build.
+
+Release run
+-----------
+
+Run release-signoff-3 was ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit 54fdc68 with an empty build folder, 05:49 to 08:32
+on this machine. It rebuilt release 1.0's layouts of both revisions from
+release 1.0's RTL, made release 1.1's by the ECO, and judged them:
+
+=================================  ===========================================
+step                               result
+=================================  ===========================================
+base tile, whole run (--release)   SIGNOFF PASS, 30 checks passed, 27 min
+final tile, whole run              SIGNOFF PASS, 29 passed, 28 min
+base top, whole run                SIGNOFF PASS, 31 passed, 49 min
+final top, whole run               SIGNOFF PASS, 30 passed, 86 min
+ECO equivalence, both tiles        EQUIVALENT
+scan shift, both revisions         SCAN SHIFT PASS at both levels
+own checks, both revisions         every check PASS
+=================================  ===========================================
+
+Its figures equal those of the runs above (the record check passed at each
+level). Flat timing of release 1.1 (own check, OpenSTA): base +12.6 ps
+setup at SS and +6.4 ps hold at FF, final +5.1 ps and +8.8 ps, as at
+release 1.0. The tables of release 1.0 against 1.1 at each level and
+revision are runs/releases.rst (``make compare-releases``), and base
+against final for release 1.1 runs/revisions.rst. Excerpts of the four
+whole runs: release3_signoff_tile.txt, release3_signoff_top.txt,
+release3_signoff_tile_final.txt and release3_signoff_top_final.txt. The
+hand-off views of both revisions (``make VARIANT=base11 handoff``, ``make
+final-handoff FINAL_VARIANT=final11``) were written on the working build,
+not in this run.
+
+Not run or left open: the rates over nine other seeds miss 3,500 on two
+seeds with sources of 64 edges (``degree64_other_seeds``, runs/rates.rst);
+at a release sign-off counts mutants by the design's own bench, so the edge
+choice checkers of the extra bench do not count there (*lamone-gat project
+checks*).

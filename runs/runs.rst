@@ -65,6 +65,10 @@ eco-tile-signoff-1    tile   sign-off    +13.1 (so)  0          +8.6      0     
 eco-tile-signoff-2    tile   sign-off    +13.1 (so)  0          +8.6      0       0           b4d00aa, PASS, recorded
 eco-final-tile-so-1   tile   sign-off    +2.8 (so)   0          +8.3      0       0           b4d00aa, PASS, recorded
 eco-top-signoff-1     top    sign-off    +33.8 (so)  0          +11.6     0       no drc      b4d00aa, FAIL (2 checks)
+release-3, base tile  tile   sign-off    +13.1 (so)  0          +8.6      0       0           54fdc68, PASS, release
+release-3, base top   top    sign-off    +33.8 (so)  0          +11.6     0       0           54fdc68, PASS, release
+release-3, fin. tile  tile   sign-off    +2.8 (so)   0          +8.3      0       0           54fdc68, PASS, release
+release-3, fin. top   top    sign-off    +18.1 (so)  0          +11.2     0       0           54fdc68, PASS, release
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -75,7 +79,7 @@ The records beside this table are *First synthesis of the tile and the
 top*, *Trial placement of the tile and the top*, *First clock trees, routes
 and sign-off runs*, *Dealer rate with sources of 7 to 10 edges*, *Closure
 of the base revision*, *Final revision* and *Release 1.0* (release-1 is
-run release-signoff-1, release-2 is run release-signoff-2, whose four
+run release-signoff-1, release-2 is run release-signoff-2 and release-3 run release-signoff-3, whose four
 whole runs are release runs), with the pictures gat_tile_routed.png,
 gat_top_routed.png, gat_tile_final_routed.png and gat_top_final_routed.png
 of the routed layouts of both revisions (run release-signoff-1, commit

@@ -104,9 +104,14 @@ def main():
         if name.startswith("gat_top"):
             entries += [(label, key, "{:,.0f}", 1) for label, key in RATES]
         for label, key, form, scale in entries:
-            for release, figures in (("1.0", before), ("1.1", after)):
-                if key not in figures:
-                    sys.exit(f"compare_releases: release {release} of {name} has no figure {key}")
+            if key not in after:
+                sys.exit(f"compare_releases: release 1.1 of {name} has no figure {key}")
+            if key not in before and key.startswith("bench_"):
+                # Release 1.0's final top bench had no degree run.
+                rows.append((label, "not run", form.format(after[key] * scale), "--"))
+                continue
+            if key not in before:
+                sys.exit(f"compare_releases: release 1.0 of {name} has no figure {key}")
             b, a = before[key] * scale, after[key] * scale
             if key.endswith("_ns") or key.endswith("_pct"):
                 change = "{:+.2f}".format(a - b) if key.endswith("_pct") else "{:+.1f}".format(a - b)
