@@ -46,6 +46,18 @@ sed -e "s|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SS_LIBER
 cd $$(realpath $(6)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	grep -E "Verdict|difference" eqcheck.log | tail -3; exit $$status
 endef
+# A netlist against a netlist of the same registers (a link of a chain of
+# proofs): both copies lose the scan outputs, the candidate's lockup latches
+# become plain connections, and registers are paired one to one by name.
+# $(call equivalence_netlists,TOP,GOLDEN_NETLIST,NETLIST,JOB_TEMPLATE,RUN_DIR)
+define equivalence_netlists
+rm -rf $(5) && mkdir -p $(5)/in
+python3 scripts/equivalence_netlist.py --internal scan_out $(2) $(5)/in/golden.v
+python3 scripts/equivalence_netlist.py --internal scan_out --bypass 'scan_lockup_*:D:Q' $(3) $(5)/in/$(1).v
+sed -e "s|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SS_LIBERTY),'$(lib)')))]|" $(4) > $(5)/job.yaml
+cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	grep -E "Verdict|difference" eqcheck.log | tail -3; exit $$status
+endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
