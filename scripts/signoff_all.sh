@@ -24,7 +24,9 @@
 # each level's layout as release 1.0's routed layout with the ECO of the
 # specification's Edge choice (eco/release11/release11.mk), after the flow
 # has rebuilt release 1.0's layouts from its own RTL. eco-equiv-tile proves
-# each ECO'd tile equal to release 1.1's RTL.
+# each ECO'd tile equal to release 1.1's RTL. Last, each revision's hand-off
+# views are written from the layouts that its runs judged
+# (build/handoff/VARIANT).
 set -u
 make_cmd=${MAKE:-make}
 export VARIANT=base11 FINAL_VARIANT=final11
@@ -56,8 +58,8 @@ steps signoff-tile finish-top &
 steps final-finish-tile final-abstract-tile final-signoff-tile &
 wait
 
-steps signoff-top eco-equiv-tile scan-shift-tile scan-shift-top project-checks &
-steps final-finish-top final-eco-equiv-tile final-scan-shift-tile final-scan-shift-top final-signoff-top final-project-checks &
+steps signoff-top eco-equiv-tile scan-shift-tile scan-shift-top project-checks handoff &
+steps final-finish-top final-eco-equiv-tile final-scan-shift-tile final-scan-shift-top final-signoff-top final-project-checks final-handoff &
 wait
 
 if [[ " ${SIGNOFF_FLAGS:-} " == *" --record "* ]]; then

@@ -99,13 +99,43 @@ eco-picture-tile: $(TILE_RESULTS)/6_final.def
 	  LEF_FILES="$(PICTURE_LEFS)" $(OPENROAD_VIEW) -gui -no_init -no_splash $(ECO_PATCH_DIR)/picture_eco.tcl < /dev/null
 
 # EQUIVALENCE OF THE ECO
-# The routed tile against release 1.1's RTL. The synthesis hints describe
-# release 1.0's netlist, which the ECO changed, so the proof goes without
-# them. ECO_EQ_NETLIST names another netlist, such as release 1.0's routed
-# tile, which must fail.
+# A chain of two proofs that the routed tile equals release 1.1's RTL:
+#  synth  release 1.1's RTL against release 1.1's synthesized netlist, which
+#         is release 1.0's synthesized netlist with the ECO's edits
+#         ($(ECO_BUILD)/gat_tile.v); registers free, as the single proof was;
+#  route  that netlist against the ECO'd routed netlist, register by
+#         register (10,506 pairs by name, no search).
+# A single proof of the routed netlist against the RTL, without hints,
+# must find the register relation by search across the layout's scan and
+# buffer structure: on the same inputs it took 40 s on some runs and ended
+# at its 1,800 s budget with no relation on others (doc/checks.rst, ECO
+# equivalence). ECO_EQ_SYNTH and ECO_EQ_NETLIST name other netlists, such
+# as release 1.0's synthesized or routed tile, which must fail.
+ECO_EQ_SYNTH ?= $(ECO_BUILD)/gat_tile.v
 ECO_EQ_NETLIST ?= $(TILE_RESULTS)/6_final.v
 ECO_EQ_DIR ?= $(ECO_BUILD)/equiv
 
-eco-equiv-tile: $(TILE_SYNTH_11)/gat_tile.v
-	$(call equivalence,gat_tile,$(TILE_SYNTH_11)/files.f,$(ECO_EQ_NETLIST),$(TILE_SYNTH_11)/stages,tools/equiv_tile_eco.yaml,$(ECO_EQ_DIR))
+.PHONY: eco-equiv-tile-synth eco-equiv-tile-route
+eco-equiv-tile: eco-equiv-tile-synth eco-equiv-tile-route
+
+eco-equiv-tile-synth: $(TILE_SYNTH_11)/gat_tile.v
+	test -f $(ECO_EQ_SYNTH)
+	$(call equivalence,gat_tile,$(TILE_SYNTH_11)/files.f,$(ECO_EQ_SYNTH),$(TILE_SYNTH_11)/stages,tools/equiv_tile_eco.yaml,$(ECO_EQ_DIR)/synth)
+
+eco-equiv-tile-route:
+	test -f $(ECO_BUILD)/gat_tile.v
+	$(call equivalence_netlists,gat_tile,$(ECO_BUILD)/gat_tile.v,$(ECO_EQ_NETLIST),tools/equiv_tile_eco_route.yaml,$(ECO_EQ_DIR)/route)
+
+# The chain ECO_EQ_RUNS times in a row, each in a folder of its own, and a
+# table of each link's verdict and wall time (scripts/equiv_runs.py).
+ECO_EQ_RUNS ?= 3
+
+.PHONY: eco-equiv-repeat
+eco-equiv-repeat:
+	rm -rf $(ECO_BUILD)/equiv_repeat
+	for run in $$(seq 1 $(ECO_EQ_RUNS)); do \
+	  $(MAKE) --no-print-directory eco-equiv-tile ECO_EQ_DIR=$(ECO_BUILD)/equiv_repeat/$$run \
+	    > $(ECO_BUILD)/equiv_repeat.$$run.log 2>&1 || echo "run $$run failed"; \
+	done
+	python3 scripts/equiv_runs.py $(ECO_BUILD)/equiv_repeat
 endif
