@@ -156,9 +156,12 @@ module DLLx1_ASAP7_75t_R (output reg Q, input D, input CLK);
 endmodule
 endef
 
+# The whole recipe is expanded before its first line runs, so the folder is
+# made during expansion, ahead of the file function.
 build/bench/icg_model.v: Makefile
-	mkdir -p $(@D)
+	$(shell mkdir -p $(@D))
 	$(file >$@,$(clock_gate_model))
+	@echo "wrote $@"
 
 # The edge choice checker is bound into every tile of both benches here.
 # Sign-off's design check refuses any bind, so designs/*.json do not list
