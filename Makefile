@@ -197,6 +197,14 @@ endef
 rates: build/bench/icg_model.v final-tree
 	python3 scripts/rates.py
 
+# RATE TRACES
+# Per-cycle traces of the degree run's batch of sources of 64 edges from a
+# probe bench, for releases 1.1 and 1.0 on the committed case and generator
+# seeds 2 to 20, with the lost cycles by class in build/trace/summary.txt.
+.PHONY: trace-degree64
+trace-degree64: build/bench/icg_model.v
+	python3 scripts/degree64_trace.py --seeds 1-20
+
 # MODEL CHECKS
 ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk
