@@ -201,9 +201,15 @@ rates: build/bench/icg_model.v final-tree
 # Per-cycle traces of the degree run's batch of sources of 64 edges from a
 # probe bench, for releases 1.1 and 1.0 on the committed case and generator
 # seeds 2 to 20, with the lost cycles by class in build/trace/summary.txt.
-.PHONY: trace-degree64
+# The prototypes of runs/degree64_*.patch are measured the same way, with
+# their workload and hot runs.
+.PHONY: trace-degree64 trace-degree64-prototypes
 trace-degree64: build/bench/icg_model.v
 	python3 scripts/degree64_trace.py --seeds 1-20
+
+trace-degree64-prototypes: build/bench/icg_model.v
+	python3 scripts/degree64_trace.py --seeds 1-20 --tests workload,hot --out build/trace-prototypes \
+		--prototype favored=runs/degree64_favored.patch --prototype cap256=runs/degree64_cap256.patch
 
 # MODEL CHECKS
 ifneq ($(wildcard model/murphi/model.mk),)

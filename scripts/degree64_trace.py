@@ -305,7 +305,8 @@ def show(trace, first, last):
                 dest = "m" if row["marker%d" % t] else str(row["dest%d" % t])
             cells.append("%s%s%s %3d" % (letter, dest, "s" if state & SWAP else " ", row["level%d" % t]))
         credits = "".join(str(row["credits%d" % o]) for o in range(TILES))
-        dealt = "deal %02x %s" % (row["deal"], "resx"[row["deal_kind"]]) if row["deal"] else " " * 9
+        kind = ("record", "edges", "scores", "end")[row["deal_kind"]]
+        dealt = "%-6s to %02x" % (kind, row["deal"]) if row["deal"] else " " * 12
         print("%5d  %s  %s  credits %s" % (i - start, " | ".join(cells), dealt, credits))
 
 
@@ -328,6 +329,7 @@ def main():
     parser.add_argument("--variants", default="base-1.1,base-1.0",
                         help="variants to run besides the prototypes")
     args = parser.parse_args()
+    args.out = os.path.abspath(args.out)
     if args.show:
         trace, first, last = args.show.rsplit(":", 2)
         show(trace, int(first), int(last))
