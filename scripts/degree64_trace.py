@@ -5,7 +5,6 @@ import concurrent.futures
 import csv
 import os
 import re
-import shutil
 import subprocess
 import sys
 
