@@ -156,9 +156,12 @@ module DLLx1_ASAP7_75t_R (output reg Q, input D, input CLK);
 endmodule
 endef
 
+# The whole recipe is expanded before its first line runs, so the folder is
+# made during expansion, ahead of the file function.
 build/bench/icg_model.v: Makefile
-	mkdir -p $(@D)
+	$(shell mkdir -p $(@D))
 	$(file >$@,$(clock_gate_model))
+	@echo "wrote $@"
 
 # The edge choice checker is bound into every tile of both benches here.
 # Sign-off's design check refuses any bind, so designs/*.json do not list
@@ -193,6 +196,20 @@ endef
 .PHONY: rates
 rates: build/bench/icg_model.v final-tree
 	python3 scripts/rates.py
+
+# RATE TRACES
+# Per-cycle traces of the degree run's batch of sources of 64 edges from a
+# probe bench, for releases 1.1 and 1.0 on the committed case and generator
+# seeds 2 to 20, with the lost cycles by class in build/trace/summary.txt.
+# The prototypes of runs/degree64_*.patch are measured the same way, with
+# their workload and hot runs.
+.PHONY: trace-degree64 trace-degree64-prototypes
+trace-degree64: build/bench/icg_model.v
+	python3 scripts/degree64_trace.py --seeds 1-20
+
+trace-degree64-prototypes: build/bench/icg_model.v
+	python3 scripts/degree64_trace.py --seeds 1-20 --tests workload,hot --out build/trace-prototypes \
+		--prototype favored=runs/degree64_favored.patch --prototype cap256=runs/degree64_cap256.patch
 
 # MODEL CHECKS
 ifneq ($(wildcard model/murphi/model.mk),)
