@@ -103,6 +103,7 @@ TOP_SDC := $(TOP_SYNTH)/gat_top.sdc
 -include scripts/checks.mk
 -include eco/final.mk
 -include eco/release11/release11.mk
+-include eco/release12/release12.mk
 
 # The flow's floorplan stamps hash the netlists, so these come first.
 $(TILE_STAMPS)/floorplan.sha: $(TILE_NETLIST) $(TILE_SDC)
@@ -169,13 +170,19 @@ build/bench/icg_model.v: Makefile
 # (gat_tile_choice_tb, [[extra_bench]] in signoff/gat_tile*.toml).
 EDGE_CHOICE_CHECK := tb/gat_edge_choice_check.sv tb/gat_edge_choice_bind.sv
 
+# Release 1.2's dealer cap checker is bound into the top bench's dealer
+# where the RTL has the cap, in the copies that eco/release12 patches.
+DEALER_CAP_CHECK := $(if $(shell grep -l deal_issuing rtl/gat_dealer.sv 2>/dev/null),tb/gat_dealer_cap_check.sv tb/gat_dealer_cap_bind.sv)
+BENCH_CHECKS_gat_tile := $(EDGE_CHOICE_CHECK)
+BENCH_CHECKS_gat_top := $(EDGE_CHOICE_CHECK) $(DEALER_CAP_CHECK)
+
 define bench_rules
 build/bench/$(1)/inputs.sha: FORCE
-	$$(call stamp,designs/$(1).json $(call design_files,$(1),files) $(call bench_files,$(1)) $(EDGE_CHOICE_CHECK) rtl/models/*.v)
+	$$(call stamp,designs/$(1).json $(call design_files,$(1),files) $(call bench_files,$(1)) $(BENCH_CHECKS_$(1)) rtl/models/*.v)
 
 build/bench/$(1)/V$(1)_tb: build/bench/$(1)/inputs.sha build/bench/icg_model.v
 	verilator --binary --timing -Wno-fatal -j 4 --top-module $(1)_tb -Mdir build/bench/$(1) -o V$(1)_tb \
-		$(call design_files,$(1),files) rtl/models/*.v build/bench/icg_model.v $(EDGE_CHOICE_CHECK) $(call bench_files,$(1)) > build/bench/$(1)/build.log 2>&1 \
+		$(call design_files,$(1),files) rtl/models/*.v build/bench/icg_model.v $(BENCH_CHECKS_$(1)) $(call bench_files,$(1)) > build/bench/$(1)/build.log 2>&1 \
 		|| { tail -30 build/bench/$(1)/build.log; exit 1; }
 endef
 $(foreach level,gat_tile gat_top,$(eval $(call bench_rules,$(level))))
