@@ -102,7 +102,9 @@ eco-picture-tile: $(TILE_RESULTS)/6_final.def
 # A chain of two proofs that the routed tile equals release 1.1's RTL:
 #  synth  release 1.1's RTL against release 1.1's synthesized netlist, which
 #         is release 1.0's synthesized netlist with the ECO's edits
-#         ($(ECO_BUILD)/gat_tile.v); registers free, as the single proof was;
+#         ($(ECO_BUILD)/gat_tile.v); registers free, as the single proof was,
+#         guided by the register table of release 1.1's own synthesis (its
+#         stage netlists describe another netlist and are left out);
 #  route  that netlist against the ECO'd routed netlist, register by
 #         register (10,506 pairs by name, no search).
 # A single proof of the routed netlist against the RTL, without hints,
@@ -120,7 +122,9 @@ eco-equiv-tile: eco-equiv-tile-synth eco-equiv-tile-route
 
 eco-equiv-tile-synth: $(TILE_SYNTH_11)/gat_tile.v
 	test -f $(ECO_EQ_SYNTH)
-	$(call equivalence,gat_tile,$(TILE_SYNTH_11)/files.f,$(ECO_EQ_SYNTH),$(TILE_SYNTH_11)/stages,tools/equiv_tile_eco.yaml,$(ECO_EQ_DIR)/synth)
+	rm -rf $(ECO_EQ_DIR)/ladder && mkdir -p $(ECO_EQ_DIR)/ladder
+	cp $(TILE_SYNTH_11)/stages/ladder.txt $(ECO_EQ_DIR)/ladder/
+	$(call equivalence,gat_tile,$(TILE_SYNTH_11)/files.f,$(ECO_EQ_SYNTH),$(ECO_EQ_DIR)/ladder,tools/equiv_tile_eco.yaml,$(ECO_EQ_DIR)/synth)
 
 eco-equiv-tile-route:
 	test -f $(ECO_BUILD)/gat_tile.v
