@@ -49,14 +49,25 @@ endef
 # A netlist against a netlist of the same registers (a link of a chain of
 # proofs): both copies lose the scan outputs, the candidate's lockup latches
 # become plain connections, and registers are paired one to one by name.
-# $(call equivalence_netlists,TOP,GOLDEN_NETLIST,NETLIST,JOB_TEMPLATE,RUN_DIR)
+# BOXES, where given, declares the black boxes of both (equivalence_boxes).
+# $(call equivalence_netlists,TOP,GOLDEN_NETLIST,NETLIST,JOB_TEMPLATE,RUN_DIR[,BOXES])
 define equivalence_netlists
 rm -rf $(5) && mkdir -p $(5)/in
+$(if $(6),cp $(6) $(5)/in/ref.v.boxes)
 python3 scripts/equivalence_netlist.py --internal scan_out $(2) $(5)/in/golden.v
 python3 scripts/equivalence_netlist.py --internal scan_out --bypass 'scan_lockup_*:D:Q' $(3) $(5)/in/$(1).v
 sed -e "s|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SS_LIBERTY),'$(lib)')))]|" $(4) > $(5)/job.yaml
 cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	grep -E "Verdict|difference" eqcheck.log | tail -3; exit $$status
+endef
+# The black-box declarations that the reference reader writes beside its
+# netlist, for a link between two netlists of a design with boxes.
+# $(call equivalence_boxes,TOP,FILE_LIST,BLACKBOX,DIR)
+define equivalence_boxes
+rm -rf $(4) && mkdir -p $(4)
+$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIBERTY)) $(addprefix --blackbox ,$(3)) \
+	-o $(4)/ref.v $$(cat $(2)) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
+test -s $(4)/ref.v.boxes
 endef
 comma := ,
 empty :=
