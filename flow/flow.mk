@@ -150,8 +150,10 @@ $(3)/6_final.def $(3)/6_final.v $(3)/6_final.spef: $(3)/6_final.gds ;
 endef
 
 # A variant named with 11 is release 1.1, whose routed layouts come from the
-# ECO stage on release 1.0's (eco/release11/release11.mk).
-ifeq ($(filter %11,$(VARIANT)),)
+# ECO stage on release 1.0's (eco/release11/release11.mk); one named with 12
+# is release 1.2, the ECO stage on release 1.1's top with release 1.1's
+# tile and its views (eco/release12/top_eco.mk).
+ifeq ($(filter %11 %12,$(VARIANT)),)
 $(eval $(call later_stages,gat_tile,tile,$(TILE_RESULTS),$(TILE_STAMPS)))
 $(eval $(call later_stages,gat_top,top,$(TOP_RESULTS),$(TOP_STAMPS),$(TILE_RESULTS)/6_final.gds))
 endif
@@ -183,6 +185,7 @@ $(TILE_STAMPS)/abstract.sha: FORCE $(TILE_RESULTS)/6_final.gds
 
 abstract-tile: $(TILE_ABSTRACT)
 
+ifeq ($(filter %12,$(VARIANT)),)
 $(TILE_ABSTRACT) &: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/6_final.gds
 	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
 	  CORNERS= CORNER=WC ABSTRACT_CORNER=slow ABSTRACT_COVER=$(TILE_ABSTRACT_COVER) RUN_LOG_NAME_STEM=abstract_slow)
@@ -190,6 +193,7 @@ $(TILE_ABSTRACT) &: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/6_final.gds
 	  CORNERS= CORNER=TC ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical)
 	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
 	  CORNERS= CORNER=BC ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast)
+endif
 
 # HAND-OFF VIEWS
 # Each level of this revision under build/handoff/VARIANT/LEVEL: the GDS,

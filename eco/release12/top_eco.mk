@@ -1,0 +1,132 @@
+# RELEASE 1.2 TOP
+# Release 1.2 adds the dealer's queue cap (dealer_cap.patch) to the top as a
+# functional ECO of release 1.1's routed top. A variant named with 12 is
+# release 1.2 of the variant named with 11: base12 of base11, final12 of
+# final11. Its tile is release 1.1's, whose views are copied into its own
+# folder, and its top is the ECO stage on release 1.1's routed top. Every
+# later target (views, sign-off, scan shift, hand-off) is then made with
+# VARIANT=base12 or final12 as for any variant.
+ECO12_DIR := eco/release12
+
+ifneq ($(filter %12,$(VARIANT)),)
+ECO12_OF := $(VARIANT:%12=%11)
+ECO12_BUILD := build/eco12/$(VARIANT)
+ECO12_START_TILE := build/gat_tile/pnr/results/asap7/gat_tile/$(ECO12_OF)
+ECO12_START_TOP := build/gat_top/pnr/results/asap7/gat_top/$(ECO12_OF)
+ECO12_INPUTS := $(addprefix $(ECO12_DIR)/,gat_dealer_cap_patch.sv patch.sdc eco_plan_top.py netlist_sim.py \
+	eco_top.tcl top_eco.mk dealer_cap.patch) tools/synth.tcl tools/tools.mk
+ECO12_LEFS = $(PLATFORM_LEFS) $(TILE_RESULTS)/gat_tile.lef
+ECO12_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+ECO12_VIEWS = --lef $(ECO12_LEFS) --liberty $(ECO12_LIBERTY)
+
+# ECO12_KEEP_START=1 takes release 1.1's layouts as they stand in the build
+# folder, without making them first: for a folder that holds copies of them
+# without the stamps of the stages before.
+ECO12_KEEP_START ?= 0
+ECO12_TILE_VIEWS := 6_final.gds 6_final.v 6_final.def 6_final.spef 6_final.odb 6_final.sdc gat_tile.lef \
+	gat_tile_slow.lib gat_tile_typical.lib gat_tile_fast.lib \
+	gat_tile_insertion_slow.txt gat_tile_insertion_typical.txt gat_tile_insertion_fast.txt
+
+.PHONY: finish-tile finish-top eco-equiv-top eco-equiv-top-synth eco-equiv-top-route eco-record-top
+
+finish-tile: $(TILE_RESULTS)/6_final.gds
+
+finish-top: $(TOP_RESULTS)/6_final.gds
+
+# TILE
+# Release 1.1's tile, unchanged: its routed views and abstract are copied.
+$(TILE_STAMPS)/finish.sha: FORCE
+	if [ "$(ECO12_KEEP_START)" != 1 ]; then \
+	  $(MAKE) --no-print-directory VARIANT=$(ECO12_OF) finish-tile abstract-tile || exit 1; fi
+	$(call content_stamp,$(addprefix $(ECO12_START_TILE)/,$(ECO12_TILE_VIEWS)))
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/finish.sha
+	rm -rf $(TILE_RESULTS)
+	mkdir -p $(TILE_RESULTS)
+	cp $(addprefix $(ECO12_START_TILE)/,$(ECO12_TILE_VIEWS)) $(TILE_RESULTS)/
+	touch $(TILE_RESULTS)/6_final.gds
+
+$(filter-out $(TILE_RESULTS)/6_final.gds,$(addprefix $(TILE_RESULTS)/,$(ECO12_TILE_VIEWS))): $(TILE_RESULTS)/6_final.gds ;
+
+# TOP
+# The patch is synthesized alone and planned against release 1.1's routed
+# top; the ECO stage then edits, legalizes and routes it (eco_top.tcl), and
+# the flow's finishing stage writes the database, netlist, parasitics and
+# GDS. The same edits on release 1.1's synthesized top give release 1.2's
+# synthesized top ($(ECO12_BUILD)/gat_top.v).
+$(TOP_STAMPS)/finish.sha: FORCE $(TILE_RESULTS)/6_final.gds
+	if [ "$(ECO12_KEEP_START)" != 1 ]; then \
+	  $(MAKE) --no-print-directory VARIANT=$(ECO12_OF) finish-top || exit 1; fi
+	$(call content_stamp,$(addprefix $(ECO12_START_TOP)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) \
+	  $(TOP_SYNTH)/gat_top.v $(TILE_STAMPS)/finish.sha $(ECO12_INPUTS))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/finish.sha
+	mkdir -p $(ECO12_BUILD)/patch
+	echo $(ECO12_DIR)/gat_dealer_cap_patch.sv > $(ECO12_BUILD)/patch/files.f
+	$(call synthesize,gat_dealer_cap_patch,$(ECO12_BUILD)/patch/files.f,$(ECO12_DIR)/patch.sdc,$(ECO12_BUILD)/patch,-)
+	python3 $(ECO12_DIR)/eco_plan_top.py $(ECO12_START_TOP)/6_final.v $(ECO12_START_TOP)/6_final.def \
+	  $(ECO12_BUILD)/patch/gat_dealer_cap_patch.v $(ECO12_VIEWS) -o $(ECO12_BUILD)/plan.tcl
+	python3 $(ECO12_DIR)/eco_plan_top.py $(TOP_SYNTH)/gat_top.v - \
+	  $(ECO12_BUILD)/patch/gat_dealer_cap_patch.v $(ECO12_VIEWS) --verilog $(ECO12_BUILD)/gat_top.v
+	rm -rf $(TOP_RESULTS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(ECO12_START_TOP)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
+	$(call flow_make,gat_top,run RUN_SCRIPT=$(FLOW_ROOT)/$(ECO12_DIR)/eco_top.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	  ECO_START=$(abspath $(ECO12_START_TOP))/6_final.odb ECO_PLAN=$(abspath $(ECO12_BUILD))/plan.tcl)
+	$(call flow_make,gat_top,do-finish)
+	$(call flow_make,gat_top,do-gds)
+
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb: \
+	$(TOP_RESULTS)/6_final.gds ;
+
+# RTL OF RELEASE 1.2
+# rtl/ stays release 1.1; the patch is applied to copies of the files it
+# changes, and the list of the top's files names the copies.
+ECO12_RTL := $(ECO12_BUILD)/rtl
+ECO12_PATCHED := $(shell sed -n 's|^+++ b/||p' $(ECO12_DIR)/dealer_cap.patch)
+
+$(ECO12_RTL)/files.f: $(ECO12_DIR)/dealer_cap.patch $(ECO12_PATCHED) designs/gat_top.json
+	rm -rf $(ECO12_RTL)
+	mkdir -p $(ECO12_RTL)
+	tar cf - $(ECO12_PATCHED) | tar xf - -C $(ECO12_RTL)
+	patch -d $(ECO12_RTL) -p1 --no-backup-if-mismatch --forward --quiet < $(ECO12_DIR)/dealer_cap.patch
+	printf '%s\n' $(foreach file,$(TOP_FILES),$(if $(filter $(file),$(ECO12_PATCHED)),$(ECO12_RTL)/$(file),$(file))) > $@
+
+# EQUIVALENCE OF THE ECO
+# A chain of two proofs that the routed top equals release 1.2's RTL, the
+# tiles as boxes compared at their pins:
+#  synth  release 1.2's RTL against release 1.2's synthesized top, which is
+#         release 1.1's synthesized top with the ECO's edits; registers free;
+#  route  that netlist against the ECO'd routed netlist, register by
+#         register, paired by name.
+# ECO12_EQ_SYNTH and ECO12_EQ_NETLIST name other netlists, such as release
+# 1.1's synthesized or routed top, which must fail.
+ECO12_EQ_SYNTH ?= $(ECO12_BUILD)/gat_top.v
+ECO12_EQ_NETLIST ?= $(TOP_RESULTS)/6_final.v
+ECO12_EQ_DIR ?= $(ECO12_BUILD)/equiv
+
+eco-equiv-top: eco-equiv-top-synth eco-equiv-top-route
+
+eco-equiv-top-synth: $(ECO12_RTL)/files.f
+	test -f $(ECO12_EQ_SYNTH)
+	rm -rf $(ECO12_EQ_DIR)/hints && mkdir -p $(ECO12_EQ_DIR)/hints
+	$(call equivalence,gat_top,$(ECO12_RTL)/files.f,$(ECO12_EQ_SYNTH),$(ECO12_EQ_DIR)/hints,tools/equiv_top_eco.yaml,$(ECO12_EQ_DIR)/synth,gat_tile)
+
+eco-equiv-top-route: $(ECO12_RTL)/files.f
+	test -f $(ECO12_BUILD)/gat_top.v
+	$(call equivalence_boxes,gat_top,$(ECO12_RTL)/files.f,gat_tile,$(ECO12_EQ_DIR)/boxes)
+	$(call equivalence_netlists,gat_top,$(ECO12_BUILD)/gat_top.v,$(ECO12_EQ_NETLIST),tools/equiv_top_eco_route.yaml,$(ECO12_EQ_DIR)/route,$(ECO12_EQ_DIR)/boxes/ref.v.boxes)
+
+# The chain ECO12_EQ_RUNS times in a row, each in a folder of its own, and a
+# table of each link's verdict and wall time (scripts/equiv_runs.py).
+ECO12_EQ_RUNS ?= 3
+
+.PHONY: eco-equiv-top-repeat
+eco-equiv-top-repeat:
+	rm -rf $(ECO12_BUILD)/equiv_repeat
+	for run in $$(seq 1 $(ECO12_EQ_RUNS)); do \
+	  $(MAKE) --no-print-directory eco-equiv-top ECO12_EQ_DIR=$(ECO12_BUILD)/equiv_repeat/$$run \
+	    > $(ECO12_BUILD)/equiv_repeat.$$run.log 2>&1 || echo "run $$run failed"; \
+	done
+	python3 scripts/equiv_runs.py $(ECO12_BUILD)/equiv_repeat
+endif
