@@ -460,10 +460,57 @@ to its revision's targets. Two checks belong to the ECO itself:
 
 * ``make VARIANT=base11 eco-equiv-tile`` (``final-eco-equiv-tile`` with
   ``FINAL_VARIANT=final11``) proves the ECO'd routed tile equal to release
-  1.1's RTL with the equivalence checker (tools/README.rst). It passed on
-  both revisions' tiles (40 s and 90 s). With ``ECO_EQ_NETLIST`` naming
-  release 1.0's routed tile it fails, as it must: NOT EQUIVALENT, the
-  first difference at ``xbar_req_data[144]``.
+  1.1's RTL with the equivalence checker (tools/README.rst), as a chain of
+  two proofs. Both hold ``scan_en`` at 0.
+
+  =====  ============================  ============================  ===============  ======
+  link   golden                        candidate                     registers        points
+  =====  ============================  ============================  ===============  ======
+  synth  release 1.1's RTL             release 1.1's synthesized     free, with       2,063
+                                       netlist (release 1.0's with   synthesis's
+                                       the ECO's edits)              register table
+  route  release 1.1's synthesized     the ECO'd routed netlist      10,506 paired    22,775
+         netlist                                                     by name
+  =====  ============================  ============================  ===============  ======
+
+  The single proof that the chain replaces compared the RTL with the routed
+  netlist directly, registers free, on the same 2,063 points and the same
+  constant. It did not repeat: on the same inputs it gave EQUIVALENT in 40
+  s to 84 s on some runs and ended at its 1,800 s budget with no relation
+  between the registers on others, with 1 thread as with 4 and alone as
+  beside other runs (runs/eco_equiv.rst). Without hints the checker has to
+  find by search that each register holds its value inverted (the flops
+  have only a QN output) and that 49 registers of the RTL are gone, and how
+  long that search takes changes from run to run. In the chain, the search
+  runs only against the synthesized netlist and is guided by the register
+  table (``ladder.txt``) of release 1.1's own synthesis, which names each
+  register's instance, its fate and its polarity. That table describes
+  release 1.1's netlist, whose registers are the ECO'd netlist's but for
+  six of the edge choice, which the ECO names otherwise. The stage netlists
+  of that synthesis are left out, because they describe another netlist:
+  with release 1.0's whole hints folder the link left 184 points undecided
+  at its budget. The checker believes nothing in a hint, so a wrong table
+  could slow the link but not pass it. The routed netlist is then paired
+  register by register, which takes no search.
+
+  The route link runs with the checker's control rule off. The rule refuses
+  a register that feeds a clock or reset and has a reader that the golden
+  lacks; the layout's scan chain runs through the reset synchronizer's
+  first stage, whose output also drives the next flop's scan input, which
+  ``scan_en`` holds unused. The synth link keeps the rule (as a best-effort
+  guard, as the single proof did), and sign-off's own crossing check reads
+  the routed tile's resets.
+
+  Each link fails on release 1.0's netlists, as it must: the route link
+  with ``ECO_EQ_NETLIST`` naming release 1.0's routed tile is NOT
+  EQUIVALENT (names do not pair all registers, the first difference at
+  ``xbar_req_data[145]``), and the synth link with ``ECO_EQ_SYNTH`` naming
+  release 1.0's synthesized tile is NOT EQUIVALENT, with its hint as
+  without. ``make VARIANT=base11
+  eco-equiv-repeat ECO_EQ_RUNS=N`` runs the chain N times and tabulates each
+  link's verdict and time (scripts/equiv_runs.py, which fails unless every
+  report gives the expected verdict; given ``--expect EQUIVALENT`` on the
+  failing runs above it fails).
 * ``eco/release11/eco_record.py`` compares the ECO'd tile's DEF with
   release 1.0's and prints what changed (runs/release11.rst). It reads
   every component and net of both files and fails on a line it cannot

@@ -69,6 +69,7 @@ release-3, base tile  tile   sign-off    +13.1 (so)  0          +8.6      0     
 release-3, base top   top    sign-off    +33.8 (so)  0          +11.6     0       0           54fdc68, PASS, release
 release-3, fin. tile  tile   sign-off    +2.8 (so)   0          +8.3      0       0           54fdc68, PASS, release
 release-3, fin. top   top    sign-off    +18.1 (so)  0          +11.2     0       0           54fdc68, PASS, release
+eco-top-signoff-3     top    sign-off    +33.8 (so)  0          +11.6     0       0           dbebb46, PASS, load
 trace-degree64-1      top    bench       3,471 e/kc                                           5364e51, probe, 20 cases
 trace-prototypes-1    top    bench       3,557 e/kc                                           favored tile, prototype
 trace-prototypes-1    top    bench       3,522 e/kc                                           cap 256, prototype
@@ -92,6 +93,8 @@ runs; release2_signoff_tile.txt, release2_signoff_top.txt,
 release2_signoff_tile_final.txt and release2_signoff_top_final.txt are
 those of release-signoff-2. Release 1.1's runs (eco-*) are recorded in *Release 1.1: the edge
 choice as a functional ECO* (release11.rst), with the picture
-gat_tile_eco11.png of the base tile's new cells. The trace runs give the
+gat_tile_eco11.png of the base tile's new cells. eco-top-signoff-3 is the
+base top's whole run that the ECO proof was repeated beside (*Release
+1.1's ECO proof on every run*, eco_equiv.rst). The trace runs give the
 least degree64 figure over 20 cases and are recorded in *Sources of 64
 edges below 3,500 on two cases*.
