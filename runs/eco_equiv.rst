@@ -76,11 +76,12 @@ alone, 1-5     41, 38, 22, 22, 47     3.7, 3.4, 3.1, 3.6,   all EQ
                                       2.8
 loaded, 1-5    25, 23, 27, 22, 22     3.8, 3.7, 3.6, 3.5,   all EQ
                                       3.1
-loaded, 6      past 1,260, searching  not reached           --
+loaded, 6      1,800 (budget)         not reached           INCONCL.
 =============  =====================  ====================  =========
 
-The sixth loaded run shows that the synth link without a hint has the same
-weakness as the single proof. With the register table as its hint
+The sixth loaded run ended INCONCLUSIVE at its budget with 28 points
+undecided (budget-exhausted, the first ``_7121_[0]``): the synth link
+without a hint has the same weakness as the single proof. With the register table as its hint
 (commit 6823be7), the chain was then run six times in a row beside the
 same top run (``make VARIANT=base11 eco-equiv-repeat ECO_EQ_RUNS=6``,
 17:28 to 17:33, load 14 to 18):
