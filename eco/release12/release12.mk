@@ -1,0 +1,47 @@
+# RELEASE 1.2
+# Release 1.2 adds the dealer's queue cap to release 1.1 as
+# eco/release12/dealer_cap.patch, a patch on rtl/. Its layouts do not exist
+# yet, so rtl/ stays release 1.1 and the patch is applied to copies: of the
+# sources in build/release12/base, and of the final revision's copy in
+# build/release12/final. In each copy the top bench binds the cap checker
+# into the dealer (DEALER_CAP_CHECK in the Makefile), and the tile bench is
+# built as in the tree. The rates of release 1.2 come from make rates.
+RELEASE12_PATCH := eco/release12/dealer_cap.patch
+RELEASE12_BASE := build/release12/base
+RELEASE12_FINAL := build/release12/final
+
+.PHONY: release12-trees release12-bench-top dealer-cap-mutants
+
+release12-trees: final-tree
+	rm -rf $(RELEASE12_BASE) $(RELEASE12_FINAL)
+	mkdir -p $(RELEASE12_BASE) $(RELEASE12_FINAL)
+	git ls-files --cached --others --exclude-standard | grep -v '^build$$' | tar cf - -T - | tar xf - -C $(RELEASE12_BASE)
+	tar cf - --exclude=./build -C $(FINAL_TREE) . | tar xf - -C $(RELEASE12_FINAL)
+	for copy in $(RELEASE12_BASE) $(RELEASE12_FINAL); do \
+	  patch -d $$copy -p1 --no-backup-if-mismatch --forward --quiet < $(RELEASE12_PATCH) || exit 1; \
+	  mkdir -p $$copy.work && ln -sfn $(CURDIR)/$$copy.work $$copy/build; \
+	done
+
+# Both copies' top benches run their own lists: twelve runs each.
+release12-bench-top: release12-trees
+	$(MAKE) --no-print-directory -C $(RELEASE12_BASE) bench-top
+	$(MAKE) --no-print-directory -C $(RELEASE12_FINAL) bench-top VARIANT=final
+
+# BROKEN CAPS
+# Each patch of tests/dealer_cap, applied after the cap, must fail a run of
+# the top bench with the checker bound; the intact cap must pass them all.
+DEALER_CAP_MUTANTS := $(sort $(wildcard tests/dealer_cap/*.patch))
+DEALER_CAP_TESTS ?= degree workload
+
+dealer-cap-mutants:
+	@rm -f build/scratch/dealer_cap/summary.txt; mkdir -p build/scratch/dealer_cap; \
+	for mutant in none $(DEALER_CAP_MUTANTS); do \
+	  tests/dealer_cap/run.sh $$mutant $(DEALER_CAP_TESTS) | tee -a build/scratch/dealer_cap/summary.txt; \
+	done; \
+	status=0; \
+	grep -qx 'MISSED intact' build/scratch/dealer_cap/summary.txt || { echo "the intact cap fails a run"; status=1; }; \
+	for mutant in $(DEALER_CAP_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); \
+	  grep -qx "CAUGHT $$name" build/scratch/dealer_cap/summary.txt || { echo "$$name was not caught"; status=1; }; \
+	done; \
+	exit $$status
