@@ -39,7 +39,7 @@ dealer-cap-mutants:
 	  tests/dealer_cap/run.sh $$mutant $(DEALER_CAP_TESTS) | tee -a build/scratch/dealer_cap/summary.txt; \
 	done; \
 	status=0; \
-	grep -qx 'MISSED intact' build/scratch/dealer_cap/summary.txt || { echo "the intact cap fails a run"; status=1; }; \
+	grep -qx 'PASSES intact' build/scratch/dealer_cap/summary.txt || { echo "the intact cap fails a run"; status=1; }; \
 	for mutant in $(DEALER_CAP_MUTANTS); do \
 	  name=$$(basename $$mutant .patch); \
 	  grep -qx "CAUGHT $$name" build/scratch/dealer_cap/summary.txt || { echo "$$name was not caught"; status=1; }; \

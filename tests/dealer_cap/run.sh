@@ -14,7 +14,7 @@ fi
 shift
 tests=("${@:-degree}")
 root=$(pwd)
-scratch=$root/build/scratch/dealer_cap/$name
+scratch=$root/build/scratch/dealer_cap/$name$([ "${NO_CAP_CHECK:-0}" = 1 ] && echo -alone)
 
 rm -rf "$scratch"
 mkdir -p "$scratch"
@@ -29,7 +29,10 @@ fi
 mkdir -p build/bench
 make --no-print-directory -s build/bench/icg_model.v
 files=$(python3 -c 'import json; d = json.load(open("designs/gat_top.json")); print(" ".join(d["files"]))')
-checks="tb/gat_edge_choice_check.sv tb/gat_edge_choice_bind.sv tb/gat_dealer_cap_check.sv tb/gat_dealer_cap_bind.sv"
+# NO_CAP_CHECK=1 leaves the cap checker out, to see what the bench's own
+# checks catch.
+checks="tb/gat_edge_choice_check.sv tb/gat_edge_choice_bind.sv"
+[ "${NO_CAP_CHECK:-0}" = 1 ] || checks="$checks tb/gat_dealer_cap_check.sv tb/gat_dealer_cap_bind.sv"
 bench=$(python3 -c 'import json; d = json.load(open("designs/gat_top.json")); print(" ".join(d["bench"]["files"]))')
 verilator --binary --timing -Wno-fatal -j "${BUILD_JOBS:-4}" --top-module gat_top_tb -Mdir build/bench/gat_top \
   -o Vgat_top_tb $files rtl/models/*.v build/bench/icg_model.v $checks $bench > build/bench/build.log 2>&1 \
@@ -51,4 +54,8 @@ for test in "${tests[@]}"; do
   fi
   grep -E '%Error|ERROR' "$log" | grep -v 'Verilog \$stop' | sed 's/Assertion failed in [^ ]* //' | cut -c 1-200 | head -n 3
 done
-[ $caught = 1 ] && echo "CAUGHT $name" || echo "MISSED $name"
+if [ "$name" = intact ]; then
+  [ $caught = 1 ] && echo "FAILS intact" || echo "PASSES intact"
+else
+  [ $caught = 1 ] && echo "CAUGHT $name" || echo "MISSED $name"
+fi
