@@ -198,8 +198,10 @@ done; exit $$failed
 endef
 
 # RATES
-# The top bench's rates of releases 1.0 and 1.1 in both revisions, each
-# variant built in its own folder under build/rates, written to runs/rates.rst.
+# The top bench's rates of releases 1.0, 1.1 and 1.2 in both revisions on 20
+# cases, each variant built in its own folder under build/rates, written to
+# runs/rates.rst. Builds take four Verilator jobs beside four case generators,
+# and the runs four at a time, so a run repeats exactly.
 .PHONY: rates
 rates: build/bench/icg_model.v final-tree
 	python3 scripts/rates.py
