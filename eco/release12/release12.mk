@@ -45,3 +45,12 @@ dealer-cap-mutants:
 	  grep -qx "CAUGHT $$name" build/scratch/dealer_cap/summary.txt || { echo "$$name was not caught"; status=1; }; \
 	done; \
 	exit $$status
+
+# DRAIN TRACE
+# The degree run's batch of sources of 64 edges traced cycle by cycle for
+# releases 1.1 and 1.2 on 20 cases, as make trace-degree64 does for 1.1
+# and 1.0, with the lost cycles by class in build/trace-release12/summary.txt.
+.PHONY: trace-degree64-release12
+trace-degree64-release12: build/bench/icg_model.v
+	python3 scripts/degree64_trace.py --seeds 1-20 --variants base-1.1 --out $(CURDIR)/build/trace-release12 \
+		--prototype base-1.2=$(RELEASE12_PATCH)
