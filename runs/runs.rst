@@ -72,6 +72,10 @@ release-3, fin. top   top    sign-off    +18.1 (so)  0          +11.2     0     
 trace-degree64-1      top    bench       3,471 e/kc                                           5364e51, probe, 20 cases
 trace-prototypes-1    top    bench       3,557 e/kc                                           favored tile, prototype
 trace-prototypes-1    top    bench       3,522 e/kc                                           cap 256, prototype
+dealer-synth-1        top    synthesis   -53 (est)                                            dealer alone, 1.2, 696 reg.
+rates-release12-1     top    bench       3,518 e/kc                                           26e9d25, 1.2, 20 cases
+trace-release12-1     top    bench       3,518 e/kc                                           f8beb51, 1.2, probe
+release12-bench-1     top    bench       24 pass                                              26e9d25, 1.2, cap checker
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -94,4 +98,6 @@ those of release-signoff-2. Release 1.1's runs (eco-*) are recorded in *Release 
 choice as a functional ECO* (release11.rst), with the picture
 gat_tile_eco11.png of the base tile's new cells. The trace runs give the
 least degree64 figure over 20 cases and are recorded in *Sources of 64
-edges below 3,500 on two cases*.
+edges below 3,500 on two cases*. The runs of release 1.2 (the four last
+rows, and the broken caps of runs dealer-cap-mutants-1 and
+dealer-cap-alone-1) are recorded in *Dealer queue cap of release 1.2*.
