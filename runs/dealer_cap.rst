@@ -60,8 +60,10 @@ workload runs on the checker alone (run dealer-cap-mutants-1, ``make
 dealer-cap-mutants`` at commit dc6109e) and passes them without it (run
 dealer-cap-alone-1, ``NO_CAP_CHECK=1`` at commit ff32740). All 12 runs of
 each revision's top bench pass with the patch and the checker (run release12-bench-1, ``make release12-bench-top`` at commit
-26e9d25), and so do the 240 runs of ``make rates``. The tile bench is
-unchanged and was not run again, since the patch changes no tile file. In
+26e9d25), and so do the 240 runs of ``make rates``. The patch changes no
+tile file, and the tile bench's 11 runs pass in the patched copy of the
+base revision (run release12-bench-tile-1, ``make bench-tile`` in
+build/release12/base at commit f0aa6cd). In
 the degree run of the committed case the checker ends with::
 
    dealer cap in gat_top_tb.dut.u_dealer.u_dealer_cap_check: 4 end beats,
