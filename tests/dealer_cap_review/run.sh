@@ -62,7 +62,7 @@ if [ "$what" != unit ]; then
   for run in $runs; do echo "$run"; done | xargs -P "$jobs" -I{} sh -c \
     'timeout 600 build/top/Vtop {} +period_ns=0.909 > "build/top_runs/$(echo {} | tr -c "A-Za-z0-9\n" _).log" 2>&1'
   for log in build/top_runs/*.log; do
-    last=$(grep -v '^- ' "$log" | tail -n 1)
+    last=$(grep -v -e '^- ' -e '^cap probe: ' "$log" | tail -n 1)
     probe=$(grep -h 'cap probe: [0-9]* capped' "$log")
     if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
       echo "pass $(basename "$log" .log): ${probe#cap probe: }"
