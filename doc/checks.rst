@@ -460,10 +460,57 @@ to its revision's targets. Two checks belong to the ECO itself:
 
 * ``make VARIANT=base11 eco-equiv-tile`` (``final-eco-equiv-tile`` with
   ``FINAL_VARIANT=final11``) proves the ECO'd routed tile equal to release
-  1.1's RTL with the equivalence checker (tools/README.rst). It passed on
-  both revisions' tiles (40 s and 90 s). With ``ECO_EQ_NETLIST`` naming
-  release 1.0's routed tile it fails, as it must: NOT EQUIVALENT, the
-  first difference at ``xbar_req_data[144]``.
+  1.1's RTL with the equivalence checker (tools/README.rst), as a chain of
+  two proofs. Both hold ``scan_en`` at 0.
+
+  =====  ============================  ============================  ===============  ======
+  link   golden                        candidate                     registers        points
+  =====  ============================  ============================  ===============  ======
+  synth  release 1.1's RTL             release 1.1's synthesized     free, with       2,063
+                                       netlist (release 1.0's with   synthesis's
+                                       the ECO's edits)              register table
+  route  release 1.1's synthesized     the ECO'd routed netlist      10,506 paired    22,775
+         netlist                                                     by name
+  =====  ============================  ============================  ===============  ======
+
+  The single proof that the chain replaces compared the RTL with the routed
+  netlist directly, registers free, on the same 2,063 points and the same
+  constant. It did not repeat: on the same inputs it gave EQUIVALENT in 40
+  s to 84 s on some runs and ended at its 1,800 s budget with no relation
+  between the registers on others, with 1 thread as with 4 and alone as
+  beside other runs (runs/eco_equiv.rst). Without hints the checker has to
+  find by search that each register holds its value inverted (the flops
+  have only a QN output) and that 49 registers of the RTL are gone, and how
+  long that search takes changes from run to run. In the chain, the search
+  runs only against the synthesized netlist and is guided by the register
+  table (``ladder.txt``) of release 1.1's own synthesis, which names each
+  register's instance, its fate and its polarity. That table describes
+  release 1.1's netlist, whose registers are the ECO'd netlist's but for
+  six of the edge choice, which the ECO names otherwise. The stage netlists
+  of that synthesis are left out, because they describe another netlist:
+  with release 1.0's whole hints folder the link left 184 points undecided
+  at its budget. The checker believes nothing in a hint, so a wrong table
+  could slow the link but not pass it. The routed netlist is then paired
+  register by register, which takes no search.
+
+  The route link runs with the checker's control rule off. The rule refuses
+  a register that feeds a clock or reset and has a reader that the golden
+  lacks; the layout's scan chain runs through the reset synchronizer's
+  first stage, whose output also drives the next flop's scan input, which
+  ``scan_en`` holds unused. The synth link keeps the rule (as a best-effort
+  guard, as the single proof did), and sign-off's own crossing check reads
+  the routed tile's resets.
+
+  Each link fails on release 1.0's netlists, as it must: the route link
+  with ``ECO_EQ_NETLIST`` naming release 1.0's routed tile is NOT
+  EQUIVALENT (names do not pair all registers, the first difference at
+  ``xbar_req_data[145]``), and the synth link with ``ECO_EQ_SYNTH`` naming
+  release 1.0's synthesized tile is NOT EQUIVALENT, with its hint as
+  without. ``make VARIANT=base11
+  eco-equiv-repeat ECO_EQ_RUNS=N`` runs the chain N times and tabulates each
+  link's verdict and time (scripts/equiv_runs.py, which fails unless every
+  report gives the expected verdict; given ``--expect EQUIVALENT`` on the
+  failing runs above it fails).
 * ``eco/release11/eco_record.py`` compares the ECO'd tile's DEF with
   release 1.0's and prints what changed (runs/release11.rst). It reads
   every component and net of both files and fails on a line it cannot
@@ -745,3 +792,139 @@ What is open
 * The current mutant draw holds no mutant of the swap condition, so the
   extra bench's catch in sign-off is shown by the broken copy above and not
   by a drawn mutant.
+
+Dealer cap checker
+------------------
+
+Release 1.2 adds a queue cap to the dealer (eco/release12/dealer_cap.patch,
+recorded in *Dealer queue cap of release 1.2*). While the tiles issue the
+batch being dealt, which the batch unit shows as ``deal_issuing`` when its
+count ``ends_ahead`` is -1, a source or edge beat that takes the tile choice
+goes only to a tile whose queued-edge estimate is at most 242, that is 256
+less a beat of 14 edges. ``tb/gat_dealer_cap_check.sv`` holds two checkers,
+bound by ``tb/gat_dealer_cap_bind.sv``:
+
+==============================  =====================================================
+checker, bound into             asserts
+==============================  =====================================================
+``gat_dealer_cap_check``,       a beat that takes the tile choice goes, while
+``gat_dealer``                  ``deal_issuing`` is asserted, only to a tile whose
+                                ``estimate`` is at most 242; such a beat waits only
+                                when no tile may take it (a beat credit, a record
+                                credit unless the tile holds the source, and the cap
+                                while capping), so without the cap it waits for
+                                credits alone; the rest of a split beat is dealt
+                                whenever its tile has a beat credit, and the end beat
+                                whenever all six have one
+``gat_dealer_cap_batch_check``, ``ends_ahead`` equals the end beats dealt less the
+``gat_batch``                   ``batch_go`` pulses since reset, that count is never
+                                below -1, and ``deal_issuing`` is asserted exactly
+                                when it is -1
+==============================  =====================================================
+
+The checkers read the dealer's and the batch unit's inner signals, so they
+are bound only in make's top bench. The Makefile adds them to the top bench
+(``DEALER_CAP_CHECK``) wherever ``rtl/gat_dealer.sv`` has ``deal_issuing``,
+which in this tree are the copies that carry the patch:
+``make release12-bench-top`` (both revisions), ``tests/dealer_cap/run.sh``
+and the release 1.2 variants of ``make rates``. The tile bench is built as
+before. Release 1.2 has no sign-off configuration, and sign-off's design
+check refuses a ``bind`` in any case.
+
+Counts in make's benches
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dealer's checker prints its counts at every end beat, and the batch
+checker prints each new largest count of end beats ahead of ``batch_go``.
+All 12 runs of each revision's top bench pass with the patch and the
+checkers (run release12-bench-1). The last counts of the base revision's
+runs and of the final revision's own runs are:
+
+===============  ======  =======  ========  =======  ========  =======  ========  ======
+run              end     capped   largest   cycles   largest   beats    largest   ends
+                 beats   beats    at a      held by  at an     with no  with no   ahead,
+                                  capped    the cap  end beat  cap      cap       most
+                                  beat
+===============  ======  =======  ========  =======  ========  =======  ========  ======
+workload         3       6,282    242       9,337    262       630      546       0
+ahb              2       435      242       79       256       34       22        0
+config           5       894      242       2,228    262       1,188    508       0
+degree           4       2,410    242       2,217    268       856      490       0
+egress           2       407      191       0        194       426      496       1
+errors           4       649      109       0        118       65       22        0
+hot              2       879      242       1,338    267       331      410       0
+reset_core       3       1,063    242       18       214       68       28        0
+reset_fabric     3       486      242       148      251       686      494       1
+reset_min        17      554      38        0        41        306      20        0
+special          4       657      115       0        116       51       20        1
+starve           5       907      242       126      254       152      239       1
+rel_workload     3       6,326    242       9,386    263       586      512       0
+rel_table        4       689      152       0        162       68       36        0
+rel_boundary     5       254      242       131      252       1,039    352       1
+rel_special      2       1,041    19        0        13        34       8         0
+rel_after_reset  3       909      161       0        170       51       20        0
+===============  ======  =======  ========  =======  ========  =======  ========  ======
+
+The base runs that the final list keeps give the same counts in the final
+revision. The cap holds beats in ten of the runs above, and in each of them
+a capped beat is dealt at exactly 242. An end beat dealt ahead of its
+batch's ``batch_go`` (ends ahead up to 1) is reached in five. The estimate
+at an end beat exceeds 256 by up to 12 edges, less than a beat. A capped
+beat leaves at most 256, so the estimate rose afterwards with no beat
+dealt. Its only terms are ``src_level`` and the dealer's history of the
+last four cycles, so either both counted one beat for a cycle or
+``src_level`` counted an end entry. Which of the two it was was not traced.
+
+Broken caps
+~~~~~~~~~~~
+
+Each patch in ``tests/dealer_cap`` applies after the cap and breaks it in
+one way. ``make dealer-cap-mutants`` runs ``tests/dealer_cap/run.sh`` for
+the intact cap and for each patch. The script builds the top bench in a copy
+of HEAD under build/scratch with both the edge choice and the cap checkers
+bound, runs ``degree`` and ``workload`` and prints the first errors. The
+target fails unless the intact cap passes both runs and every patch fails
+one. ``NO_CAP_CHECK=1 tests/dealer_cap/run.sh PATCH degree workload``
+builds the same bench without the cap checker.
+
+====================  ==================================  ================================================  ============
+patch                 change                              first failure in ``degree`` (cap checker)         bench alone
+====================  ==================================  ================================================  ============
+``cap_off``           no cap                              line 72 at 1,002 ns: "beat dealt to tile 1 with   passes both
+                                                          estimate 246 (cap on ...)"
+``next_batch``        cap also while dealing the next     line 86 at 2,983 ns: "beat waits while tiles      passes both
+                      batch                               111111 may take it (cap off ...)"
+``threshold_high``    threshold 243                       line 72 at 1,020 ns: "beat dealt to tile 0 with   passes both
+                                                          estimate 243"
+``threshold_low``     threshold 241                       line 86 at 1,030 ns: "beat waits while tiles      passes both
+                                                          010100 may take it (cap on ...)"
+``late_estimate``     the cap compares the estimate a     line 72 at 1,002 ns: "beat dealt to tile 1 with   passes both
+                      cycle late, as the prototype did    estimate 246"
+``second_capped``     the rest of a split beat waits on   line 95 at 1,018 ns: "rest of a split beat not    passes both
+                      the cap                             dealt to tile 000010 with its beat credit"
+``end_capped``        the end beat waits on the cap       line 100 at 1,964 ns: "end beat not dealt with    passes both
+                                                          every beat credit"
+``issuing_inverted``  ``deal_issuing`` at a count of 0    line 143 at 18 ns: "deal_issuing 1 with 0 end     passes both
+                                                          beats ahead of batch_go"
+====================  ==================================  ================================================  ============
+
+Every patch also fails ``workload`` with the same check (run
+dealer-cap-mutants-1), and the intact cap passes both. Built without the
+cap checker (run dealer-cap-alone-1), every broken cap passes both runs, so
+only the checker sees them. No broken cap deadlocked the bench. The cap on
+the next batch only delays it, because the tiles drain the current batch,
+and after ``batch_go`` the queued edges belong to the issuing batch. A run
+that reached the bench's time limit would count as failing.
+
+What is open
+~~~~~~~~~~~~
+
+* The checkers run in make's top bench only. Release 1.2 has no sign-off
+  configuration, so its coverage and mutant draw were not run, and sign-off
+  would not count a bound checker.
+* The rule is checked one cycle at a time. How long the cap may hold a beat
+  is not bounded by any check. It rests on the tiles issuing every queued
+  edge while the cap is on, and only the bench's time limit would catch a
+  stall.
+* The estimate is the dealer's own. The checkers do not compare it with
+  the edges that the tiles really hold.
