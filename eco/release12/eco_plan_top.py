@@ -172,30 +172,37 @@ def main():
     copies = [(located(copy), copy) for copy, same in top.through_buffers(reset) if same]
     port_nets["reset"] = nearest(copies, locations, anchor)
 
-    # A tile's beat_ok is the one gate whose inputs are its three beat
-    # credit flops' QN and whose output is 1 only when all three are 1.
+    # A tile's beat_ok is a gate whose three inputs carry its three beat
+    # credit flops' QN, directly or through buffers, and whose output is 1
+    # only when all three are 1. Repair may have cloned it: every such gate
+    # is taken, and the patch's input is the first.
     no_credit = {}
     for tile in range(TILES):
         credits = [top.pin(top.register(f"u_dealer.beat_credits[{3 * tile + bit}]"), "QN") for bit in range(3)]
-        gates = {inst for net in credits for inst, _ in simulation.loads[net]
-                 if sorted(top.netlist.instances[inst][1][pin] for pin in top.netlist.instances[inst][1]
-                           if simulation.direction(top.cell(inst), pin) != "OUTPUT") == sorted(credits)}
+        bit_of = {}
+        for bit, net in enumerate(credits):
+            for copy, same in top.through_buffers(net):
+                if same:
+                    bit_of[copy] = bit
         found = []
-        for inst in gates:
+        for inst in sorted({inst for net in bit_of for inst, _ in simulation.loads[net]}):
             cell, pins = top.netlist.instances[inst]
+            if cell not in functions:
+                continue
+            inputs = {pin: net for pin, net in pins.items() if simulation.direction(cell, pin) != "OUTPUT"}
+            if len(inputs) != 3 or sorted(bit_of.get(net, -1) for net in inputs.values()) != [0, 1, 2]:
+                continue
             for pin, function in functions[cell].items():
                 truth = []
                 for combination in range(8):
-                    values = {}
-                    for input_pin, net in pins.items():
-                        if simulation.direction(cell, input_pin) != "OUTPUT":
-                            values[input_pin] = -1 if (combination >> credits.index(net)) & 1 else 0
+                    values = {input_pin: -1 if (combination >> bit_of[net]) & 1 else 0
+                              for input_pin, net in inputs.items()}
                     truth.append(function(values) & 1)
                 if truth == [0] * 7 + [1]:
                     found.append(pins[pin])
-        if len(found) != 1:
-            fail(f"tile {tile}: {len(found)} gates form beat credits at zero from {credits}")
-        no_credit[tile] = found[0]
+        if not found:
+            fail(f"tile {tile}: no gate forms beat credits at zero from {credits}")
+        no_credit[tile] = found
         port_nets[f"no_credit[{tile}]"] = found[0]
 
     # OUTPUT PORTS
@@ -212,7 +219,8 @@ def main():
     new_output_nets = {}
     counts = collections.Counter()
     for tile in range(TILES):
-        for net, same in top.through_buffers(no_credit[tile]):
+        copies = [item for gate_output in no_credit[tile] for item in top.through_buffers(gate_output)]
+        for net, same in copies:
             port = f"no_room[{tile}]" if same else f"room[{tile}]"
             for inst, pin in simulation.loads[net]:
                 cell = top.cell(inst)
