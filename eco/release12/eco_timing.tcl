@@ -1,7 +1,8 @@
-# TIMING OF ONE MODE
+# TIMING OF ONE MODE AT ONE CORNER
 # Setup and hold of a routed top (TIMING_DB with its extracted TIMING_SPEF)
-# at the slow and the fast corner under one mode's SDC (TIMING_SDC), one
-# line a corner, then the worst paths. Each mode needs a session of its own.
+# under one mode's SDC (TIMING_SDC), with only the Liberty of the flow's
+# CORNER read, so that no other corner's views leak into the figures. One
+# line for the figures, then the worst paths.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -10,16 +11,21 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(TIMING_SPEF)
-}
+read_spef $::env(TIMING_SPEF)
 
 set out [open $::env(TIMING_REPORT) w]
-foreach corner $::env(CORNERS) {
-  puts $out [format "timing %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
-    $::env(TIMING_MODE) $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-}
+puts $out [format "timing %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
+  $::env(TIMING_MODE) $::env(TIMING_CORNER) [worst_slack -max] [total_negative_slack -max] \
+  [worst_slack -min] [total_negative_slack -min]]
 close $out
-report_checks -path_delay max -group_path_count 4 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -group_path_count 4 -endpoint_path_count 1 -digits 1
+
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 1
+
+# New registers of the ECO
+set new_flops [get_cells -quiet {u_dealer.below_cap*}]
+if {[llength $new_flops]} {
+  report_checks -path_delay max -to $new_flops -digits 1
+  report_checks -path_delay min -to $new_flops -digits 1
+  report_checks -path_delay max -through [get_pins -quiet eco12_*/*] -digits 1
+}

@@ -75,6 +75,8 @@ set connections_before [eco_connections $block]
 
 # NETLIST EDITS
 source $::env(ECO_PLAN)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
 global_route -start_incremental
 
@@ -168,6 +170,8 @@ proc eco_route {block connections_before masters_before} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]
+  utl::info FLW 968 "$antennas antenna violations after the ECO's routing."
   return [dict keys $touched]
 }
 
@@ -176,11 +180,19 @@ eco_extract $results 5_eco
 eco_report "after the ECO"
 
 # REPAIR
-# Only where the ECO left a miss: hold with the flow's margin, then setup.
-# Every cell of release 1.1 is held, so that the repair sizes and buffers
-# the new logic alone and no old cell moves or changes.
+# Only where the ECO left a miss: slew and load limits, hold with the
+# flow's margin, then setup. Every cell of release 1.1 is held, so that the
+# repair sizes and buffers the new logic alone and no old cell moves or
+# changes.
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 5}]
-if {[worst_slack -min] < $hold_margin || [worst_slack -max] < 0} {
+# The scan enable's tree, which the functional SDC holds constant, is
+# counted and repaired too: the new flops load one of its leaves, and
+# sign-off checks its slew in every mode.
+unset_case_analysis [get_ports scan_en]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_case_analysis 0 [get_ports scan_en]
+utl::info FLW 969 "$electrical slew and load violations after the ECO."
+if {[worst_slack -min] < $hold_margin || [worst_slack -max] < 0 || $electrical > 0} {
   set connections_repair [eco_connections $block]
   set masters_repair {}
   set held {}
@@ -195,6 +207,11 @@ if {[worst_slack -min] < $hold_margin || [worst_slack -max] < 0} {
   }
   remove_fillers
   global_route -start_incremental
+  if {$electrical > 0} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+  }
   if {[worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_cell_moves -verbose
   }
