@@ -1,0 +1,33 @@
+# The ECO'd top around the dealer cap's cells, which are highlighted, with
+# the wires of the nets that the ECO routed again. Highlighting needs the
+# GUI: run with -gui under an offscreen Qt platform.
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+select -type Inst -name "eco12_*" -highlight 0
+select -type Inst -name "u_dealer.below_cap*" -highlight 1
+select -type Net -name "eco12_*" -highlight 2
+
+# Area around the new cells
+set block [ord::get_db_block]
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[string match eco12_* [$inst getName]] || [string match u_dealer.below_cap* [$inst getName]]} {
+    lappend xs [lindex [$inst getLocation] 0]
+    lappend ys [lindex [$inst getLocation] 1]
+  }
+}
+set units [$block getDbUnitsPerMicron]
+set margin [expr {6 * $units}]
+set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($units)}] \
+  [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($units)}] \
+  [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($units)}] \
+  [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($units)}]]
+
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}
+  -display_option {Layers/M1 false} -display_option {Layers/M2 false}}
+save_image -area $area -resolution 0.02 {*}$options $::env(IMAGE_ZOOM_FILE)
+exit
