@@ -254,6 +254,7 @@ signoff:
 # (SIGNOFF_SUFFIX = _final, set by eco/final.mk).
 SIGNOFF_SUFFIX ?=
 SIGNOFF_FLAGS ?=
+SIGNOFF_TOP_CONFIG ?= signoff/gat_top$(SIGNOFF_SUFFIX).toml
 
 # Whole runs of the top take one at a time, whichever revision they judge:
 # one needs up to 25 GB, and two of them with a tile run beside them ran
@@ -268,7 +269,7 @@ signoff-tile: finish-tile abstract-tile
 
 signoff-top: finish-top
 	@mkdir -p $(dir $(SIGNOFF_LOCK))
-	flock $(SIGNOFF_LOCK) signoff run signoff/gat_top$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j $(SIGNOFF_TOP_CORES) \
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_TOP_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_TOP_CORES) \
 	  $(SIGNOFF_FLAGS) --out build/signoff/gat_top-$(VARIANT)
 
 FORCE:

@@ -14,7 +14,7 @@ ECO12_BUILD := build/eco12/$(VARIANT)
 ECO12_START_TILE := build/gat_tile/pnr/results/asap7/gat_tile/$(ECO12_OF)
 ECO12_START_TOP := build/gat_top/pnr/results/asap7/gat_top/$(ECO12_OF)
 ECO12_INPUTS := $(addprefix $(ECO12_DIR)/,gat_dealer_cap_patch.sv patch.sdc eco_plan_top.py netlist_sim.py \
-	eco_top.tcl top_eco.mk dealer_cap.patch) tools/synth.tcl tools/tools.mk
+	eco_top.tcl eco_record_top.py dealer_cap.patch) eco/release11/eco_record.py tools/synth.tcl tools/tools.mk
 ECO12_LEFS = $(PLATFORM_LEFS) $(TILE_RESULTS)/gat_tile.lef
 ECO12_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 ECO12_VIEWS = --lef $(ECO12_LEFS) --liberty $(ECO12_LIBERTY)
@@ -75,22 +75,36 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/finish.sha
 	  ECO_START=$(abspath $(ECO12_START_TOP))/6_final.odb ECO_PLAN=$(abspath $(ECO12_BUILD))/plan.tcl)
 	$(call flow_make,gat_top,do-finish)
 	$(call flow_make,gat_top,do-gds)
+	python3 $(ECO12_DIR)/eco_record_top.py $(ECO12_START_TOP)/6_final.def $(TOP_RESULTS)/6_final.def \
+	  $(ECO12_BUILD)/record.json > $(ECO12_BUILD)/record.txt
+	cat $(ECO12_BUILD)/record.txt
 
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.odb: \
 	$(TOP_RESULTS)/6_final.gds ;
 
 # RTL OF RELEASE 1.2
-# rtl/ stays release 1.1; the patch is applied to copies of the files it
-# changes, and the list of the top's files names the copies.
+# rtl/ stays release 1.1. The patch is applied to copies of the files that
+# it changes, and the top's file list and design file name the copies.
 ECO12_RTL := $(ECO12_BUILD)/rtl
 ECO12_PATCHED := $(shell sed -n 's|^+++ b/||p' $(ECO12_DIR)/dealer_cap.patch)
+ECO12_DESIGN := $(ECO12_BUILD)/gat_top.json
 
-$(ECO12_RTL)/files.f: $(ECO12_DIR)/dealer_cap.patch $(ECO12_PATCHED) designs/gat_top.json
+$(ECO12_BUILD)/rtl.sha: FORCE
+	$(call content_stamp,$(ECO12_DIR)/dealer_cap.patch $(ECO12_PATCHED) designs/gat_top.json)
+
+$(ECO12_RTL)/files.f: $(ECO12_BUILD)/rtl.sha
 	rm -rf $(ECO12_RTL)
 	mkdir -p $(ECO12_RTL)
 	tar cf - $(ECO12_PATCHED) | tar xf - -C $(ECO12_RTL)
 	patch -d $(ECO12_RTL) -p1 --no-backup-if-mismatch --forward --quiet < $(ECO12_DIR)/dealer_cap.patch
 	printf '%s\n' $(foreach file,$(TOP_FILES),$(if $(filter $(file),$(ECO12_PATCHED)),$(ECO12_RTL)/$(file),$(file))) > $@
+
+# Sign-off reads the RTL from the design file, so release 1.2's names the
+# patched copies and is otherwise the top's own.
+$(ECO12_DESIGN): $(ECO12_RTL)/files.f
+	python3 -c 'import json, sys; design = json.load(open("designs/gat_top.json")); \
+	  design["files"] = [line.strip() for line in open(sys.argv[1]) if line.strip()]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
 
 # EQUIVALENCE OF THE ECO
 # A chain of two proofs that the routed top equals release 1.2's RTL, the
@@ -130,3 +144,56 @@ eco-equiv-top-repeat:
 	done
 	python3 scripts/equiv_runs.py $(ECO12_BUILD)/equiv_repeat
 endif
+
+ifneq ($(filter %12,$(VARIANT)),)
+# TIMING BEFORE AND AFTER
+# Setup and hold of release 1.1's routed top and of the ECO'd one, each mode
+# at each corner in a session of its own, on the flow's own extraction
+# (eco_timing.tcl). One line a run in $(ECO12_BUILD)/timing/*.txt.
+ECO12_MODES := func shift
+ECO12_CORNERS := slow:WC fast:BC
+
+.PHONY: eco-timing-top
+eco-timing-top: $(TOP_RESULTS)/6_final.gds
+	rm -rf $(ECO12_BUILD)/timing && mkdir -p $(ECO12_BUILD)/timing
+	for state in start eco; do \
+	  if [ $$state = start ]; then results=$(abspath $(ECO12_START_TOP)); else results=$(abspath $(TOP_RESULTS)); fi; \
+	  for mode in $(ECO12_MODES); do for corner in $(ECO12_CORNERS); do \
+	    name=$${corner%%:*}; \
+	    $(call flow_make,gat_top,run RUN_SCRIPT=$(FLOW_ROOT)/$(ECO12_DIR)/eco_timing.tcl CORNERS= CORNER=$${corner##*:} \
+	      RUN_LOG_NAME_STEM=timing_$${state}_$${mode}_$${name} TIMING_DB=$$results/6_final.odb \
+	      TIMING_SPEF=$$results/6_final.spef TIMING_SDC=$(FLOW_ROOT)/constraints/gat_top_$$mode.sdc \
+	      TIMING_MODE=$$mode TIMING_CORNER=$$name \
+	      TIMING_REPORT=$(abspath $(ECO12_BUILD))/timing/$${state}_$${mode}_$${name}.txt) > /dev/null || exit 1; \
+	  done; done; \
+	done
+	cat $(ECO12_BUILD)/timing/*.txt
+
+# PICTURE
+# The ECO'd top around the new cells, highlighted (runs/gat_top_eco12.png).
+.PHONY: eco-picture-top
+eco-picture-top: $(TOP_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_ZOOM_FILE=build/gat_top/eco_$(VARIANT).png \
+	  LEF_FILES="$(PICTURE_LEFS)" $(OPENROAD_VIEW) -gui -no_init -no_splash $(ECO12_DIR)/picture_eco_top.tcl < /dev/null
+
+# SIGN-OFF
+# Release 1.2's top has a configuration of its own in each revision, with
+# the patched RTL's design file and a [frozen] table against release 1.1's
+# routed top. Its tile is release 1.1's, judged by release 1.1's tile run on
+# the same GDS, which is made first unless it exists.
+SIGNOFF_TOP_CONFIG = signoff/gat_top$(SIGNOFF_SUFFIX)_release12.toml
+
+.PHONY: eco12-tile-run
+eco12-tile-run:
+	test -f build/signoff/gat_tile-$(ECO12_OF)/report.json || $(MAKE) --no-print-directory VARIANT=$(ECO12_OF) signoff-tile
+
+signoff-top: $(ECO12_DESIGN) eco12-tile-run
+endif
+
+# RECORD TABLES
+# The tables of runs/release12_top_eco.rst, from both revisions' ECO folders
+# (eco_tables.py); a revision not yet built shows as not run.
+.PHONY: eco-tables-top
+eco-tables-top:
+	python3 $(ECO12_DIR)/eco_tables.py -o runs/release12_top_eco_tables.rst \
+	  base=build/eco12/base12 final=$(FINAL_WORK)/eco12/final12
