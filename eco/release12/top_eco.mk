@@ -14,7 +14,7 @@ ECO12_BUILD := build/eco12/$(VARIANT)
 ECO12_START_TILE := build/gat_tile/pnr/results/asap7/gat_tile/$(ECO12_OF)
 ECO12_START_TOP := build/gat_top/pnr/results/asap7/gat_top/$(ECO12_OF)
 ECO12_INPUTS := $(addprefix $(ECO12_DIR)/,gat_dealer_cap_patch.sv patch.sdc eco_plan_top.py netlist_sim.py \
-	eco_top.tcl eco_record_top.py dealer_cap.patch) eco/release11/eco_record.py tools/synth.tcl tools/tools.mk
+	eco_top.tcl dealer_cap.patch) tools/synth.tcl tools/tools.mk
 ECO12_LEFS = $(PLATFORM_LEFS) $(TILE_RESULTS)/gat_tile.lef
 ECO12_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 ECO12_VIEWS = --lef $(ECO12_LEFS) --liberty $(ECO12_LIBERTY)
@@ -60,7 +60,7 @@ $(TOP_STAMPS)/finish.sha: FORCE $(TILE_RESULTS)/6_final.gds
 	$(call content_stamp,$(addprefix $(ECO12_START_TOP)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) \
 	  $(TOP_SYNTH)/gat_top.v $(TILE_STAMPS)/finish.sha $(ECO12_INPUTS))
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/finish.sha
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/finish.sha
 	mkdir -p $(ECO12_BUILD)/patch
 	echo $(ECO12_DIR)/gat_dealer_cap_patch.sv > $(ECO12_BUILD)/patch/files.f
 	$(call synthesize,gat_dealer_cap_patch,$(ECO12_BUILD)/patch/files.f,$(ECO12_DIR)/patch.sdc,$(ECO12_BUILD)/patch,-)
@@ -73,6 +73,13 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/finish.sha
 	cp $(ECO12_START_TOP)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call flow_make,gat_top,run RUN_SCRIPT=$(FLOW_ROOT)/$(ECO12_DIR)/eco_top.tcl RUN_LOG_NAME_STEM=5_5_eco \
 	  ECO_START=$(abspath $(ECO12_START_TOP))/6_final.odb ECO_PLAN=$(abspath $(ECO12_BUILD))/plan.tcl)
+
+# The ECO's database is kept, so that a change of the finishing stage alone
+# starts from it.
+$(TOP_STAMPS)/eco_finish.sha: FORCE $(TOP_RESULTS)/5_route.odb
+	$(call content_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(FINISH_SCRIPTS) $(ECO12_DIR)/eco_record_top.py)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_finish.sha
 	$(call flow_make,gat_top,do-finish)
 	$(call flow_make,gat_top,do-gds)
 	python3 $(ECO12_DIR)/eco_record_top.py $(ECO12_START_TOP)/6_final.def $(TOP_RESULTS)/6_final.def \
@@ -106,11 +113,28 @@ $(ECO12_DESIGN): $(ECO12_RTL)/files.f
 	  design["files"] = [line.strip() for line in open(sys.argv[1]) if line.strip()]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
 
+# SYNTHESIS OF RELEASE 1.2
+# Release 1.2's RTL synthesized afresh, with the tile as a box timed by its
+# slow view. Its netlist is not laid out: its register table (ladder.txt)
+# guides the synth link below, as release 1.1's did for the tile.
+TOP_SYNTH_12 := $(ECO12_BUILD)/synth
+
+.PHONY: synth-top-12
+synth-top-12: $(TOP_SYNTH_12)/gat_top.v
+
+$(TOP_SYNTH_12)/inputs.sha: FORCE $(ECO12_RTL)/files.f
+	$(call content_stamp,$(ECO12_RTL)/files.f $(shell cat $(ECO12_RTL)/files.f 2>/dev/null) \
+	  constraints/gat_top_func.sdc tools/synth.tcl tools/tools.mk $(TILE_RESULTS)/gat_tile_slow.lib)
+
+$(TOP_SYNTH_12)/gat_top.v: $(TOP_SYNTH_12)/inputs.sha $(TILE_RESULTS)/gat_tile_slow.lib
+	$(call synthesize,gat_top,$(ECO12_RTL)/files.f,constraints/gat_top_func.sdc,$(TOP_SYNTH_12),gat_tile,$(TILE_RESULTS)/gat_tile_slow.lib)
+
 # EQUIVALENCE OF THE ECO
 # A chain of two proofs that the routed top equals release 1.2's RTL, the
 # tiles as boxes compared at their pins:
 #  synth  release 1.2's RTL against release 1.2's synthesized top, which is
-#         release 1.1's synthesized top with the ECO's edits; registers free;
+#         release 1.1's synthesized top with the ECO's edits; registers free,
+#         guided by the register table of release 1.2's own synthesis;
 #  route  that netlist against the ECO'd routed netlist, register by
 #         register, paired by name.
 # ECO12_EQ_SYNTH and ECO12_EQ_NETLIST name other netlists, such as release
@@ -121,9 +145,10 @@ ECO12_EQ_DIR ?= $(ECO12_BUILD)/equiv
 
 eco-equiv-top: eco-equiv-top-synth eco-equiv-top-route
 
-eco-equiv-top-synth: $(ECO12_RTL)/files.f
+eco-equiv-top-synth: $(ECO12_RTL)/files.f $(TOP_SYNTH_12)/gat_top.v
 	test -f $(ECO12_EQ_SYNTH)
 	rm -rf $(ECO12_EQ_DIR)/hints && mkdir -p $(ECO12_EQ_DIR)/hints
+	cp $(TOP_SYNTH_12)/stages/ladder.txt $(ECO12_EQ_DIR)/hints/
 	$(call equivalence,gat_top,$(ECO12_RTL)/files.f,$(ECO12_EQ_SYNTH),$(ECO12_EQ_DIR)/hints,tools/equiv_top_eco.yaml,$(ECO12_EQ_DIR)/synth,gat_tile)
 
 eco-equiv-top-route: $(ECO12_RTL)/files.f
