@@ -27,6 +27,7 @@ from netlist_sim import fail  # noqa: E402
 TILES = 6
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+BLOCK = re.compile(r"^(gat_tile|fakeregfile)")
 SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
 PREFIX = "eco12_"
 PATTERNS = 8192
@@ -211,40 +212,65 @@ def main():
     # split beat is due and the head beat is a source or edge beat, the other
     # two only outside that. Each load pin is given to one side by the
     # patterns of a random simulation in which it is observable: a pin seen
-    # on both sides, or on neither, stops the plan.
+    # on both sides, or on neither, stops the plan. A buffer or inverter of
+    # beat_ok whose loads all go to the choice is itself moved to the cap's
+    # output, so that no cell is left without a load.
     second = ~top.value(top.pin(top.register("u_dealer.second"), "QN")) & simulation.mask
     kind_high = ~top.value(top.pin(top.register("u_ingress.head_data[255]"), "QN")) & simulation.mask
     choosing = ~second & ~kind_high & simulation.mask
     rewire = []
     new_output_nets = {}
     counts = collections.Counter()
+
+    def side(tile, net, inst, pin):
+        if inst not in simulation.combinational:
+            fail(f"{inst}/{pin} takes beat_ok of tile {tile} straight into a register or block")
+        seen = simulation.observable(inst, pin)
+        inside = bin(seen & choosing).count("1")
+        outside = bin(seen & ~choosing).count("1")
+        if inside and outside:
+            fail(f"{inst}/{pin} on {net} is seen by the choice ({inside} patterns) and elsewhere ({outside})")
+        if not inside and not outside:
+            fail(f"{inst}/{pin} on {net} is seen in none of {PATTERNS} patterns")
+        return "choice" if inside else "kept"
+
+    def sides(tile, net, same, seen_nets):
+        """Each load below a net of beat_ok with its side, and the sides met."""
+        if net in seen_nets:
+            fail(f"beat_ok of tile {tile} loops through {net}")
+        seen_nets.add(net)
+        found = []
+        for inst, pin in simulation.loads[net]:
+            cell = top.cell(inst)
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                below = []
+                for out in simulation.outputs_of(inst):
+                    below += sides(tile, out, same != bool(INVERTER.match(cell)), seen_nets)
+                met = {entry[3] for entry in below}
+                found.append((inst, pin, same, met.pop() if len(met) == 1 else "mixed", below))
+            else:
+                found.append((inst, pin, same, side(tile, net, inst, pin), []))
+        return found
+
+    def move(tile, entries):
+        for inst, pin, same, where, below in entries:
+            if where == "choice":
+                port = f"no_room[{tile}]" if same else f"room[{tile}]"
+                new_net = PREFIX + re.sub(r"\W", "_", port).strip("_")
+                rewire.append((inst, pin, new_net))
+                new_output_nets[port] = new_net
+                counts["moved"] += 1
+            elif where == "mixed":
+                move(tile, below)
+            else:
+                counts["kept"] += 1
+
     for tile in range(TILES):
-        copies = [item for gate_output in no_credit[tile] for item in top.through_buffers(gate_output)]
-        for net, same in copies:
-            port = f"no_room[{tile}]" if same else f"room[{tile}]"
-            for inst, pin in simulation.loads[net]:
-                cell = top.cell(inst)
-                if BUFFER.match(cell) or INVERTER.match(cell):
-                    continue
-                if inst not in simulation.combinational:
-                    fail(f"{inst}/{pin} takes beat_ok of tile {tile} straight into a register or block")
-                seen = simulation.observable(inst, pin)
-                inside = bin(seen & choosing).count("1")
-                outside = bin(seen & ~choosing).count("1")
-                if inside and outside:
-                    fail(f"{inst}/{pin} on {net} is seen by the choice ({inside} patterns) and elsewhere ({outside})")
-                if not inside and not outside:
-                    fail(f"{inst}/{pin} on {net} is seen in none of {PATTERNS} patterns")
-                if inside:
-                    new_net = PREFIX + re.sub(r"\W", "_", port).strip("_")
-                    rewire.append((inst, pin, new_net))
-                    new_output_nets[port] = new_net
-                    counts["choice"] += 1
-                else:
-                    counts["kept"] += 1
-        for port in (f"no_room[{tile}]", f"room[{tile}]"):
-            if port not in new_output_nets:
-                fail(f"patch output {port} has no load in the top")
+        seen_nets = set()
+        for gate_output in no_credit[tile]:
+            move(tile, sides(tile, gate_output, True, seen_nets))
+        if not any(port in new_output_nets for port in (f"no_room[{tile}]", f"room[{tile}]")):
+            fail(f"no load of beat_ok of tile {tile} goes to the choice")
 
     # PATCH CELLS
     # The patch's flops keep their RTL names under the dealer and become
@@ -279,8 +305,31 @@ def main():
         for pin, net in pins.items():
             connections.append((new_name, pin, net_of(net)))
 
-    summary = (f"{len(cells)} cells ({len(flops)} flops), {len(new_nets)} new nets, {len(rewire)} pins moved "
-               f"to the cap ({counts['kept']} left on beat_ok), reset from {port_nets['reset']}")
+    # Patch cells whose outputs nothing reads, such as the inverter of an
+    # output that no load takes, are left out, a few rounds deep.
+    while True:
+        master_of = dict(cells)
+
+        def is_output(inst, pin):
+            return simulation.direction(master_of[inst], pin) == "OUTPUT"
+
+        read = {net for inst, pin, net in connections if not is_output(inst, pin)} | {net for _, _, net in rewire}
+        driven = collections.defaultdict(list)
+        for inst, pin, net in connections:
+            if is_output(inst, pin):
+                driven[inst].append(net)
+        dead = {name for name, nets in driven.items()
+                if all(net.startswith(PREFIX) and net not in read for net in nets)}
+        if not dead:
+            break
+        cells = [(name, master) for name, master in cells if name not in dead]
+        connections = [item for item in connections if item[0] not in dead]
+        flops = [name for name in flops if name not in dead]
+        counts["swept"] += len(dead)
+    new_nets = {net for _, _, net in connections + rewire if net.startswith(PREFIX)}
+
+    summary = (f"{len(cells)} cells ({len(flops)} flops, {counts['swept']} unused left out), {len(new_nets)} new nets, "
+               f"{len(rewire)} pins moved to the cap ({counts['kept']} left on beat_ok), reset from {port_nets['reset']}")
     if args.verilog:
         write_verilog(args.netlist, args.verilog, cells, connections, rewire, new_nets)
         print(f"eco_plan_top: {summary}, written to {args.verilog}")
@@ -299,13 +348,24 @@ def main():
     # Each new cell starts at the mean place of the drivers of the old nets
     # that it reads and of the old pins that it drives, clock, reset and scan
     # enable left out; cells among new ones only are averaged from those, a
-    # few rounds. Legalization then finds the sites.
+    # few rounds. Legalization then finds the sites. A net driven by a tile
+    # counts at its load nearest the anchor, since a block's place is its
+    # corner and its pins lie along the spine.
     skip = {port_nets["clk"], port_nets["reset"], scan_enable}
     old_points = collections.defaultdict(list)
+    anchor_x, anchor_y = locations[anchor]
+
+    def standard(inst):
+        return inst in locations and not BLOCK.match(top.cell(inst))
+
     for net in port_nets.values():
         driver = simulation.driver.get(net)
-        if driver and driver[0] in locations:
+        if driver and standard(driver[0]):
             old_points[net].append(locations[driver[0]])
+            continue
+        placed = [locations[inst] for inst, _ in simulation.loads[net] if standard(inst)]
+        if placed:
+            old_points[net].append(min(placed, key=lambda point: abs(point[0] - anchor_x) + abs(point[1] - anchor_y)))
     for inst, pin, net in rewire:
         if inst in locations:
             old_points[net].append(locations[inst])
@@ -326,6 +386,22 @@ def main():
                 seeds[name] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
     for name, _ in cells:
         seeds.setdefault(name, locations[anchor])
+
+    # The dealer's own registers and the choice's pins stand within a few
+    # tens of microns, and the cap's flops feed the choice within the same
+    # cycle. Seeds are held to that core, 10 um around it, so that cells
+    # pulled towards a far tile's src_level do not string the cap along the
+    # spine; the tile's value then crosses once, on its own net.
+    core = [point for port, net in port_nets.items()
+            if re.match(r"(history_n|dealt|ends_ahead_n|no_credit)\[", port) for point in old_points.get(net, [])]
+    core += [locations[inst] for inst, _, _ in rewire if inst in locations]
+    margin = 10000
+    low_x = min(point[0] for point in core) - margin
+    high_x = max(point[0] for point in core) + margin
+    low_y = min(point[1] for point in core) - margin
+    high_y = max(point[1] for point in core) + margin
+    for name, (x, y) in seeds.items():
+        seeds[name] = (min(max(x, low_x), high_x), min(max(y, low_y), high_y))
 
     with open(args.output, "w") as out:
         out.write("# Generated by eco/release12/eco_plan_top.py from release 1.1's routed top and the\n")

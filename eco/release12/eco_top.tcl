@@ -123,12 +123,23 @@ global_connect
 # LEGALIZATION
 # Old cells stay locked, so that their wires still reach their pins; the
 # new cells take free sites near their seeds.
+# A cell that changed only its threshold voltage keeps its footprint and
+# counts as old here.
+proc same_footprint {name masters inst} {
+  if {![dict exists $masters $name]} {
+    return 0
+  }
+  set before [[ord::get_db] findMaster [dict get $masters $name]]
+  set after [$inst getMaster]
+  return [expr {[$before getWidth] == [$after getWidth] && [$before getHeight] == [$after getHeight]
+                && [regsub {_ASAP7_75t_\w+$} [$before getName] {}] eq [regsub {_ASAP7_75t_\w+$} [$after getName] {}]}]
+}
+
 proc legalize_new {block masters} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[same_footprint $name $masters $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -142,7 +153,8 @@ proc legalize_new {block masters} {
 legalize_new $block $masters_before
 
 # Nets whose pins changed, or whose cells changed size, lose their wires;
-# the router lays them again from the incremental global routes.
+# the router lays them again from the incremental global routes. A swap of
+# threshold voltage leaves every pin where it was.
 proc eco_route {block connections_before masters_before} {
   set touched {}
   dict for {name pins} [eco_connections $block] {
@@ -152,7 +164,7 @@ proc eco_route {block connections_before masters_before} {
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $masters_before $name] && ![same_footprint $name $masters_before $inst]} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
@@ -182,9 +194,13 @@ eco_report "after the ECO"
 # REPAIR
 # Only where the ECO left a miss: slew and load limits, hold with the
 # flow's margin, then setup. Every cell of release 1.1 is held, so that the
-# repair sizes and buffers the new logic alone and no old cell moves or
-# changes.
+# repair sizes and buffers the new logic alone and no old cell moves. Where
+# setup still misses, old cells may then change their threshold voltage
+# alone, which keeps their place and wires.
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# Setup is repaired 5 ps past zero, since the repaired nets are timed on
+# estimates until they are routed again.
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 5}]
 # The scan enable's tree, which the functional SDC holds constant, is
 # counted and repaired too: the new flops load one of its leaves, and
 # sign-off checks its slew in every mode.
@@ -207,19 +223,25 @@ if {[worst_slack -min] < $hold_margin || [worst_slack -max] < 0 || $electrical >
   }
   remove_fillers
   global_route -start_incremental
+  if {[env_var_exists_and_non_empty LAMONE_ECO_SETTINGS]} {
+    source $::env(LAMONE_ECO_SETTINGS)
+  }
   if {$electrical > 0} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
   }
   if {[worst_slack -min] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_cell_moves -verbose
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves -verbose
   }
   if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_cell_moves -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -verbose
   }
   foreach inst $held {
     $inst setDoNotTouch 0
+  }
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
   }
   legalize_new $block $masters_repair
   lappend routed {*}[eco_route $block $connections_repair $masters_repair]

@@ -14,7 +14,7 @@ ECO12_BUILD := build/eco12/$(VARIANT)
 ECO12_START_TILE := build/gat_tile/pnr/results/asap7/gat_tile/$(ECO12_OF)
 ECO12_START_TOP := build/gat_top/pnr/results/asap7/gat_top/$(ECO12_OF)
 ECO12_INPUTS := $(addprefix $(ECO12_DIR)/,gat_dealer_cap_patch.sv patch.sdc eco_plan_top.py netlist_sim.py \
-	eco_top.tcl dealer_cap.patch) tools/synth.tcl tools/tools.mk
+	eco_top.tcl dealer_cap.patch) tools/synth.tcl tools/tools.mk tools/pnr_eco.tcl
 ECO12_LEFS = $(PLATFORM_LEFS) $(TILE_RESULTS)/gat_tile.lef
 ECO12_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 ECO12_VIEWS = --lef $(ECO12_LEFS) --liberty $(ECO12_LIBERTY)
@@ -72,7 +72,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/finish.sha
 	mkdir -p $(TOP_RESULTS)
 	cp $(ECO12_START_TOP)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call flow_make,gat_top,run RUN_SCRIPT=$(FLOW_ROOT)/$(ECO12_DIR)/eco_top.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	  ECO_START=$(abspath $(ECO12_START_TOP))/6_final.odb ECO_PLAN=$(abspath $(ECO12_BUILD))/plan.tcl)
+	  ECO_START=$(abspath $(ECO12_START_TOP))/6_final.odb ECO_PLAN=$(abspath $(ECO12_BUILD))/plan.tcl \
+	  LAMONE_ECO_SETTINGS=$(ECO_TOOL_SETTINGS))
 
 # The ECO's database is kept, so that a change of the finishing stage alone
 # starts from it.
