@@ -12,6 +12,9 @@ OPENROAD_VIEW ?= openroad
 # Settings of the place-and-route tool's own, per level (tools/pnr_*.tcl),
 # which the floorplan stage sources by LAMONE_TOOL_SETTINGS.
 TOOL_SETTINGS_gat_top := $(abspath tools/pnr_top.tcl)
+# Those of a routed ECO's repair, which an ECO stage sources by
+# LAMONE_ECO_SETTINGS.
+ECO_TOOL_SETTINGS := $(abspath tools/pnr_eco.tcl)
 
 TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version)
 
