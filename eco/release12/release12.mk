@@ -46,6 +46,29 @@ dealer-cap-mutants:
 	done; \
 	exit $$status
 
+# REVIEW CASES
+# The directed cases of the cap's review and the top bench's runs with the
+# cap checker and the estimate probe, then each broken cap of
+# tests/dealer_cap_review on the directed cases without the checker, where
+# a case other than the listed misses must fail. The listed misses fail on
+# the cap as patched, so this target fails until their findings are fixed.
+DEALER_CAP_REVIEW_MUTANTS := $(sort $(wildcard tests/dealer_cap_review/*.patch))
+
+.PHONY: dealer-cap-review
+dealer-cap-review:
+	@mkdir -p build/scratch; summary=build/scratch/dealer_cap_review_summary.txt; status=0; \
+	tests/dealer_cap_review/run.sh all > $$summary || status=1; \
+	cat $$summary; \
+	for mutant in $(DEALER_CAP_REVIEW_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); \
+	  CHECKER=0 tests/dealer_cap_review/run.sh unit $$mutant > build/scratch/dealer_cap_review_$$name.txt; \
+	  caught=$$(grep '^FAIL ' build/scratch/dealer_cap_review_$$name.txt | grep -v '(listed miss' | sed 's/ (.*//; s/^FAIL unit //' | tr '\n' ' '); \
+	  if [ -n "$$caught" ]; then echo "CAUGHT $$name by $$caught" | tee -a $$summary; \
+	  else echo "SURVIVED $$name" | tee -a $$summary; status=1; fi; \
+	done; \
+	echo "summary in $$summary"; \
+	exit $$status
+
 # DRAIN TRACE
 # The degree run's batch of sources of 64 edges traced cycle by cycle for
 # releases 1.1 and 1.2 on 20 cases, as make trace-degree64 does for 1.1

@@ -13,7 +13,12 @@ module gat_dealer_cap_probe #(
   input logic [3:0]                      good_count,
   input logic [gat_pkg::TILES-1:0][10:0] estimate,
   input logic [gat_pkg::TILES-1:0]       edge_granted,
-  input logic [gat_pkg::TILES-1:0]       end_taken
+  input logic [gat_pkg::TILES-1:0]       end_taken,
+  input logic [gat_pkg::TILES-1:0]       src_valid,
+  input logic [1:0]                      src_kind,
+  input logic [gat_pkg::SRC_W-1:0]       src_data,
+  input logic [gat_pkg::TILES-1:0][9:0]  src_level,
+  input logic [gat_pkg::TILES-1:0]       tile_rst_n
 );
 
   import gat_pkg::*;
@@ -32,6 +37,36 @@ module gat_dealer_cap_probe #(
   int largest_estimate_end;
   int capped_cycles;
   int rest_waits;                                // cycles the rest of a split beat waited for a credit
+  int gap_deals;                                 // capped beats given to a tile holding more than its estimate
+  int over_cap_deals;                            // capped beats that left a tile above the cap
+
+  // src_level as the tiles should show it: a dealer beat from the fourth
+  // cycle after it is on the bus (the fifth after its deal), a grant or an
+  // end entry taken from the second cycle after.
+  int arriving [TILES][3];                       // bus edges 1 to 3 cycles ago
+  int leaving [TILES];                           // grants and end entries of the last cycle
+  int level_model [TILES];
+  int level_checked;                             // tile-cycles compared
+  int level_mismatch;
+  int settle [TILES];                            // cycles since the tile left reset
+
+  function automatic int bus_edges();
+    int edges;
+    edges = 0;
+    if (src_kind == KIND_RECORD) begin
+      for (int j = 0; j < 6; j++)
+        if (j < int'(src_data[242:240]) && src_data[144 + 16*j + 14 +: 2] != TAG_EMPTY)
+          edges++;
+    end else if (src_kind == KIND_EDGES) begin
+      for (int j = 0; j < 14; j++)
+        if (j < int'(src_data[227:224]) && src_data[16*j + 14 +: 2] != TAG_EMPTY)
+          edges++;
+    end else if (src_kind == KIND_END) begin
+      edges = 1;
+    end
+    return edges;
+  endfunction
+
   bit active;
 
   always @(posedge clk) begin
@@ -81,7 +116,11 @@ module gat_dealer_cap_probe #(
           dealt_count[t][d] = dealt_count[t][d - 1];
         dealt_count[t][0] = dealt_first === 1'b1 && deal[t] ? int'(good_count) : 0;
         if (dealt_first === 1'b1 && deal[t]) begin
+          if (deal_issuing === 1'b1 && held[t] > int'(estimate[t]))
+            gap_deals++;
           held[t] += int'(good_count);
+          if (deal_issuing === 1'b1 && held[t] > 256)
+            over_cap_deals++;
           if (deal_issuing === 1'b1 && held[t] > largest_after_deal)
             largest_after_deal = held[t];
         end
@@ -92,10 +131,38 @@ module gat_dealer_cap_probe #(
     end
   end
 
+  always @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (tile_rst_n[t] !== 1'b1) begin
+        settle[t] = 0;
+        level_model[t] = 0;
+        for (int d = 0; d < 3; d++)
+          arriving[t][d] = 0;
+        leaving[t] = 0;
+      end else begin
+        if (settle[t] > 16) begin
+          level_checked++;
+          if (int'(src_level[t]) != level_model[t]) begin
+            level_mismatch++;
+            if (level_mismatch <= 5)
+              $display("cap probe: cycle %0t tile %0d src_level %0d, expected %0d", $time, t, src_level[t],
+                       level_model[t]);
+          end
+        end
+        settle[t]++;
+        level_model[t] += arriving[t][2] - leaving[t];
+        for (int d = 2; d > 0; d--)
+          arriving[t][d] = arriving[t][d - 1];
+        arriving[t][0] = src_valid[t] === 1'b1 ? bus_edges() : 0;
+        leaving[t] = int'(edge_granted[t] === 1'b1) + int'(end_taken[t] === 1'b1);
+      end
+    end
+  end
+
   final
-    $display("cap probe: %0d capped cycles, %0d tile-cycles with the estimate below the held edges (at most %0d, %0d not the beat dealt five cycles before), largest held while capping %0d, after a capped deal %0d, at an end beat %0d (estimate %0d), %0d cycles with the rest of a split beat waiting",
+    $display("cap probe: %0d capped cycles, %0d tile-cycles with the estimate below the held edges (at most %0d, %0d not the beat dealt five cycles before), largest held while capping %0d, after a capped deal %0d, at an end beat %0d (estimate %0d), %0d cycles with the rest of a split beat waiting, %0d capped beats to a tile above its estimate, %0d leaving it above 256, src_level as modelled in %0d of %0d tile-cycles",
              capped_cycles, short_cycles, largest_short, short_other, largest_held_capped, largest_after_deal, largest_held_end,
-             largest_estimate_end, rest_waits);
+             largest_estimate_end, rest_waits, gap_deals, over_cap_deals, level_checked - level_mismatch, level_checked);
 
 endmodule
 
@@ -112,5 +179,11 @@ bind gat_top gat_dealer_cap_probe u_dealer_cap_probe (
   .edge_granted ({u_tile_5.u_src.edge_granted, u_tile_4.u_src.edge_granted, u_tile_3.u_src.edge_granted,
                   u_tile_2.u_src.edge_granted, u_tile_1.u_src.edge_granted, u_tile_0.u_src.edge_granted}),
   .end_taken    ({u_tile_5.u_src.end_taken, u_tile_4.u_src.end_taken, u_tile_3.u_src.end_taken,
-                  u_tile_2.u_src.end_taken, u_tile_1.u_src.end_taken, u_tile_0.u_src.end_taken})
+                  u_tile_2.u_src.end_taken, u_tile_1.u_src.end_taken, u_tile_0.u_src.end_taken}),
+  .src_valid    (src_valid),
+  .src_kind     (src_kind),
+  .src_data     (src_data),
+  .src_level    (src_level),
+  .tile_rst_n   ({u_tile_5.rst_src_n, u_tile_4.rst_src_n, u_tile_3.rst_src_n,
+                  u_tile_2.rst_src_n, u_tile_1.rst_src_n, u_tile_0.rst_src_n})
 );

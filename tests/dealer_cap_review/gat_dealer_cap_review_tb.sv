@@ -331,6 +331,14 @@ module gat_dealer_cap_review_tb;
     return $sformatf("%b", tiles);
   endfunction
 
+  // Each case ends with one line that the script reads.
+  function automatic void report_case(string name, int errors_before);
+    if (errors == errors_before)
+      $display("CASE %s pass", name);
+    else
+      $display("CASE %s FAIL (%0d errors)", name, errors - errors_before);
+  endfunction
+
   task automatic expect_deal(string what, logic [TILES-1:0] tiles, logic [1:0] kind, bit capping);
     deal_t d;
     d = last_deal();
@@ -406,9 +414,10 @@ module gat_dealer_cap_review_tb;
   endtask
 
   // Beats in consecutive cycles to one tile near the cap: a tile at 236
-  // that takes 7 edges in cycle n is above the cap from n+1, so a second
-  // beat waits at least until n+5, when the first leaves the estimate's
-  // history before src_level shows it.
+  // that takes 7 edges in cycle n holds 243 from n+1, so the second beat
+  // must not follow in n+1 to n+4, where the estimate's history holds the
+  // first. Whether it goes in n+5 is the gap of level_gap, so the case
+  // stops there and drops the beat if it still waits.
   task automatic consecutive_beats();
     int first;
     scenario = "consecutive";
@@ -423,16 +432,19 @@ module gat_dealer_cap_review_tb;
     first = deals.size();
     for (int i = 0; i < 2; i++)
       queue.push_back(edge_beat(7));
-    deal_all(20);
-    if (deals.size() != first + 2)
-      fail($sformatf("%0d of two beats dealt", deals.size() - first));
-    else if (deals[first + 1].cycle < deals[first].cycle + 5)
+    present = 1'b1;
+    clocks(12);
+    present = 1'b0;
+    if (deals.size() == first)
+      fail("the first beat was not dealt at an estimate of 236");
+    else if (deals.size() == first + 2 && deals[first + 1].cycle < deals[first].cycle + 5)
       fail($sformatf("second beat dealt %0d cycles after the first at estimate %0d",
                      deals[first + 1].cycle - deals[first].cycle, deals[first + 1].estimate));
     else
-      $display("%s: first beat at estimate %0d in cycle %0d, second %0d cycles later at estimate %0d", scenario,
-               deals[first].estimate, deals[first].cycle, deals[first + 1].cycle - deals[first].cycle,
-               deals[first + 1].estimate);
+      $display("%s: first beat at estimate %0d in cycle %0d, second %s", scenario, deals[first].estimate,
+               deals[first].cycle, deals.size() == first + 2
+               ? $sformatf("%0d cycles later", deals[first + 1].cycle - deals[first].cycle) : "still waiting");
+    queue.delete();
   endtask
 
   // The tile's own count against the cap: a tile at 228 takes 14 edges in
@@ -793,6 +805,135 @@ module gat_dealer_cap_review_tb;
                last_deal().cycle - start, deals[$ - 1].tiles, deals[$ - 1].estimate, level[3]);
   endtask
 
+  // The choice against the tiles' own counts, with the cap off as in
+  // release 1.1 (no batch_go, so ends_ahead stays 0). Tile 0 takes 14 edges
+  // in cycle n and holds 114, the others 110, and a new source is presented
+  // in n+offset. The choice ignores the beat of n-1 by design, so offsets
+  // from 2 on should pick tile 1. At n+6 the registered comparisons come
+  // from the estimate of n+5, which has dropped the beat from its history
+  // while src_level does not show it yet.
+  task automatic choice_gap();
+    int    edge_deal;
+    int    seen;                                // tile 0's estimate in the cycle before the choice
+    deal_t d;
+    scenario = "choice_gap";
+    for (int offset = 2; offset <= 8; offset++) begin
+      reset_all(16);
+      tile_idle = '0;
+      set_levels(99, 110, 110, 110, 110, 110);
+      clocks(6);
+      queue.push_back(source_beat(1));
+      deal_all(10);
+      clocks(8);
+      queue.push_back(edge_beat(14));
+      edge_deal = deals.size();
+      present = 1'b1;
+      while (deals.size() == edge_deal && cycle < 10000)
+        clocks(1);
+      present = 1'b0;
+      if (last_deal().tiles != 6'b000001 || last_deal().kind != KIND_EDGES || last_deal().capping) begin
+        fail($sformatf("offset %0d: the edge beat went to %b, not to tile 0 without the cap", offset,
+                       last_deal().tiles));
+        continue;
+      end
+      queue.push_back(source_beat(1));
+      clocks(offset - 2);
+      seen = int'(u_dealer.estimate[0]);
+      clocks(1);
+      present = 1'b1;
+      clocks(1);
+      present = 1'b0;
+      d = last_deal();
+      if (deals.size() != edge_deal + 2 || d.cycle != deals[edge_deal].cycle + offset)
+        fail($sformatf("offset %0d: the source was not dealt in cycle n+%0d", offset, offset));
+      else if (d.tiles != 6'b000010)
+        fail($sformatf("source in n+%0d dealt to %b, chosen on tile 0's estimate of %0d in n+%0d, where tile 0 holds 114 and tile 1 110",
+                       offset, d.tiles, seen, offset - 1));
+      else
+        $display("%s: source in n+%0d to tile 1, chosen on tile 0's estimate of %0d", scenario, offset, seen);
+    end
+  endtask
+
+  // Beat credits run out on the one tile under the cap: the beat waits,
+  // although the tiles above the cap have credits, and goes to that tile
+  // once a credit returns.
+  task automatic credits_under_cap();
+    scenario = "credits_under_cap";
+    reset_all(16);
+    follow_go = 1'b1;
+    set_levels(300, 300, 300, 300, 300, 0);
+    clocks(6);
+    queue.push_back(source_beat(1));
+    deal_all(10);
+    clocks(4);
+    if (!deal_issuing)
+      fail("batch not started");
+    set_levels(300, 300, 300, 300, 300, 100);
+    hold_beat_credit[5] = 1'b1;
+    clocks(6);
+    for (int i = 0; i < 4; i++)
+      queue.push_back(edge_beat(2));
+    deal_all(10);
+    if (u_dealer.beat_credits[5] != 0)
+      fail($sformatf("tile 5 keeps %0d beat credits after four beats", u_dealer.beat_credits[5]));
+    queue.push_back(edge_beat(2));
+    present = 1'b1;
+    clocks(30);
+    if (queue.size() != 1)
+      fail($sformatf("a beat was dealt to %b with tile 5 out of credits and the rest above the cap",
+                     last_deal().tiles));
+    hold_beat_credit[5] = 1'b0;
+    clocks(4);
+    expect_deal("beat once tile 5 has a credit again", 6'b100000, KIND_EDGES, 1'b1);
+  endtask
+
+  // The cap follows batch_go to the cycle: a beat of the next batch is
+  // dealt without it up to the cycle of batch_go, and the first beat after
+  // that cycle waits with every tile above 242.
+  task automatic cap_at_go();
+    longint go;
+    scenario = "cap_at_go";
+    reset_all(16);
+    follow_go = 1'b1;
+    set_levels(300, 300, 300, 300, 300, 0);
+    clocks(6);
+    queue.push_back(source_beat(1));
+    deal_all(10);
+    clocks(4);
+    queue.push_back(end_beat());
+    deal_all(10);
+    clocks(2);
+    if (deal_issuing)
+      fail("cap still on after the end beat");
+    set_levels(300, 300, 300, 300, 300, 300);
+    clocks(6);
+    for (int i = 0; i < 40; i++)
+      queue.push_back(source_beat(1));
+    present = 1'b1;
+    clocks(5);
+    tile_idle = '1;
+    while (go_cycles.size() < 2 && cycle < 20000)
+      clocks(1);
+    clocks(6);
+    present = 1'b0;
+    go = go_cycles[$];
+    foreach (deals[i]) begin
+      if (deals[i].kind == KIND_END)
+        continue;
+      if (deals[i].cycle <= go && deals[i].capping)
+        fail($sformatf("beat dealt under the cap at cycle %0d, batch_go at %0d", deals[i].cycle, go));
+      if (deals[i].cycle > go)
+        fail($sformatf("beat dealt at cycle %0d after batch_go at %0d with every tile at 300",
+                       deals[i].cycle, go));
+    end
+    if (last_deal().cycle != go)
+      fail($sformatf("last free beat at cycle %0d, batch_go at %0d", last_deal().cycle, go));
+    else
+      $display("%s: last beat without the cap in the cycle of batch_go (%0d), %0d beats waiting",
+               scenario, go, queue.size());
+    queue.delete();
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -816,16 +957,46 @@ module gat_dealer_cap_review_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "cap": begin
+        int errors_before;
+        errors_before = errors;
         first_batch_and_threshold();
+        report_case("threshold", errors_before);
+        errors_before = errors;
         consecutive_beats();
+        report_case("consecutive", errors_before);
+        errors_before = errors;
         uneven_end();
+        report_case("uneven_end", errors_before);
+        errors_before = errors;
         back_to_back();
+        report_case("back_to_back", errors_before);
+        errors_before = errors;
         first_end_with_go();
+        report_case("first_end_with_go", errors_before);
+        errors_before = errors;
         credits_while_capped();
+        report_case("credits", errors_before);
+        errors_before = errors;
+        credits_under_cap();
+        report_case("credits_under_cap", errors_before);
+        errors_before = errors;
+        cap_at_go();
+        report_case("cap_at_go", errors_before);
+        errors_before = errors;
         reset_mid_batch();
+        report_case("reset", errors_before);
+        errors_before = errors;
         drain_releases();
+        report_case("drain", errors_before);
       end
-      "level_gap": level_gap();
+      "level_gap": begin
+        level_gap();
+        report_case("level_gap", 0);
+      end
+      "choice_gap": begin
+        choice_gap();
+        report_case("choice_gap", 0);
+      end
       default: fail({"unknown test ", test_name});
     endcase
 
