@@ -77,6 +77,9 @@ dealer-synth-1        top    synthesis   -53 (est)                              
 rates-release12-1     top    bench       3,518 e/kc                                           26e9d25, 1.2, 20 cases
 trace-release12-1     top    bench       3,518 e/kc                                           f8beb51, 1.2, probe
 release12-bench-1     top    bench       24 pass                                              26e9d25, 1.2, cap checker
+dealer-cap-review-1   top    bench       22/24 pass                                           493ac9a, 1.2, D1 D2 listed
+trace-review-1        top    bench       3,504 e/kc                                           5707a28, D1 fix prototypes
+review-fix-1          top    bench       24 pass                                              5707a28, fifth entry
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -103,4 +106,6 @@ base top's whole run that the ECO proof was repeated beside (*Release
 least degree64 figure over 20 cases and are recorded in *Sources of 64
 edges below 3,500 on two cases*. The runs of release 1.2 (the four last
 rows, and the broken caps of runs dealer-cap-mutants-1 and
-dealer-cap-alone-1) are recorded in *Dealer queue cap of release 1.2*.
+dealer-cap-alone-1) are recorded in *Dealer queue cap of release 1.2*. The
+three rows after them are the cap's review, recorded in *Review of release
+1.2's dealer cap* (dealer_cap_review.rst).
