@@ -871,9 +871,9 @@ a capped beat is dealt at exactly 242. An end beat dealt ahead of its
 batch's ``batch_go`` (ends ahead up to 1) is reached in five. The estimate
 at an end beat exceeds 256 by up to 12 edges, less than a beat. A capped
 beat leaves at most 256, so the estimate rose afterwards with no beat
-dealt. Its only terms are ``src_level`` and the dealer's history of the
-last four cycles, so either both counted one beat for a cycle or
-``src_level`` counted an end entry. Which of the two it was was not traced.
+dealt. The review of the cap traced it (*lamone-gat design review*, D1 and
+D3): the estimate lacks the beat dealt five cycles before, which shows up
+in ``src_level`` a cycle after it has left the dealer's history.
 
 Broken caps
 ~~~~~~~~~~~
@@ -927,4 +927,6 @@ What is open
   edge while the cap is on, and only the bench's time limit would catch a
   stall.
 * The estimate is the dealer's own. The checkers do not compare it with
-  the edges that the tiles really hold.
+  the edges that the tiles really hold. The probe of ``make
+  dealer-cap-review`` does, and counts the capped beats that leave a tile
+  above 256 (*lamone-gat design review*, D1), which the checkers pass.

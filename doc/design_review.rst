@@ -657,3 +657,250 @@ E16         ``swap_bound`` and the scan shift simulation, as E2.
 
 At a release, sign-off counts mutants by the design's own bench alone, so
 a mutant of the edge choice that only the checkers see is a survivor there.
+
+Review of release 1.2's dealer cap
+----------------------------------
+
+Release 1.2 adds a queue cap to the dealer (*lamone-gat specification*,
+sections *Top ingress and dealer* and *Batch boundary*). It changes the top
+after the RTL freeze, so it had the same review, by a reader who had no part
+in the change and had the requirements, the specification, the patch and
+its record. Each case was worked through the patched RTL cycle by cycle and
+then run, either as a directed case on the dealer and the batch unit with a
+model of the tiles (``case:NAME``) or as a run of the top bench with the cap
+checker and a probe that compares the dealer's estimate with what each tile
+holds (``top:NAME``). ``make dealer-cap-review`` runs both and the broken
+caps below (run dealer-cap-review-1).
+
+One fault was found. The queued-edge estimate, which the cap and the tile
+choice share, misses one beat for one cycle, because ``src_level`` shows a
+beat a cycle later than the estimate assumes. Its two failing cases stay in
+as listed misses, and ``make dealer-cap-review`` fails on them until the
+RTL is changed. The patch itself was not changed by this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The estimate is ``src_level`` plus the edges dealt in the last four
+       cycles (``LEVEL_DELAY``), but ``src_level`` shows a beat from the
+       fifth cycle after its deal, behind the dealer bus register, the
+       tile's input register, the staging buffer's ``beat_slots`` (counted a
+       cycle late to keep the adder off the level register's path), the
+       level register and the tile's output register. ``below_cap`` in
+       cycle n therefore lacks the beat dealt in n-5. A tile at 228 takes 14
+       edges in n and 14 in n+1 and holds 256, and in n+5 it shows 242 and
+       takes a third beat, reaching 270. In the top bench's degree run 823
+       of 2,410 capped beats went to a tile holding more than its estimate
+       and 304 left it above 256, at most 270. Credits still bound every
+       queue, because the cap only removes tiles from the choice, and the
+       rates of release 1.2 were measured with the gap in place.
+     - moderate
+     - For the RTL owner, with no change here. A fifth history entry
+       (``LEVEL_DELAY`` 5, 24 flops and a fifth term in each estimate)
+       makes the estimate exact for every beat dealt in one cycle, and
+       leaves only the rest of a split beat missing for one cycle. A
+       threshold of two beats (228) bounds a tile at 256 with no new flop,
+       and we propose it. Both were measured as prototypes (runs
+       trace-review-1 and review-fix-1, below). Until the RTL changes the
+       specification gives the bound as 270.
+     - case:level_gap (listed miss, fails; passes with either prototype);
+       the probe's counts in every top:NAME
+   * - D2
+     - The tile choice of releases 1.0 to 1.2 reads comparisons registered
+       from the estimate of the cycle before. So in cycle n it ignores the
+       beat dealt in n-1, as the specification said, and also the beat dealt
+       in n-6, which it did not say (it had ``src_level`` showing a beat from
+       the third cycle). With the cap off, tile 0 takes 14 edges in cycle n
+       and holds 114 while the others hold 110. A source presented in n+6
+       goes to tile 0 on an estimate of 100, while in n+2 to n+5, n+7 and n+8
+       it goes to tile 1.
+     - minor
+     - The specification now states both delays. No change to releases 1.0
+       and 1.1, whose layouts are signed off and whose rates were all
+       measured with it. The error is one beat for one cycle, inside rule
+       1's window of 32 edges. D1's fifth entry would remove it in release
+       1.2.
+     - case:choice_gap (listed miss, fails; passes with the fifth entry,
+       fails with the threshold of 228)
+   * - D3
+     - The cap checker and the directed cases written with the patch check
+       the dealer's own estimate, so every run passed while a capped beat
+       left a tile above 256 in eight of the twelve top runs, and the
+       record left an estimate of 268
+       at an end beat, 12 above the cap, untraced. It is D1: a beat dealt
+       at 242 leaves the estimate at 256, and the beat that it missed shows
+       up in ``src_level`` afterwards.
+     - minor
+     - The probe models each tile's ``src_level`` from the dealer bus, a
+       bus beat from the fourth cycle and a grant from the second, and
+       counts capped beats given to a tile above its estimate and those that
+       leave it above 256. The checker still checks the rule as the RTL
+       states it.
+     - probe in every top:NAME (``src_level`` as modelled in all 874,968
+       tile-cycles; seen to fail with a model one cycle short);
+       case:level_gap
+
+The cases below held. Each names the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - worked case
+     - severity
+     - fix
+     - covered by
+   * - D4
+     - End beat with uneven queues. While capping, tile 0 holds 500 and
+       tiles 1 to 5 hold 100 to 180. Five edge beats go to tiles 1 to 5 and
+       none to tile 0, and the end beat goes to all six in one cycle with
+       tile 0 at 500, since it waits for beat credits alone.
+       ``deal_issuing`` falls in the next cycle.
+     - holds
+     - None needed.
+     - case:uneven_end; the checker's end beat rule
+   * - D5
+     - Back-to-back batches. Batch 1 is dealt whole, end beat included,
+       while the tiles issue batch 0 (``ends_ahead`` 1), and no beat of it
+       is capped. After batch 1's ``batch_go`` batch 2 is still open and
+       uncapped (count 0). Batch 3's ``batch_go`` before its end beat turns
+       the cap on, and a beat at 400 waits until a tile drains to 200.
+     - holds
+     - None needed.
+     - case:back_to_back; the batch checker (``ends_ahead`` exact and never
+       below -1) in every top:NAME
+   * - D6
+     - ``batch_go``. With every tile at 300, beats of the next batch go in
+       every cycle up to and including the cycle of its ``batch_go``, and
+       none after it. An end beat in the cycle of its own ``batch_go``
+       leaves ``ends_ahead`` at 0, so that batch is never capped. The count
+       cannot be -1 at a ``batch_go``, because the waiting count equals
+       ``ends_ahead`` plus the open flag, and -1 leaves nothing waiting.
+     - holds
+     - None needed. The specification (*Batch boundary*) now gives the
+       cycles.
+     - case:cap_at_go, case:first_end_with_go, case:back_to_back
+   * - D7
+     - Core reset in mid-batch, with a beat held by the cap and with the
+       rest of a split beat due. One reset edge sets ``below_cap`` to all
+       ones and ``ends_ahead`` to 0 and clears the rest, and the first
+       record after the reset goes to tile 0 uncapped with every tile at
+       300.
+     - holds
+     - None needed.
+     - case:reset; top:reset_core, top:reset_min with the checker
+   * - D8
+     - Credits exhausted. The one tile under the cap has no beat credit:
+       the beat waits, although the tiles above the cap have credits, and
+       goes to that tile when a credit returns. A tile without beat or
+       record credits is passed over for the next lowest under the cap. The
+       rest of a split beat waits for its credit and then goes above the
+       cap.
+     - holds
+     - None needed.
+     - case:credits_under_cap, case:credits; broken cap ``cap_yields``
+   * - D9
+     - Liveness. Every tile above 242 and a beat waiting. While capping,
+       every queued edge belongs to the issuing batch and drains, and the
+       beat goes in the cycle after the first tile shows 242 (160 cycles
+       in the case).
+     - holds
+     - None needed. Only the bench's time limit would catch a stall.
+     - case:drain, case:threshold
+   * - D10
+     - Scan shift through the six ``below_cap`` flops. They are on the
+       ungated ``clk`` with a synchronous reset, which the scan
+       multiplexer bypasses in shift. The top ECO must add them as scan
+       flops and stitch them, so one top chain grows by six.
+     - holds in the RTL, not run
+     - The ECO swaps and stitches them as release 1.1 did in the tiles.
+     - scan shift simulation of the ECO'd top (``make VARIANT=base12
+       scan-shift-top``), not yet run because that top does not exist
+   * - D11
+     - Dealing credits and the crossbar protocol. The cap only masks
+       ``beat_ok`` into the choice. The credit counters, the rest of a split
+       beat and the end beat use ``beat_ok`` as before. The crossbar model
+       takes each source's queue as given and leaves the dealer out
+       (*Protocol models*, *Crossbar model*), so any queue that the cap
+       makes is among its inputs.
+     - holds
+     - None needed. ``make model`` was not run for this review, because the
+       models read no file that the patch changes.
+     - credit assertions of ``gat_dealer`` in every top:NAME
+   * - D12
+     - Timing. The cap adds a path from the tile port ``src_level`` through
+       a four-term sum and two comparisons, selected by the deal, into
+       ``below_cap`` (-12.3 ps in the dealer alone with 300 ps for the
+       port, run dealer-synth-1). D1's fifth entry would add a term to the
+       estimate sums, the dealer's worst path.
+     - minor
+     - None in the RTL until the top is synthesized with the patch.
+     - sign-off timing of the release 1.2 top, not yet run
+
+Broken caps. Each patch in tests/dealer_cap_review applies after the cap.
+``make dealer-cap-review`` runs the directed cases on each without the cap
+checker and requires a case other than the listed misses to fail (run
+dealer-cap-review-1):
+
+======================  ==============================================  ============================
+patch                   change                                          failing cases
+======================  ==============================================  ============================
+``below_strict``        below 242 instead of at most                    threshold, consecutive,
+                                                                        credits
+``cap_yields``          the cap gives way when no tile under it has a   threshold, consecutive,
+                        credit                                          back_to_back,
+                                                                        credits_under_cap,
+                                                                        cap_at_go, reset
+``next_batch_capped``   cap also while dealing the next batch           threshold, uneven_end,
+                                                                        back_to_back, cap_at_go,
+                                                                        reset
+``rest_capped``         the rest of a split beat waits on the cap       credits
+``stale_estimate``      the comparison of this cycle's estimate, a      consecutive
+                        cycle late
+``without_beat``        the next estimate without this cycle's beat     consecutive
+======================  ==============================================  ============================
+
+Prototypes of the fixes of D1. Each was applied after the cap and measured
+like release 1.2 on the 20 cases of ``make rates`` with the degree and
+workload runs (run trace-review-1). Least and mean over the cases, in edges a kcycle, and means of the degree
+run's batch of sources of 64 edges:
+
+=======================================  ============  ============  ============
+figure                                   release 1.2   fifth entry   threshold
+                                                                     228
+=======================================  ============  ============  ============
+sources of 64 edges, least and mean      3,518  3,582  3,516  3,576  3,514  3,585
+sources of 1 to 100 edges                3,525  3,586  3,504  3,574  3,510  3,579
+sources of 7 to 10 edges                 3,529  3,575  3,514  3,574  3,529  3,573
+workload                                 3,629  3,649  3,633  3,649  3,629  3,648
+largest queue at the end beat, any case  266           260           250
+mean queue at the end beat               249           245           235
+record copies up to the end beat         191           268           194
+=======================================  ============  ============  ============
+
+Release 1.2's column repeats run rates-release12-1 figure for figure. Both
+fixes keep every figure above 3,500 on the 20 cases, with less margin on the
+least figures, and neither gains rate. The fifth entry also removes D2, but
+it adds 24 flops and a term to the dealer's worst path, and because the
+holder of a source is no longer seen lighter than it is, rule 1 keeps the
+source less often (10 beats a batch instead of 40) and 78 more record copies
+are sent. The threshold of 228 costs nothing in logic or timing and bounds a
+tile at 256. We propose it for release 1.2, with D2 left as it is in
+releases 1.0 and 1.1, and the RTL owner decides.
+
+With each prototype the review cases and the top bench were run again (run
+review-fix-1). With the fifth entry all 24 pass, and the probe finds the
+estimate short only by the rest of a split beat, at most 8 edges (degree
+run: 45 of the capped beats above the estimate, 31 leaving a tile above
+256, at most 264). With the threshold of 228 level_gap passes, while the
+cases that test the value 242 (threshold, consecutive, credits) and the cap
+checker, whose limit is 242, fail as they must. Those would take the new
+value with the RTL.
