@@ -417,13 +417,77 @@ receives has at least one edge. A record copy takes the first group of six
 slots (0-5, 6-11, 12-13) that holds a good edge, and the later slots follow
 as an edge beat. An end beat clears which tiles hold the source, so an edge
 beat after an end beat and before a new source beat is preceded by a record
-copy. The queued-edge count of a tile is its ``src_level``, which counts a
-beat from the third cycle after it is dealt, plus the edges dealt to it in
-the last four cycles.
+copy.
+
+The queued-edge count of a tile (the estimate) is its ``src_level`` plus
+the good edges dealt to it in the last four cycles, a split beat's whole
+count in its first cycle. ``src_level`` shows a beat from the fifth cycle
+after it is dealt, behind five registers: the dealer bus, the tile's input
+register, the staging buffer's count of arriving edges, the level register
+and the tile's output register. The dealer registers it once more, so the
+estimate of cycle n lacks the beat dealt in n-5. The choice uses comparisons
+registered from the estimate of the cycle before, so in cycle n it ignores
+the beat dealt in n-1 and the beat dealt in n-6. Either error is at most one
+beat for one cycle (*lamone-gat design review*, D1 and D2).
 
 The dealer holds, for each tile, 4 beat credits for its staging buffer,
 2 score credits for its score buffer and 64 record credits for its source
 queue.
+
+Queue cap (release 1.2). Release 1.2 adds one rule to the choice. Its RTL is
+release 1.1 with the patch eco/release12/dealer_cap.patch, which the release
+1.2 targets of the Makefile apply to copies. While the tiles issue the batch
+being dealt, a source beat, or an edge beat with its record copy, goes only
+to a tile whose estimate is at most 242, which is the cap of 256 queued
+edges less one edge beat of 14. Both rules of the choice then work among
+those tiles, with the credits as before, and the beat waits when no tile
+qualifies.
+
+* The batch unit asserts ``deal_issuing`` while its count ``ends_ahead`` is
+  -1 (section *Batch boundary*). Beats of a batch that is dealt while the
+  tiles still issue an earlier one are never capped, because none of their
+  edges can issue before that batch's ``batch_go``. While the cap is on,
+  every queued edge belongs to the issuing batch and drains, so a held beat
+  always goes in the end.
+* The rest of a split beat and the end beat do not take the choice. They
+  wait for beat credits alone, never for the cap.
+* ``below_cap`` (one flop per tile, reset to 1) holds the comparison for the
+  estimate of the current cycle. It is loaded with the next estimate
+  compared both with and without the beat being dealt, and the deal selects
+  one at the flop, because the deal settles late in the cycle. A tile that
+  takes a beat in cycle n is compared with it from n+1, so a tile at 242
+  takes no second beat in the cycle after.
+
+Why. While the dealer deals, it keeps the queues within about 20 edges of
+their mean, but after the end beat nothing evens them, and arbitration moves
+them apart while they drain. In release 1.1 a tile held about 540 edges at
+the end beat with sources of 64 edges, and the batch missed 3,500 edges a
+kcycle on two of 20 cases. The cap leaves about half as much to drain:
+
+=======================================  ============  ============
+figure                                   release 1.1   release 1.2
+=======================================  ============  ============
+edges queued at the end beat, a tile     534           249
+drain after the end beat (cycles)        about 920     about 450
+last tile after the mean of six, mean    32            24
+the same, largest case                   62 (seed 5)   48 (seed 9)
+least rate, sources of 64 edges          3,471         3,518
+=======================================  ============  ============
+
+The rates are in edges a kcycle, the least of 20 cases in run
+rates-release12-1, and the other figures are means over the same cases in
+run trace-release12-1 (record *Dealer queue cap of release 1.2*). Release
+1.2 meets 3,500 in every figure of both revisions there. The cap costs six
+flops and, for each tile, an 11-bit sum and two comparisons with a
+constant. It moves beats from rule 1 to rule 2 when the tile that holds the
+source is at the cap, which costs 34 more record copies a batch on the mean.
+
+Known gap. Because the estimate lacks the beat dealt five cycles before, a
+tile that takes a beat at 242 can already hold 14 edges more, so the cap
+bounds a tile at 270 queued edges, not 256. In the top bench's degree run
+304 of 2,410 capped beats left a tile above 256 (run dealer-cap-review-1,
+*lamone-gat design review*, D1). The figures above were measured with the
+gap in place.
 
 Tile source side
 ~~~~~~~~~~~~~~~~
@@ -667,6 +731,15 @@ the pending copy at ``batch_go``. In the final revision both copies hold the
 slope and the 16 relation entries of 32 bits each. The tile's reset sets both
 copies to the reset values of SLOPE and REL_TABLE in *lamone-gat interface*,
 section *Register map*.
+
+Dealing state. ``ends_ahead`` in the batch unit counts end beats dealt less
+``batch_go`` pulses since reset. A batch opens with its first record or end
+beat, and ``batch_go`` needs a batch that is open and not started, so the
+count is never below -1. It is -1 exactly while the tiles issue the batch
+that the dealer deals, from the cycle after its ``batch_go`` through the
+cycle in which its end beat is dealt. Release 1.2 caps the queues only then
+(``deal_issuing``, section *Top ingress and dealer*). An end beat dealt in the cycle of its own batch's
+``batch_go`` leaves the count at 0, so that batch is not capped.
 
 Score slots. A batch's scores use the slot of its parity. A score beat of
 batch b is dealt only once batch b-2 has passed its boundary's sweep (the
