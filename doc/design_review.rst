@@ -760,8 +760,8 @@ The cases below held. Each names the test that covers it.
      - covered by
    * - D4
      - End beat with uneven queues. While capping, tile 0 holds 500 and
-       tiles 1 to 5 hold 100 to 180. Five edge beats go to tiles 1 to 5 and
-       none to tile 0, and the end beat goes to all six in one cycle with
+       tiles 1 to 5 hold 100 to 180. Five edge beats go to the other tiles
+       and none to tile 0, and the end beat goes to all six in one cycle with
        tile 0 at 500, since it waits for beat credits alone.
        ``deal_issuing`` falls in the next cycle.
      - holds
@@ -778,9 +778,9 @@ The cases below held. Each names the test that covers it.
      - case:back_to_back; the batch checker (``ends_ahead`` exact and never
        below -1) in every top:NAME
    * - D6
-     - ``batch_go``. With every tile at 300, beats of the next batch go in
-       every cycle up to and including the cycle of its ``batch_go``, and
-       none after it. An end beat in the cycle of its own ``batch_go``
+     - ``batch_go``. With every tile at 300, beats of the next batch are
+       dealt uncapped up to and including the cycle of its ``batch_go``,
+       and none after it. An end beat in the cycle of its own ``batch_go``
        leaves ``ends_ahead`` at 0, so that batch is never capped. The count
        cannot be -1 at a ``batch_go``, because the waiting count equals
        ``ends_ahead`` plus the open flag, and -1 leaves nothing waiting.
