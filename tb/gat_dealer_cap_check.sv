@@ -3,8 +3,10 @@
 // DEALER
 // A source or edge beat that takes the tile choice goes, while the tiles
 // issue the batch being dealt, only to a tile whose estimate is at most CAP
-// less a beat, and it waits only when no tile may take it. The rest of a
-// split beat and the end beat wait for beat credits alone.
+// less two beats, and it waits only when no tile may take it. The rest of a
+// split beat and the end beat wait for beat credits alone. The estimate can
+// lack the beat dealt five cycles before, so a tile at the limit of 228
+// holds at most 242 and takes one more beat to reach the cap of 256.
 module gat_dealer_cap_check #(
   parameter int CAP   = 256,
   parameter int SLOTS = 14
@@ -27,7 +29,7 @@ module gat_dealer_cap_check #(
 
   import gat_pkg::*;
 
-  localparam int LIMIT = CAP - SLOTS;
+  localparam int LIMIT = CAP - 2 * SLOTS;
 
   string where;
 

@@ -46,7 +46,7 @@
 +  // The cap applies only while the tiles issue the batch being dealt, so
 +  // every queued edge can drain. The rest of a split beat and the end beat
 +  // do not take the choice and never wait on it.
-+  logic [TILES-1:0] below_cap;                   // estimate at most CAP less a beat
++  logic [TILES-1:0] below_cap;                   // estimate at most CAP less two beats
 +  logic [TILES-1:0] deal_ok;
 +
 +  assign deal_ok = deal_issuing ? beat_ok & below_cap : beat_ok;
@@ -59,7 +59,7 @@
      .record_ok    (record_ok),
      .need_record  (need_record),
      .stay_allowed (is_edges),
-@@ -497,6 +508,32 @@
+@@ -497,6 +508,33 @@
      end
    end
  
@@ -76,8 +76,9 @@
 +      next_held[t] = 11'(src_level[t]);
 +      for (int d = 0; d < LEVEL_DELAY - 1; d++)
 +        next_held[t] = next_held[t] + 11'(history[d][t]);
-+      room_without[t] = next_held[t] <= 11'(CAP - SLOTS);
-+      room_with[t]    = next_held[t] + 11'(good_count) <= 11'(CAP - SLOTS);
++      // two beats of room, as the estimate can lack the beat of five cycles before
++      room_without[t] = next_held[t] <= 11'(CAP - 2 * SLOTS);
++      room_with[t]    = next_held[t] + 11'(good_count) <= 11'(CAP - 2 * SLOTS);
 +    end
 +  end
 +
