@@ -1,7 +1,7 @@
 // Probe of the dealer's queued-edge estimate against the edges each tile really holds, bound into gat_top.
 
 module gat_dealer_cap_probe #(
-  parameter int LIMIT = 242
+  parameter int LIMIT = 228
 ) (
   input logic                            clk,
   input logic                            rst_n,

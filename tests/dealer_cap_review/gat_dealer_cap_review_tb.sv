@@ -5,7 +5,7 @@ module gat_dealer_cap_review_tb;
 
   import gat_pkg::*;
 
-  localparam int LIMIT      = 242;            // the cap less a beat
+  localparam int LIMIT      = 228;            // the cap less two beats
   localparam int MAX_ERRORS = 40;
 
   // PORTS
@@ -352,7 +352,7 @@ module gat_dealer_cap_review_tb;
 
   // SCENARIOS
   // First batch after reset: the beats dealt before its batch_go have no
-  // cap, then the cap holds at the estimate of 242, as below_cap says one
+  // cap, then the cap holds at the estimate of 228, as below_cap says one
   // cycle after src_level changes.
   task automatic first_batch_and_threshold();
     longint lowered;
@@ -381,53 +381,54 @@ module gat_dealer_cap_review_tb;
     if (u_batch.ends_ahead != -11'sd1 || !deal_issuing)
       fail($sformatf("ends_ahead %0d while the tiles issue the first batch", u_batch.ends_ahead));
 
-    // exactly 242 is allowed, the holder at 243 is not
-    set_levels(243, 243, 242, 243, 243, 243);
+    // exactly 228 is allowed, the holder at 229 is not
+    set_levels(229, 229, 228, 229, 229, 229);
     clocks(6);
     queue.push_back(edge_beat(14));
     deal_all(10);
     if (deals.size() < 6 || deals[$ - 1].tiles != 6'b000100 || deals[$ - 1].kind != KIND_RECORD
         || deals[$].tiles != 6'b000100 || !deals[$].rest)
-      fail("a beat of 14 edges was not split onto tile 2 at an estimate of 242");
+      fail("a beat of 14 edges was not split onto tile 2 at an estimate of 228");
     else
       $display("%s: record copy to tile 2 at estimate %0d, rest at cycle %0d", scenario,
                deals[$ - 1].estimate, deals[$].cycle);
 
-    // every tile at 243: the beat waits until one tile shows 242
-    set_levels(243, 243, 243, 243, 243, 243);
+    // every tile at 229: the beat waits until one tile shows 228
+    set_levels(229, 229, 229, 229, 229, 229);
     clocks(6);
     queue.push_back(edge_beat(4));
     present = 1'b1;
     clocks(40);
     if (queue.size() != 1)
-      fail("a beat was dealt with every estimate at 243");
-    level[4] = 242;
+      fail("a beat was dealt with every estimate at 229");
+    level[4] = 228;
     lowered = cycle;
     clocks(3);
     if (queue.size() != 0)
-      fail("the beat still waits with tile 4 at 242");
+      fail("the beat still waits with tile 4 at 228");
     else if (last_deal().tiles != 6'b010000)
-      fail($sformatf("dealt to %b with tile 4 alone at 242", last_deal().tiles));
+      fail($sformatf("dealt to %b with tile 4 alone at 228", last_deal().tiles));
     else
-      $display("%s: tile 4 at 242 from cycle %0d, beat dealt at cycle %0d", scenario, lowered,
+      $display("%s: tile 4 at 228 from cycle %0d, beat dealt at cycle %0d", scenario, lowered,
                last_deal().cycle);
   endtask
 
-  // Beats in consecutive cycles to one tile near the cap: a tile at 236
-  // that takes 7 edges in cycle n holds 243 from n+1, so the second beat
+  // Beats in consecutive cycles to one tile near the cap: a tile at 222
+  // that takes 7 edges in cycle n holds 229 from n+1, so the second beat
   // must not follow in n+1 to n+4, where the estimate's history holds the
-  // first. Whether it goes in n+5 is the gap of level_gap, so the case
-  // stops there and drops the beat if it still waits.
+  // first. In n+5 the estimate lacks the first beat and may let the second
+  // go, which the threshold allows for, so the case stops there and drops
+  // the beat if it still waits.
   task automatic consecutive_beats();
     int first;
     scenario = "consecutive";
-    set_levels(300, 300, 300, 300, 300, 230);
+    set_levels(300, 300, 300, 300, 300, 216);
     clocks(6);
     queue.push_back(source_beat(1));
     deal_all(10);
     expect_deal("source to tile 5", 6'b100000, KIND_RECORD, 1'b1);
     clocks(6);
-    level[5] = 236;
+    level[5] = 222;
     clocks(6);
     first = deals.size();
     for (int i = 0; i < 2; i++)
@@ -436,7 +437,7 @@ module gat_dealer_cap_review_tb;
     clocks(12);
     present = 1'b0;
     if (deals.size() == first)
-      fail("the first beat was not dealt at an estimate of 236");
+      fail("the first beat was not dealt at an estimate of 222");
     else if (deals.size() == first + 2 && deals[first + 1].cycle < deals[first].cycle + 5)
       fail($sformatf("second beat dealt %0d cycles after the first at estimate %0d",
                      deals[first + 1].cycle - deals[first].cycle, deals[first + 1].estimate));
@@ -448,9 +449,10 @@ module gat_dealer_cap_review_tb;
   endtask
 
   // The tile's own count against the cap: a tile at 228 takes 14 edges in
-  // cycle n and 14 more in n+1, and holds 256. A third beat should wait
-  // until it drains, but is dealt in n+5, where the first beat has left the
-  // estimate's history and src_level does not show it yet.
+  // cycle n. In n+5 the first beat has left the estimate's history and
+  // src_level does not show it yet, so the estimate is 228 again and a
+  // second beat can go. The tile then holds 256, and the third beat must
+  // wait, as the tiles do not drain here.
   task automatic level_gap();
     int first;
     int largest;
@@ -636,7 +638,7 @@ module gat_dealer_cap_review_tb;
     queue.push_back(source_beat(6));
     deal_all(10);
     expect_deal("source C", 6'b000001, KIND_RECORD, 1'b1);
-    set_levels(300, 300, 300, 300, 300, 242);
+    set_levels(300, 300, 300, 300, 300, 228);
     clocks(6);
     queue.push_back(edge_beat(14));
     present = 1'b1;
@@ -689,9 +691,9 @@ module gat_dealer_cap_review_tb;
     clocks(20);
     if (queue.size() != 1)
       fail("a source was dealt with tile 1 out of record credits and the others above the cap");
-    level[2] = 242;
+    level[2] = 228;
     clocks(3);
-    expect_deal("source once tile 2 shows 242", 6'b000100, KIND_RECORD, 1'b1);
+    expect_deal("source once tile 2 shows 228", 6'b000100, KIND_RECORD, 1'b1);
     hold_record_credit[1] = 1'b0;
     clocks(70);
 
@@ -703,16 +705,16 @@ module gat_dealer_cap_review_tb;
     queue.push_back(source_beat(6));
     deal_all(10);
     expect_deal("source E", 6'b010000, KIND_RECORD, 1'b1);
-    set_levels(300, 220, 300, 300, 240, 300);
+    set_levels(300, 206, 300, 300, 226, 300);
     clocks(6);
     queue.push_back(edge_beat(5));
     deal_all(10);
-    expect_deal("holder at 240 with the lowest at 220 keeps the source", 6'b010000, KIND_EDGES, 1'b1);
-    set_levels(300, 230, 300, 300, 250, 300);
+    expect_deal("holder at 226 with the lowest at 206 keeps the source", 6'b010000, KIND_EDGES, 1'b1);
+    set_levels(300, 216, 300, 300, 236, 300);
     clocks(6);
     queue.push_back(edge_beat(5));
     deal_all(10);
-    expect_deal("holder at 250 with the lowest at 230 loses it to a record copy", 6'b000010,
+    expect_deal("holder at 236 with the lowest at 216 loses it to a record copy", 6'b000010,
                 KIND_RECORD, 1'b1);
   endtask
 
@@ -778,7 +780,7 @@ module gat_dealer_cap_review_tb;
   endtask
 
   // Liveness: while every tile is above the cap the beat waits, and it
-  // goes out in the cycle after the first tile drains to 242.
+  // goes out in the cycle after the first tile drains to 228.
   task automatic drain_releases();
     longint start;
     scenario = "drain";
@@ -889,7 +891,7 @@ module gat_dealer_cap_review_tb;
 
   // The cap follows batch_go to the cycle: a beat of the next batch is
   // dealt without it up to the cycle of batch_go, and the first beat after
-  // that cycle waits with every tile above 242.
+  // that cycle waits with every tile above 228.
   task automatic cap_at_go();
     longint go;
     scenario = "cap_at_go";
