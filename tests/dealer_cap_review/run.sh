@@ -14,7 +14,7 @@ jobs=${BUILD_JOBS:-4}
 
 # Cases that fail on the cap as patched, with their finding in the design
 # review. They stay in and are counted as failures.
-listed_misses="level_gap:D1 choice_gap:D2"
+listed_misses="choice_gap:D2"
 
 rm -rf "$scratch"
 mkdir -p "$scratch"
