@@ -674,9 +674,11 @@ caps below (run dealer-cap-review-1).
 
 One fault was found. The queued-edge estimate, which the cap and the tile
 choice share, misses one beat for one cycle, because ``src_level`` shows a
-beat a cycle later than the estimate assumes. Its two failing cases stay in
-as listed misses, and ``make dealer-cap-review`` fails on them until the
-RTL is changed. The patch itself was not changed by this review.
+beat a cycle later than the estimate assumes. For the cap (D1) the patch
+now takes a threshold of 228, two beats below the cap, and its case
+level_gap passes (run dealer-cap-review-2). The tile choice (D2) is left as
+it is, so choice_gap stays a listed miss and ``make dealer-cap-review``
+still fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -699,19 +701,16 @@ RTL is changed. The patch itself was not changed by this review.
        takes a third beat, reaching 270. In the top bench's degree run 823
        of 2,410 capped beats went to a tile holding more than its estimate
        and 304 left it above 256, at most 270. Credits still bound every
-       queue, because the cap only removes tiles from the choice, and the
-       rates of release 1.2 were measured with the gap in place.
+       queue, because the cap only removes tiles from the choice.
      - moderate
-     - For the RTL owner, with no change here. A fifth history entry
-       (``LEVEL_DELAY`` 5, 24 flops and a fifth term in each estimate)
-       makes the estimate exact for every beat dealt in one cycle, and
-       leaves only the rest of a split beat missing for one cycle. A
-       threshold of two beats (228) bounds a tile at 256 with no new flop,
-       and we propose it. Both were measured as prototypes (runs
-       trace-review-1 and review-fix-1, below). Until the RTL changes the
-       specification gives the bound as 270.
-     - case:level_gap (listed miss, fails; passes with either prototype);
-       the probe's counts in every top:NAME
+     - Fixed. The threshold is now two beats below the cap (228), so a tile
+       under it by the estimate holds at most 242 and at most 256 with the
+       beat being dealt. It costs no logic. A fifth history entry
+       (``LEVEL_DELAY`` 5, 24 flops and a fifth term in each estimate) was
+       measured as the alternative (runs trace-review-1 and review-fix-1,
+       below).
+     - case:level_gap (passes, run dealer-cap-review-2); the probe's
+       counts in every top:NAME
    * - D2
      - The tile choice of releases 1.0 to 1.2 reads comparisons registered
        from the estimate of the cycle before. So in cycle n it ignores the
@@ -734,8 +733,8 @@ RTL is changed. The patch itself was not changed by this review.
        the dealer's own estimate, so every run passed while a capped beat
        left a tile above 256 in eight of the twelve top runs, and the
        record left an estimate of 268
-       at an end beat, 12 above the cap, untraced. It is D1: a beat dealt
-       at 242 leaves the estimate at 256, and the beat that it missed shows
+       at an end beat, 12 above the cap, untraced. It is D1: with the
+       first threshold a beat dealt at 242 leaves the estimate at 256, and the beat that it missed shows
        up in ``src_level`` afterwards.
      - minor
      - The probe models each tile's ``src_level`` from the dealer bus, a
@@ -808,9 +807,9 @@ The cases below held. Each names the test that covers it.
      - None needed.
      - case:credits_under_cap, case:credits; broken cap ``cap_yields``
    * - D9
-     - Liveness. Every tile above 242 and a beat waiting. While capping,
+     - Liveness. Every tile above 228 and a beat waiting. While capping,
        every queued edge belongs to the issuing batch and drains, and the
-       beat goes in the cycle after the first tile shows 242 (160 cycles
+       beat goes in the cycle after the first tile shows 228 (174 cycles
        in the case).
      - holds
      - None needed. Only the bench's time limit would catch a stall.
@@ -847,18 +846,20 @@ The cases below held. Each names the test that covers it.
 
 Broken caps. Each patch in tests/dealer_cap_review applies after the cap.
 ``make dealer-cap-review`` runs the directed cases on each without the cap
-checker and requires a case other than the listed misses to fail (run
-dealer-cap-review-1):
+checker and requires a case other than the listed misses to fail. With the
+threshold of 228 (run dealer-cap-review-2) the failing cases are the same as
+in run dealer-cap-review-1, and cap_yields also fails level_gap:
 
 ======================  ==============================================  ============================
 patch                   change                                          failing cases
 ======================  ==============================================  ============================
-``below_strict``        below 242 instead of at most                    threshold, consecutive,
+``below_strict``        below 228 instead of at most                    threshold, consecutive,
                                                                         credits
 ``cap_yields``          the cap gives way when no tile under it has a   threshold, consecutive,
                         credit                                          back_to_back,
                                                                         credits_under_cap,
-                                                                        cap_at_go, reset
+                                                                        cap_at_go, reset,
+                                                                        level_gap
 ``next_batch_capped``   cap also while dealing the next batch           threshold, uneven_end,
                                                                         back_to_back, cap_at_go,
                                                                         reset
@@ -893,8 +894,10 @@ it adds 24 flops and a term to the dealer's worst path, and because the
 holder of a source is no longer seen lighter than it is, rule 1 keeps the
 source less often (10 beats a batch instead of 40) and 78 more record copies
 are sent. The threshold of 228 costs nothing in logic or timing and bounds a
-tile at 256. We propose it for release 1.2, with D2 left as it is in
-releases 1.0 and 1.1, and the RTL owner decides.
+tile at 256. It was adopted for release 1.2, with D2 left as it is in
+releases 1.0 and 1.1. The patch now carries it, so its prototype file was
+removed from runs/, and the fifth entry stays there as the measured
+alternative.
 
 With each prototype the review cases and the top bench were run again (run
 review-fix-1). With the fifth entry all 24 pass, and the probe finds the
@@ -902,5 +905,5 @@ estimate short only by the rest of a split beat, at most 8 edges (degree
 run: 45 of the capped beats above the estimate, 31 leaving a tile above
 256, at most 264). With the threshold of 228 level_gap passes, while the
 cases that test the value 242 (threshold, consecutive, credits) and the cap
-checker, whose limit is 242, fail as they must. Those would take the new
-value with the RTL.
+checker, whose limit is 242, fail as they must. With the threshold in the
+patch they and the checker now test 228 (run dealer-cap-review-2).

@@ -438,10 +438,16 @@ Queue cap (release 1.2). Release 1.2 adds one rule to the choice. Its RTL is
 release 1.1 with the patch eco/release12/dealer_cap.patch, which the release
 1.2 targets of the Makefile apply to copies. While the tiles issue the batch
 being dealt, a source beat, or an edge beat with its record copy, goes only
-to a tile whose estimate is at most 242, which is the cap of 256 queued
-edges less one edge beat of 14. Both rules of the choice then work among
+to a tile whose estimate is at most 228, which is the cap of 256 queued
+edges less two edge beats of 14. Both rules of the choice then work among
 those tiles, with the credits as before, and the beat waits when no tile
 qualifies.
+
+The threshold keeps room for two beats because the estimate can lack one.
+A tile at 228 by the estimate holds at most 242, since the estimate lacks
+at most the beat dealt five cycles before, and at most 256 once it takes
+the beat being dealt. A threshold of one beat (242) let a tile reach 270
+(*lamone-gat design review*, D1).
 
 * The batch unit asserts ``deal_issuing`` while its count ``ends_ahead`` is
   -1 (section *Batch boundary*). Beats of a batch that is dealt while the
@@ -455,7 +461,7 @@ qualifies.
   estimate of the current cycle. It is loaded with the next estimate
   compared both with and without the beat being dealt, and the deal selects
   one at the flop, because the deal settles late in the cycle. A tile that
-  takes a beat in cycle n is compared with it from n+1, so a tile at 242
+  takes a beat in cycle n is compared with it from n+1, so a tile at 228
   takes no second beat in the cycle after.
 
 Why. While the dealer deals, it keeps the queues within about 20 edges of
@@ -471,23 +477,25 @@ edges queued at the end beat, a tile     534           249
 drain after the end beat (cycles)        about 920     about 450
 last tile after the mean of six, mean    32            24
 the same, largest case                   62 (seed 5)   48 (seed 9)
-least rate, sources of 64 edges          3,471         3,518
+least rate, sources of 64 edges          3,471         3,514
 =======================================  ============  ============
 
 The rates are in edges a kcycle, the least of 20 cases in run
-rates-release12-1, and the other figures are means over the same cases in
-run trace-release12-1 (record *Dealer queue cap of release 1.2*). Release
-1.2 meets 3,500 in every figure of both revisions there. The cap costs six
+rates-release12-2. The other figures are means over the same cases in run
+trace-release12-1, which had a threshold of 242 (record *Dealer queue cap
+of release 1.2*). With 228 the mean queue at the end beat is 235 and the
+largest 250 (run trace-review-1). Release 1.2 meets 3,500 in every figure
+of both revisions, at least 3,510. The cap costs six
 flops and, for each tile, an 11-bit sum and two comparisons with a
 constant. It moves beats from rule 1 to rule 2 when the tile that holds the
 source is at the cap, which costs 34 more record copies a batch on the mean.
 
-Known gap. Because the estimate lacks the beat dealt five cycles before, a
-tile that takes a beat at 242 can already hold 14 edges more, so the cap
-bounds a tile at 270 queued edges, not 256. In the top bench's degree run
-304 of 2,410 capped beats left a tile above 256 (run dealer-cap-review-1,
-*lamone-gat design review*, D1). The figures above were measured with the
-gap in place.
+Bound. A capped beat leaves a tile with at most 256 queued edges. Queues
+grow beyond that only by beats that the cap does not hold, such as beats
+dealt before the batch's ``batch_go``. With the threshold of 242 a capped
+beat left a tile at up to 270. With 228 the top bench's probe found no
+capped beat that left a tile above 256 in any of its 12 runs, and at most
+256 after a capped deal (run dealer-cap-review-2).
 
 Tile source side
 ~~~~~~~~~~~~~~~~

@@ -4,7 +4,9 @@ Review of release 1.2's dealer cap
 The review of the cap (*lamone-gat design review*, *Review of release 1.2's
 dealer cap*) ran the directed cases of tests/dealer_cap_review, the top
 bench with the cap checker and the estimate probe, and two prototypes of a
-fix. Nothing was changed in the RTL or in eco/release12/dealer_cap.patch.
+fix. The review itself changed nothing in the RTL or in
+eco/release12/dealer_cap.patch. The threshold of 228 was adopted into the
+patch afterwards (section *Threshold of 228 adopted*).
 
 The estimate misses a beat
 --------------------------
@@ -64,9 +66,9 @@ config      3,457    344        182        268       14       261
 Prototypes
 ----------
 
-Two patches in runs/ apply after the cap: dealer_cap_level_delay5.patch
+Two patches applied after the cap: dealer_cap_level_delay5.patch in runs/
 (a fifth history entry) and dealer_cap_threshold228.patch (the threshold of
-two beats). Run trace-review-1 (``python3 scripts/degree64_trace.py --seeds
+two beats, now in the cap's patch and removed from runs/). Run trace-review-1 (``python3 scripts/degree64_trace.py --seeds
 1-20 --variants "" --tests degree,workload --prototype
 base-1.2=eco/release12/dealer_cap.patch`` and each prototype, given as the
 cap's patch followed by the prototype's in one file, at commit 5707a28,
@@ -95,6 +97,42 @@ without the checker the directed cases level_gap passes and threshold,
 consecutive and credits fail on the value 242 they test. choice_gap fails
 with it as before, since the threshold leaves the choice alone.
 
+Threshold of 228 adopted
+------------------------
+
+The threshold of 228 is now in eco/release12/dealer_cap.patch, and the cap
+checker, the broken caps and the review cases test it (record *Dealer queue
+cap of release 1.2*, section *Threshold of 228*). Run dealer-cap-review-2
+(``make dealer-cap-review`` at commit 7ea8bd4) passed 23 cases, level_gap
+among them, and failed only the listed miss choice_gap::
+
+   level_gap: tile 5 holds at most 256 edges
+   pass unit level_gap
+   FAIL unit choice_gap (listed miss D2)
+   dealer cap review: 23 passed, 1 failed
+
+The probe found no capped beat that left a tile above 256 in the 12 top
+runs, and a tile held at most 256 after a capped deal (degree and workload
+runs). The estimate is still short by up to 14 edges, 15 in three runs,
+since the threshold leaves it as it is. Each broken cap was caught by a case
+other than choice_gap:
+
+======================  ==========================================================
+patch                   failing cases
+======================  ==========================================================
+``below_strict``        threshold, consecutive, credits
+``cap_yields``          threshold, consecutive, back_to_back, credits_under_cap,
+                        cap_at_go, reset, level_gap
+``next_batch_capped``   threshold, uneven_end, back_to_back, cap_at_go, reset
+``rest_capped``         credits
+``stale_estimate``      consecutive
+``without_beat``        consecutive
+======================  ==========================================================
+
+The target took 378 s and still ends with exit 2 because of choice_gap.
+cap_yields is now also caught by level_gap, which counts since it left the
+listed misses.
+
 Not checked
 -----------
 
@@ -105,5 +143,3 @@ Not checked
 * ``make model``. The models read no file that the patch changes, and
   rumur is not installed on this machine.
 * The final revision, the hot run over the 20 cases and seeds beyond 20.
-* The checker and the cases with a threshold of 228. Their limit of 242
-  would follow the RTL.
