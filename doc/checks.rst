@@ -800,8 +800,9 @@ Release 1.2 adds a queue cap to the dealer (eco/release12/dealer_cap.patch,
 recorded in *Dealer queue cap of release 1.2*). While the tiles issue the
 batch being dealt, which the batch unit shows as ``deal_issuing`` when its
 count ``ends_ahead`` is -1, a source or edge beat that takes the tile choice
-goes only to a tile whose queued-edge estimate is at most 242, that is 256
-less a beat of 14 edges. ``tb/gat_dealer_cap_check.sv`` holds two checkers,
+goes only to a tile whose queued-edge estimate is at most 228, that is 256
+less two beats of 14 edges. One beat is the beat being dealt, and the other
+the beat dealt five cycles before, which the estimate can lack. ``tb/gat_dealer_cap_check.sv`` holds two checkers,
 bound by ``tb/gat_dealer_cap_bind.sv``:
 
 ==============================  =====================================================
@@ -809,7 +810,7 @@ checker, bound into             asserts
 ==============================  =====================================================
 ``gat_dealer_cap_check``,       a beat that takes the tile choice goes, while
 ``gat_dealer``                  ``deal_issuing`` is asserted, only to a tile whose
-                                ``estimate`` is at most 242; such a beat waits only
+                                ``estimate`` is at most 228; such a beat waits only
                                 when no tile may take it (a beat credit, a record
                                 credit unless the tile holds the source, and the cap
                                 while capping), so without the cap it waits for
@@ -890,29 +891,31 @@ builds the same bench without the cap checker.
 ====================  ==================================  ================================================  ============
 patch                 change                              first failure in ``degree`` (cap checker)         bench alone
 ====================  ==================================  ================================================  ============
-``cap_off``           no cap                              line 72 at 1,002 ns: "beat dealt to tile 1 with   passes both
-                                                          estimate 246 (cap on ...)"
-``next_batch``        cap also while dealing the next     line 86 at 2,983 ns: "beat waits while tiles      passes both
+``cap_off``           no cap                              line 74 at 989 ns: "beat dealt to tile 3 with     passes both
+                                                          estimate 230 (cap on ...)"
+``next_batch``        cap also while dealing the next     line 88 at 2,983 ns: "beat waits while tiles      passes both
                       batch                               111111 may take it (cap off ...)"
-``threshold_high``    threshold 243                       line 72 at 1,020 ns: "beat dealt to tile 0 with   passes both
-                                                          estimate 243"
-``threshold_low``     threshold 241                       line 86 at 1,030 ns: "beat waits while tiles      passes both
-                                                          010100 may take it (cap on ...)"
-``late_estimate``     the cap compares the estimate a     line 72 at 1,002 ns: "beat dealt to tile 1 with   passes both
-                      cycle late, as the prototype did    estimate 246"
-``second_capped``     the rest of a split beat waits on   line 95 at 1,018 ns: "rest of a split beat not    passes both
-                      the cap                             dealt to tile 000010 with its beat credit"
-``end_capped``        the end beat waits on the cap       line 100 at 1,964 ns: "end beat not dealt with    passes both
+``threshold_high``    threshold 229                       line 74 at 1,020 ns: "beat dealt to tile 2 with   passes both
+                                                          estimate 229"
+``threshold_low``     threshold 227                       line 88 at 1,021 ns: "beat waits while tiles      passes both
+                                                          000100 may take it (cap on ...)"
+``late_estimate``     the cap compares the estimate a     line 74 at 989 ns: "beat dealt to tile 3 with     passes both
+                      cycle late, as the prototype did    estimate 230"
+``second_capped``     the rest of a split beat waits on   line 97 at 1,005 ns: "rest of a split beat not    passes both
+                      the cap                             dealt to tile 001000 with its beat credit"
+``end_capped``        the end beat waits on the cap       line 102 at 1,977 ns: "end beat not dealt with    passes both
                                                           every beat credit"
-``issuing_inverted``  ``deal_issuing`` at a count of 0    line 143 at 18 ns: "deal_issuing 1 with 0 end     passes both
+``issuing_inverted``  ``deal_issuing`` at a count of 0    line 145 at 18 ns: "deal_issuing 1 with 0 end     passes both
                                                           beats ahead of batch_go"
 ====================  ==================================  ================================================  ============
 
-Every patch also fails ``workload`` with the same check (run
-dealer-cap-mutants-1), and the intact cap passes both. Built without the
-cap checker (run dealer-cap-alone-1), every broken cap passes both runs, so
-only the checker sees them. No broken cap deadlocked the bench. The cap on
-the next batch only delays it, because the tiles drain the current batch,
+The first failures above are from run dealer-cap-mutants-2 (``make
+dealer-cap-mutants`` at commit 7ea8bd4, 811 s), with the threshold of 228.
+Every patch also fails ``workload`` with the same check, and the intact cap
+passes both, as in run dealer-cap-mutants-1 with the threshold of 242. Built
+without the cap checker (run dealer-cap-alone-1, threshold 242, not run
+again), every broken cap passes both runs, so only the checker sees them.
+No broken cap deadlocked the bench. The cap on the next batch only delays it, because the tiles drain the current batch,
 and after ``batch_go`` the queued edges belong to the issuing batch. A run
 that reached the bench's time limit would count as failing.
 
@@ -929,4 +932,5 @@ What is open
 * The estimate is the dealer's own. The checkers do not compare it with
   the edges that the tiles really hold. The probe of ``make
   dealer-cap-review`` does, and counts the capped beats that leave a tile
-  above 256 (*lamone-gat design review*, D1), which the checkers pass.
+  above 256 (*lamone-gat design review*, D1), which the checkers would
+  pass. With the threshold of 228 it found none (run dealer-cap-review-2).

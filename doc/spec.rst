@@ -485,10 +485,10 @@ rates-release12-2. The other figures are means over the same cases in run
 trace-release12-1, which had a threshold of 242 (record *Dealer queue cap
 of release 1.2*). With 228 the mean queue at the end beat is 235 and the
 largest 250 (run trace-review-1). Release 1.2 meets 3,500 in every figure
-of both revisions, at least 3,510. The cap costs six
-flops and, for each tile, an 11-bit sum and two comparisons with a
-constant. It moves beats from rule 1 to rule 2 when the tile that holds the
-source is at the cap, which costs 34 more record copies a batch on the mean.
+of both revisions, at least 3,510. The cap costs six flops and, for each
+tile, an 11-bit sum and two comparisons with a constant. It moves beats from rule 1 to rule 2 when the tile that holds the
+source is at the cap, which costs 37 more record copies a batch on the mean
+(194 against 157, run trace-review-1).
 
 Bound. A capped beat leaves a tile with at most 256 queued edges. Queues
 grow beyond that only by beats that the cap does not hold, such as beats
