@@ -805,23 +805,23 @@ less two beats of 14 edges. One beat is the beat being dealt, and the other
 the beat dealt five cycles before, which the estimate can lack. ``tb/gat_dealer_cap_check.sv`` holds two checkers,
 bound by ``tb/gat_dealer_cap_bind.sv``:
 
-==============================  =====================================================
-checker, bound into             asserts
-==============================  =====================================================
-``gat_dealer_cap_check``,       a beat that takes the tile choice goes, while
-``gat_dealer``                  ``deal_issuing`` is asserted, only to a tile whose
-                                ``estimate`` is at most 228; such a beat waits only
-                                when no tile may take it (a beat credit, a record
-                                credit unless the tile holds the source, and the cap
-                                while capping), so without the cap it waits for
-                                credits alone; the rest of a split beat is dealt
-                                whenever its tile has a beat credit, and the end beat
-                                whenever all six have one
-``gat_dealer_cap_batch_check``, ``ends_ahead`` equals the end beats dealt less the
-``gat_batch``                   ``batch_go`` pulses since reset, that count is never
-                                below -1, and ``deal_issuing`` is asserted exactly
-                                when it is -1
-==============================  =====================================================
+================================  =====================================================
+checker, bound into               asserts
+================================  =====================================================
+``gat_dealer_cap_check``,         a beat that takes the tile choice goes, while
+``gat_dealer``                    ``deal_issuing`` is asserted, only to a tile whose
+                                  ``estimate`` is at most 228; such a beat waits only
+                                  when no tile may take it (a beat credit, a record
+                                  credit unless the tile holds the source, and the cap
+                                  while capping), so without the cap it waits for
+                                  credits alone; the rest of a split beat is dealt
+                                  whenever its tile has a beat credit, and the end beat
+                                  whenever all six have one
+``gat_dealer_cap_batch_check``,   ``ends_ahead`` equals the end beats dealt less the
+``gat_batch``                     ``batch_go`` pulses since reset, that count is never
+                                  below -1, and ``deal_issuing`` is asserted exactly
+                                  when it is -1
+================================  =====================================================
 
 The checkers read the dealer's and the batch unit's inner signals, so they
 are bound only in make's top bench. The Makefile adds them to the top bench
@@ -838,8 +838,8 @@ Counts in make's benches
 The dealer's checker prints its counts at every end beat, and the batch
 checker prints each new largest count of end beats ahead of ``batch_go``.
 All 12 runs of each revision's top bench pass with the patch and the
-checkers (run release12-bench-1). The last counts of the base revision's
-runs and of the final revision's own runs are:
+checkers (run release12-bench-2, threshold 228). The last counts of the base
+revision's runs and of the final revision's own runs are:
 
 ===============  ======  =======  ========  =======  ========  =======  ========  ======
 run              end     capped   largest   cycles   largest   beats    largest   ends
@@ -847,34 +847,34 @@ run              end     capped   largest   cycles   largest   beats    largest 
                                   capped    the cap  end beat  cap      cap       most
                                   beat
 ===============  ======  =======  ========  =======  ========  =======  ========  ======
-workload         3       6,282    242       9,337    262       630      546       0
-ahb              2       435      242       79       256       34       22        0
-config           5       894      242       2,228    262       1,188    508       0
-degree           4       2,410    242       2,217    268       856      490       0
+workload         3       6,302    228       9,433    251       610      544       0
+ahb              2       435      228       97       242       34       22        0
+config           5       940      228       2,246    244       1,142    486       0
+degree           4       2,463    228       2,180    251       803      456       0
 egress           2       407      191       0        194       426      496       1
 errors           4       649      109       0        118       65       22        0
-hot              2       879      242       1,338    267       331      410       0
-reset_core       3       1,063    242       18       214       68       28        0
-reset_fabric     3       486      242       148      251       686      494       1
+hot              2       906      228       1,360    241       304      376       0
+reset_core       3       1,056    228       22       214       68       28        0
+reset_fabric     3       486      228       145      242       686      494       1
 reset_min        17      554      38        0        41        306      20        0
 special          4       657      115       0        116       51       20        1
-starve           5       907      242       126      254       152      239       1
-rel_workload     3       6,326    242       9,386    263       586      512       0
+starve           5       907      228       158      247       152      224       1
+rel_workload     3       6,319    228       9,475    245       593      512       0
 rel_table        4       689      152       0        162       68       36        0
-rel_boundary     5       254      242       131      252       1,039    352       1
+rel_boundary     5       254      228       151      237       1,039    352       1
 rel_special      2       1,041    19        0        13        34       8         0
 rel_after_reset  3       909      161       0        170       51       20        0
 ===============  ======  =======  ========  =======  ========  =======  ========  ======
 
 The base runs that the final list keeps give the same counts in the final
 revision. The cap holds beats in ten of the runs above, and in each of them
-a capped beat is dealt at exactly 242. An end beat dealt ahead of its
+a capped beat is dealt at exactly 228. An end beat dealt ahead of its
 batch's ``batch_go`` (ends ahead up to 1) is reached in five. The estimate
-at an end beat exceeds 256 by up to 12 edges, less than a beat. A capped
-beat leaves at most 256, so the estimate rose afterwards with no beat
-dealt. The review of the cap traced it (*lamone-gat design review*, D1 and
-D3): the estimate lacks the beat dealt five cycles before, which shows up
-in ``src_level`` a cycle after it has left the dealer's history.
+at an end beat is at most 251. With the first threshold of 242 it reached
+268, 12 above the cap (run release12-bench-1), because the estimate lacks
+the beat dealt five cycles before, which shows up in ``src_level`` a cycle
+after it has left the dealer's history (*lamone-gat design review*, D1 and
+D3). The second beat of room in the threshold covers that beat.
 
 Broken caps
 ~~~~~~~~~~~

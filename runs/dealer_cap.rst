@@ -3,10 +3,13 @@ Dealer queue cap of release 1.2
 
 Release 1.2 is release 1.1 with one more rule in the dealer. While the
 tiles issue the batch that the dealer deals, a source or edge beat goes only
-to a tile whose queued-edge estimate is at most 242, which is a cap of 256
-edges less a beat of 14. Its layouts do not exist yet, so the change stands
-as a patch on rtl/ (eco/release12/dealer_cap.patch) that applies to both
-revisions' trees, and rtl/ stays release 1.1.
+to a tile whose queued-edge estimate is at most 228, which is a cap of 256
+edges less two beats of 14. Its layouts do not exist yet, so the change
+stands as a patch on rtl/ (eco/release12/dealer_cap.patch) that applies to
+both revisions' trees, and rtl/ stays release 1.1. Attempt 1 below had a
+threshold of 242, one beat below the cap, and its figures are for that
+threshold. The review of the cap then showed that the estimate can lack a
+beat, and the threshold became 228 (section *Threshold of 228*).
 
 Attempt 1
 ---------
@@ -194,8 +197,8 @@ Not checked
   sign-off configuration, so no coverage or mutant draw was run with it.
 * How long the cap may hold a beat is not bounded by any check. It rests on
   the tiles issuing every queued edge while the cap is on.
-* The estimate at an end beat reached 268, 12 above the cap, and the cause
-  was not traced (*Dealer cap checker*).
+* The estimate at an end beat reached 268, 12 above the cap. The review
+  traced it to the estimate's missing beat (section *Threshold of 228*).
 * The final revision was not traced. Its degree figures equal the base's.
 * The hot run was not measured over the 20 cases. In the top bench's hot run
   of the committed case release 1.2 gave 2,757 (run release12-bench-1), a
@@ -203,3 +206,119 @@ Not checked
 * The cap of 256 was taken from the prototypes and not varied here. The
   margin over 20 cases is 18 edges a kcycle, and wider sets of cases were
   not run.
+
+Threshold of 228
+----------------
+
+Cause
+~~~~~
+
+The review of the cap (*Review of release 1.2's dealer cap*, and
+*lamone-gat design review*, D1) found that the estimate of cycle n lacks the
+beat dealt in n-5. ``src_level`` shows a beat from the fifth cycle after its
+deal, and the dealer's history holds four. A tile at 242 by the estimate
+could already hold 256 and still take a beat, so it reached 270. In the
+degree run 304 of 2,410 capped beats left a tile above 256 (run
+dealer-cap-review-1), and the directed case level_gap failed::
+
+   ERROR level_gap, cycle 75: tile 5 holds 270 edges under a cap of 256
+
+Fix
+~~~
+
+The threshold is now the cap less two beats of 14, 228
+(``CAP - 2 * SLOTS``). The estimate lacks at most one beat, so a tile at
+228 by the estimate holds at most 242, and at most 256 once it takes the
+beat being dealt. The comparisons only take another constant, so no logic
+is added. This is the review's prototype dealer_cap_threshold228.patch,
+adopted into eco/release12/dealer_cap.patch, and the prototype was removed
+from runs/. The fifth history entry (runs/dealer_cap_level_delay5.patch)
+stays as the measured alternative.
+
+The cap checker's limit follows (``CAP - 2 * SLOTS``). The broken caps
+``threshold_high`` and ``threshold_low`` now set 229 and 227, and
+``late_estimate`` compares the stale estimate with 228. The review cases
+that tested 242 (threshold, consecutive, credits, drain, cap_at_go) test
+228, with every level that sat at the old threshold moved down by a beat.
+level_gap is unchanged and is no longer a listed miss.
+
+Runs
+~~~~
+
+All at commit 7ea8bd4.
+
+* Run dealer-cap-review-2 (``make dealer-cap-review``): 23 passed and the
+  listed miss choice_gap (D2) failed, as before. level_gap passes::
+
+     level_gap: beat to 100000 in cycle 45 at estimate 228
+     level_gap: beat to 100000 in cycle 50 at estimate 228
+     level_gap: tile 5 holds at most 256 edges
+
+  The second beat goes in n+5 on the estimate that lacks the first, which
+  is what the second beat of room is for, and the third waits. The probe's
+  line of the degree run::
+
+     cap probe: 5123 capped cycles, 3542 tile-cycles with the estimate
+     below the held edges (at most 14, 550 not the beat dealt five cycles
+     before), ..., after a capped deal 256, at an end beat 251 (estimate
+     251), ..., 853 capped beats to a tile above its estimate, 0 leaving it
+     above 256
+
+  No capped beat left a tile above 256 in any of the 12 top runs. Every
+  broken cap of the review was caught by a case other than choice_gap.
+* Run dealer-cap-mutants-2 (``make dealer-cap-mutants``, 811 s): the intact
+  cap passes the degree and workload runs, and each of the eight broken
+  caps fails both on the cap checker. The two thresholds fail at the new
+  value::
+
+     threshold_high degree: fails
+     ... beat dealt to tile 2 with estimate 229 (cap on, beat credit 1, ...)
+     threshold_low degree: fails
+     ... beat waits while tiles 000100 may take it (cap on, estimates 232
+     244 228 249 233 244)
+
+* Run rates-release12-2 (``make rates``, 1,312 s with every case of the
+  final revision generated afresh): all 240 bench runs pass, and release
+  1.2 meets 3,500 in every figure of both revisions on all 20 cases.
+* Run release12-bench-2 (``make release12-bench-top``, 241 s): all 12 runs
+  of each revision's top bench pass with the cap checker. Every capped beat
+  went to a tile at 228 or less, and the largest estimate at an end beat is
+  251 (268 with 242). The degree run's checker line::
+
+     dealer cap in gat_top_tb.dut.u_dealer.u_dealer_cap_check: 4 end beats,
+     2463 beats dealt under the cap (largest estimate 228), 2180 cycles held
+     by the cap, largest estimate at an end beat 251, 803 beats with no cap
+     (largest estimate 456)
+
+==================================  ==================  ==================
+least and mean (edges a kcycle)     threshold 242       threshold 228
+==================================  ==================  ==================
+sources of 64 edges                 3,518  3,582        3,514  3,585
+sources of 1 to 100 edges           3,525  3,586        3,510  3,579
+sources of 7 to 10 edges            3,529  3,575        3,529  3,573
+workload, base                      3,629  3,649        3,629  3,648
+workload, final                     3,636  3,651        3,625  3,653
+largest queue at the end beat       266                 250
+largest after a capped beat,        270                 256
+degree run
+capped beats leaving a tile above   304                 0
+256, degree run
+==================================  ==================  ==================
+
+The rates are from runs rates-release12-1 and rates-release12-2, and the
+degree figures are the same in both revisions. The largest queue at the end
+beat, over the 20 cases, is from run trace-review-1, whose prototype of 228
+is the same change as the patch. The last two rows are the probe's, in runs
+dealer-cap-review-1 and dealer-cap-review-2. Release 1.2 still meets 3,500
+in every figure on all 20 cases of both revisions, with a least margin of
+10 (sources of 1 to 100 edges) where it was 18. The threshold costs 4 on the
+least figure with sources of 64 edges and 15 with sources of 1 to 100, and
+the final revision's workload moves by 11 on the least.
+
+Not checked
+~~~~~~~~~~~
+
+* ``make trace-degree64-release12`` was not run again, so the drain table of
+  attempt 1 is for the threshold of 242.
+* Everything listed for attempt 1 that needs a layout of release 1.2
+  (synthesis of the top, timing, scan shift, equivalence, sign-off).

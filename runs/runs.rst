@@ -80,6 +80,9 @@ release12-bench-1     top    bench       24 pass                                
 dealer-cap-review-1   top    bench       22/24 pass                                           493ac9a, 1.2, D1 D2 listed
 trace-review-1        top    bench       3,504 e/kc                                           5707a28, D1 fix prototypes
 review-fix-1          top    bench       24 pass                                              5707a28, fifth entry
+rates-release12-2     top    bench       3,514 e/kc                                           7ea8bd4, 1.2 at 228, 20 cases
+dealer-cap-review-2   top    bench       23/24 pass                                           7ea8bd4, 228, D2 listed
+release12-bench-2     top    bench       24 pass                                              7ea8bd4, 228, cap checker
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -104,8 +107,10 @@ gat_tile_eco11.png of the base tile's new cells. eco-top-signoff-3 is the
 base top's whole run that the ECO proof was repeated beside (*Release
 1.1's ECO proof on every run*, eco_equiv.rst). The trace runs give the
 least degree64 figure over 20 cases and are recorded in *Sources of 64
-edges below 3,500 on two cases*. The runs of release 1.2 (the four last
-rows, and the broken caps of runs dealer-cap-mutants-1 and
+edges below 3,500 on two cases*. The runs of release 1.2 (the four rows
+from dealer-synth-1, and the broken caps of runs dealer-cap-mutants-1 and
 dealer-cap-alone-1) are recorded in *Dealer queue cap of release 1.2*. The
 three rows after them are the cap's review, recorded in *Review of release
-1.2's dealer cap* (dealer_cap_review.rst).
+1.2's dealer cap* (dealer_cap_review.rst). The last three rows are release
+1.2 with the threshold of 228, recorded in *Dealer queue cap of release
+1.2*, section *Threshold of 228*, with run dealer-cap-mutants-2.
