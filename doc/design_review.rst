@@ -732,10 +732,10 @@ still fails on it.
      - The cap checker and the directed cases written with the patch check
        the dealer's own estimate, so every run passed while a capped beat
        left a tile above 256 in eight of the twelve top runs, and the
-       record left an estimate of 268
-       at an end beat, 12 above the cap, untraced. It is D1: with the
-       first threshold a beat dealt at 242 leaves the estimate at 256, and the beat that it missed shows
-       up in ``src_level`` afterwards.
+       record left an estimate of 268 at an end beat, 12 above the cap,
+       untraced. It is D1: with the first threshold a beat dealt at 242
+       leaves the estimate at 256, and the beat that it missed shows up in
+       ``src_level`` afterwards.
      - minor
      - The probe models each tile's ``src_level`` from the dealer bus, a
        bus beat from the fourth cycle and a grant from the second, and
