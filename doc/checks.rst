@@ -800,27 +800,28 @@ Release 1.2 adds a queue cap to the dealer (eco/release12/dealer_cap.patch,
 recorded in *Dealer queue cap of release 1.2*). While the tiles issue the
 batch being dealt, which the batch unit shows as ``deal_issuing`` when its
 count ``ends_ahead`` is -1, a source or edge beat that takes the tile choice
-goes only to a tile whose queued-edge estimate is at most 242, that is 256
-less a beat of 14 edges. ``tb/gat_dealer_cap_check.sv`` holds two checkers,
+goes only to a tile whose queued-edge estimate is at most 228, that is 256
+less two beats of 14 edges. One beat is the beat being dealt, and the other
+the beat dealt five cycles before, which the estimate can lack. ``tb/gat_dealer_cap_check.sv`` holds two checkers,
 bound by ``tb/gat_dealer_cap_bind.sv``:
 
-==============================  =====================================================
-checker, bound into             asserts
-==============================  =====================================================
-``gat_dealer_cap_check``,       a beat that takes the tile choice goes, while
-``gat_dealer``                  ``deal_issuing`` is asserted, only to a tile whose
-                                ``estimate`` is at most 242; such a beat waits only
-                                when no tile may take it (a beat credit, a record
-                                credit unless the tile holds the source, and the cap
-                                while capping), so without the cap it waits for
-                                credits alone; the rest of a split beat is dealt
-                                whenever its tile has a beat credit, and the end beat
-                                whenever all six have one
-``gat_dealer_cap_batch_check``, ``ends_ahead`` equals the end beats dealt less the
-``gat_batch``                   ``batch_go`` pulses since reset, that count is never
-                                below -1, and ``deal_issuing`` is asserted exactly
-                                when it is -1
-==============================  =====================================================
+================================  =====================================================
+checker, bound into               asserts
+================================  =====================================================
+``gat_dealer_cap_check``,         a beat that takes the tile choice goes, while
+``gat_dealer``                    ``deal_issuing`` is asserted, only to a tile whose
+                                  ``estimate`` is at most 228; such a beat waits only
+                                  when no tile may take it (a beat credit, a record
+                                  credit unless the tile holds the source, and the cap
+                                  while capping), so without the cap it waits for
+                                  credits alone; the rest of a split beat is dealt
+                                  whenever its tile has a beat credit, and the end beat
+                                  whenever all six have one
+``gat_dealer_cap_batch_check``,   ``ends_ahead`` equals the end beats dealt less the
+``gat_batch``                     ``batch_go`` pulses since reset, that count is never
+                                  below -1, and ``deal_issuing`` is asserted exactly
+                                  when it is -1
+================================  =====================================================
 
 The checkers read the dealer's and the batch unit's inner signals, so they
 are bound only in make's top bench. The Makefile adds them to the top bench
@@ -837,8 +838,8 @@ Counts in make's benches
 The dealer's checker prints its counts at every end beat, and the batch
 checker prints each new largest count of end beats ahead of ``batch_go``.
 All 12 runs of each revision's top bench pass with the patch and the
-checkers (run release12-bench-1). The last counts of the base revision's
-runs and of the final revision's own runs are:
+checkers (run release12-bench-2, threshold 228). The last counts of the base
+revision's runs and of the final revision's own runs are:
 
 ===============  ======  =======  ========  =======  ========  =======  ========  ======
 run              end     capped   largest   cycles   largest   beats    largest   ends
@@ -846,34 +847,34 @@ run              end     capped   largest   cycles   largest   beats    largest 
                                   capped    the cap  end beat  cap      cap       most
                                   beat
 ===============  ======  =======  ========  =======  ========  =======  ========  ======
-workload         3       6,282    242       9,337    262       630      546       0
-ahb              2       435      242       79       256       34       22        0
-config           5       894      242       2,228    262       1,188    508       0
-degree           4       2,410    242       2,217    268       856      490       0
+workload         3       6,302    228       9,433    251       610      544       0
+ahb              2       435      228       97       242       34       22        0
+config           5       940      228       2,246    244       1,142    486       0
+degree           4       2,463    228       2,180    251       803      456       0
 egress           2       407      191       0        194       426      496       1
 errors           4       649      109       0        118       65       22        0
-hot              2       879      242       1,338    267       331      410       0
-reset_core       3       1,063    242       18       214       68       28        0
-reset_fabric     3       486      242       148      251       686      494       1
+hot              2       906      228       1,360    241       304      376       0
+reset_core       3       1,056    228       22       214       68       28        0
+reset_fabric     3       486      228       145      242       686      494       1
 reset_min        17      554      38        0        41        306      20        0
 special          4       657      115       0        116       51       20        1
-starve           5       907      242       126      254       152      239       1
-rel_workload     3       6,326    242       9,386    263       586      512       0
+starve           5       907      228       158      247       152      224       1
+rel_workload     3       6,319    228       9,475    245       593      512       0
 rel_table        4       689      152       0        162       68       36        0
-rel_boundary     5       254      242       131      252       1,039    352       1
+rel_boundary     5       254      228       151      237       1,039    352       1
 rel_special      2       1,041    19        0        13        34       8         0
 rel_after_reset  3       909      161       0        170       51       20        0
 ===============  ======  =======  ========  =======  ========  =======  ========  ======
 
 The base runs that the final list keeps give the same counts in the final
 revision. The cap holds beats in ten of the runs above, and in each of them
-a capped beat is dealt at exactly 242. An end beat dealt ahead of its
+a capped beat is dealt at exactly 228. An end beat dealt ahead of its
 batch's ``batch_go`` (ends ahead up to 1) is reached in five. The estimate
-at an end beat exceeds 256 by up to 12 edges, less than a beat. A capped
-beat leaves at most 256, so the estimate rose afterwards with no beat
-dealt. The review of the cap traced it (*lamone-gat design review*, D1 and
-D3): the estimate lacks the beat dealt five cycles before, which shows up
-in ``src_level`` a cycle after it has left the dealer's history.
+at an end beat is at most 251. With the first threshold of 242 it reached
+268, 12 above the cap (run release12-bench-1), because the estimate lacks
+the beat dealt five cycles before, which shows up in ``src_level`` a cycle
+after it has left the dealer's history (*lamone-gat design review*, D1 and
+D3). The second beat of room in the threshold covers that beat.
 
 Broken caps
 ~~~~~~~~~~~
@@ -890,29 +891,31 @@ builds the same bench without the cap checker.
 ====================  ==================================  ================================================  ============
 patch                 change                              first failure in ``degree`` (cap checker)         bench alone
 ====================  ==================================  ================================================  ============
-``cap_off``           no cap                              line 72 at 1,002 ns: "beat dealt to tile 1 with   passes both
-                                                          estimate 246 (cap on ...)"
-``next_batch``        cap also while dealing the next     line 86 at 2,983 ns: "beat waits while tiles      passes both
+``cap_off``           no cap                              line 74 at 989 ns: "beat dealt to tile 3 with     passes both
+                                                          estimate 230 (cap on ...)"
+``next_batch``        cap also while dealing the next     line 88 at 2,983 ns: "beat waits while tiles      passes both
                       batch                               111111 may take it (cap off ...)"
-``threshold_high``    threshold 243                       line 72 at 1,020 ns: "beat dealt to tile 0 with   passes both
-                                                          estimate 243"
-``threshold_low``     threshold 241                       line 86 at 1,030 ns: "beat waits while tiles      passes both
-                                                          010100 may take it (cap on ...)"
-``late_estimate``     the cap compares the estimate a     line 72 at 1,002 ns: "beat dealt to tile 1 with   passes both
-                      cycle late, as the prototype did    estimate 246"
-``second_capped``     the rest of a split beat waits on   line 95 at 1,018 ns: "rest of a split beat not    passes both
-                      the cap                             dealt to tile 000010 with its beat credit"
-``end_capped``        the end beat waits on the cap       line 100 at 1,964 ns: "end beat not dealt with    passes both
+``threshold_high``    threshold 229                       line 74 at 1,020 ns: "beat dealt to tile 2 with   passes both
+                                                          estimate 229"
+``threshold_low``     threshold 227                       line 88 at 1,021 ns: "beat waits while tiles      passes both
+                                                          000100 may take it (cap on ...)"
+``late_estimate``     the cap compares the estimate a     line 74 at 989 ns: "beat dealt to tile 3 with     passes both
+                      cycle late, as the prototype did    estimate 230"
+``second_capped``     the rest of a split beat waits on   line 97 at 1,005 ns: "rest of a split beat not    passes both
+                      the cap                             dealt to tile 001000 with its beat credit"
+``end_capped``        the end beat waits on the cap       line 102 at 1,977 ns: "end beat not dealt with    passes both
                                                           every beat credit"
-``issuing_inverted``  ``deal_issuing`` at a count of 0    line 143 at 18 ns: "deal_issuing 1 with 0 end     passes both
+``issuing_inverted``  ``deal_issuing`` at a count of 0    line 145 at 18 ns: "deal_issuing 1 with 0 end     passes both
                                                           beats ahead of batch_go"
 ====================  ==================================  ================================================  ============
 
-Every patch also fails ``workload`` with the same check (run
-dealer-cap-mutants-1), and the intact cap passes both. Built without the
-cap checker (run dealer-cap-alone-1), every broken cap passes both runs, so
-only the checker sees them. No broken cap deadlocked the bench. The cap on
-the next batch only delays it, because the tiles drain the current batch,
+The first failures above are from run dealer-cap-mutants-2 (``make
+dealer-cap-mutants`` at commit 7ea8bd4, 811 s), with the threshold of 228.
+Every patch also fails ``workload`` with the same check, and the intact cap
+passes both, as in run dealer-cap-mutants-1 with the threshold of 242. Built
+without the cap checker (run dealer-cap-alone-1, threshold 242, not run
+again), every broken cap passes both runs, so only the checker sees them.
+No broken cap deadlocked the bench. The cap on the next batch only delays it, because the tiles drain the current batch,
 and after ``batch_go`` the queued edges belong to the issuing batch. A run
 that reached the bench's time limit would count as failing.
 
@@ -929,4 +932,5 @@ What is open
 * The estimate is the dealer's own. The checkers do not compare it with
   the edges that the tiles really hold. The probe of ``make
   dealer-cap-review`` does, and counts the capped beats that leave a tile
-  above 256 (*lamone-gat design review*, D1), which the checkers pass.
+  above 256 (*lamone-gat design review*, D1), which the checkers would
+  pass. With the threshold of 228 it found none (run dealer-cap-review-2).
