@@ -29,14 +29,14 @@ module gat_dealer_cap_patch (
   // beat's count is needed. They settle last, at the end of the deal, so
   // the headroom left by the rest is formed first and compared with them.
   logic [TILES-1:0][5:0]         recent;         // history[0] to [2] summed
-  logic [TILES-1:0][11:0]        headroom;       // cap less a beat, less the rest of the estimate, signed
+  logic [TILES-1:0][11:0]        headroom;       // cap less two beats, less the rest of the estimate, signed
   logic [TILES-1:0]              below_next;
   logic [TILES-1:0]              below_cap;
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       recent[t]     = 6'(history[4*t +: 4]) + 6'(history[24 + 4*t +: 4]) + 6'(history[48 + 4*t +: 4]);
-      headroom[t]   = 12'(CAP - SLOTS) - 12'(recent[t]) - 12'(level[10*t +: 10]);
+      headroom[t]   = 12'(CAP - 2 * SLOTS) - 12'(recent[t]) - 12'(level[10*t +: 10]);
       below_next[t] = reset || $signed(headroom[t]) >= $signed(12'(dealt[4*t +: 4]));
     end
   end
