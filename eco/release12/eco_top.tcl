@@ -208,7 +208,9 @@ unset_case_analysis [get_ports scan_en]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set_case_analysis 0 [get_ports scan_en]
 utl::info FLW 969 "$electrical slew and load violations after the ECO."
-if {[worst_slack -min] < $hold_margin || [worst_slack -max] < 0 || $electrical > 0} {
+# A second round starts from the routed and extracted result of the first.
+for {set round 1} {$round <= 2 && ([worst_slack -min] < $hold_margin || [worst_slack -max] < 0 || $electrical > 0)} \
+    {incr round} {
   set connections_repair [eco_connections $block]
   set masters_repair {}
   set held {}
@@ -246,7 +248,10 @@ if {[worst_slack -min] < $hold_margin || [worst_slack -max] < 0 || $electrical >
   legalize_new $block $masters_repair
   lappend routed {*}[eco_route $block $connections_repair $masters_repair]
   eco_extract $results 5_eco
-  eco_report "after the repair"
+  eco_report "after repair round $round"
+  unset_case_analysis [get_ports scan_en]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 if {[env_var_exists_and_non_empty FILL_CELLS]} {

@@ -68,15 +68,17 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/finish.sha
 	  $(ECO12_BUILD)/patch/gat_dealer_cap_patch.v $(ECO12_VIEWS) -o $(ECO12_BUILD)/plan.tcl
 	python3 $(ECO12_DIR)/eco_plan_top.py $(TOP_SYNTH)/gat_top.v - \
 	  $(ECO12_BUILD)/patch/gat_dealer_cap_patch.v $(ECO12_VIEWS) --verilog $(ECO12_BUILD)/gat_top.v
-	rm -rf $(TOP_RESULTS)
 	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/5_*
 	cp $(ECO12_START_TOP)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call flow_make,gat_top,run RUN_SCRIPT=$(FLOW_ROOT)/$(ECO12_DIR)/eco_top.tcl RUN_LOG_NAME_STEM=5_5_eco \
 	  ECO_START=$(abspath $(ECO12_START_TOP))/6_final.odb ECO_PLAN=$(abspath $(ECO12_BUILD))/plan.tcl \
 	  LAMONE_ECO_SETTINGS=$(ECO_TOOL_SETTINGS))
 
 # The ECO's database is kept, so that a change of the finishing stage alone
-# starts from it.
+# starts from it. The finished views are not removed with the ECO's own
+# files: make has already judged them, and an ECO that gives the same
+# database leaves them valid.
 $(TOP_STAMPS)/eco_finish.sha: FORCE $(TOP_RESULTS)/5_route.odb
 	$(call content_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(FINISH_SCRIPTS) $(ECO12_DIR)/eco_record_top.py)
 
