@@ -1,6 +1,6 @@
-# The ECO'd top around the dealer cap's cells, which are highlighted, with
-# the wires of the nets that the ECO routed again. Highlighting needs the
-# GUI: run with -gui under an offscreen Qt platform.
+# The ECO'd top around the dealer cap's cells, which are highlighted (cells
+# only). Highlighting needs the GUI: run with -gui under an offscreen Qt
+# platform.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -8,7 +8,6 @@ read_def $::env(DEF_FILE)
 
 select -type Inst -name "eco12_*" -highlight 0
 select -type Inst -name "u_dealer.below_cap*" -highlight 1
-select -type Net -name "eco12_*" -highlight 2
 
 # Area around the new cells
 set block [ord::get_db_block]
@@ -29,5 +28,8 @@ set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($units)}]
 
 set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}
   -display_option {Layers/M1 false} -display_option {Layers/M2 false}}
-save_image -area $area -resolution 0.02 {*}$options $::env(IMAGE_ZOOM_FILE)
+foreach layer {M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -area $area -resolution 0.03 {*}$options $::env(IMAGE_ZOOM_FILE)
 exit
