@@ -793,6 +793,44 @@ What is open
   extra bench's catch in sign-off is shown by the broken copy above and not
   by a drawn mutant.
 
+Release 1.2
+-----------
+
+Release 1.2's top is the variant ``base12`` of the base revision and
+``final12`` of the final one, release 1.1's routed top of each revision
+changed by the ECO of the dealer cap (eco/release12/top_eco.mk). Its tile is
+release 1.1's, whose views are copied, and its sign-off configurations are
+signoff/gat_top_release12.toml and signoff/gat_top_final_release12.toml.
+They read the RTL from a design file that make writes beside the patched
+copy of the RTL, take release 1.1's tile run as the tile's verdict, and
+hold outline, pins, pin order, ports and placement to release 1.1's routed
+top. Three checks belong to the ECO itself:
+
+* ``make VARIANT=base12 eco-equiv-top`` (``final-eco-equiv-top`` with
+  ``FINAL_VARIANT=final12``) proves the routed top equal to release 1.2's
+  RTL with the equivalence checker (tools/README.rst), by a chain of two
+  links as for release 1.1's tiles. The synth link compares the RTL with
+  release 1.2's synthesized top, which is release 1.1's synthesized top
+  with the ECO's edits, registers free and guided by the register table of
+  release 1.2's own synthesis (``synth-top-12``). The route link compares
+  that netlist with the routed top, registers paired by name. The tiles are
+  boxes compared at their pins in both. ``make eco-equiv-top-repeat``
+  tabulates repeated runs. With ``ECO12_EQ_NETLIST`` naming release 1.1's
+  routed top the route link fails (INCONCLUSIVE, unmatched registers), and
+  with ``ECO12_EQ_SYNTH`` naming release 1.1's synthesized top the synth
+  link fails (NOT-EQUIVALENT at ``in_ready``).
+* ``eco/release12/eco_record_top.py`` compares the ECO'd top's DEF with
+  release 1.1's and writes what changed, which ``make eco-tables-top``
+  turns into the tables of the record. It fails on a line it cannot read
+  and has no bar.
+* ``make VARIANT=base12 eco-timing-top`` times release 1.1's top and the
+  ECO'd one in each mode at each corner, a session each, on the flow's
+  extraction. It is a report and has no bar.
+
+``make VARIANT=base12 scan-shift-top`` runs the scan shift simulation as for
+any variant. The own checks of the sections above were not run on release
+1.2 (*Release 1.2's top: the dealer cap as a functional ECO*).
+
 Dealer cap checker
 ------------------
 
