@@ -83,6 +83,14 @@ review-fix-1          top    bench       24 pass                                
 rates-release12-2     top    bench       3,514 e/kc                                           7ea8bd4, 1.2 at 228, 20 cases
 dealer-cap-review-2   top    bench       23/24 pass                                           7ea8bd4, 228, D2 listed
 release12-bench-2     top    bench       24 pass                                              7ea8bd4, 228, cap checker
+top-eco12-base-1      top    routed ECO  -497.3      -2,646.3   +30.8     0       0           391 cells, seeds on spine
+top-eco12-base-2      top    routed ECO  -58.3       -1,305.2   +30.8     0       0           seeds held to dealer
+top-eco12-base-3      top    routed ECO  -85.6       -10,200.5  +30.8     0       0           measured arrivals, dropped
+top-eco12-base-4      top    routed ECO  +0.9        0          +30.7     0       0           018c70a, 264 cells
+top-eco12-base-6      top    routed ECO  +3.0        0          +9.9 FF   0       0           ecccb40, 283 cells, 228
+top-eco12-final-2     top    routed ECO  +6.0        0          +7.2 FF   0       0           ecccb40, two rounds, 242
+top-eco12-final-3     top    routed ECO  +5.2        0          +7.4 FF   0       0           ecccb40, 349 cells, 228
+eco12-partial-base    top    sign-off    +7.8 (so)              +11.6                         878425c, 3 checks pass
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -109,7 +117,10 @@ base top's whole run that the ECO proof was repeated beside (*Release
 least degree64 figure over 20 cases and are recorded in *Sources of 64
 edges below 3,500 on two cases*. The runs of release 1.2 (the four rows
 from dealer-synth-1, and the broken caps of runs dealer-cap-mutants-1 and
-dealer-cap-alone-1) are recorded in *Dealer queue cap of release 1.2*. The
+dealer-cap-alone-1) are recorded in *Dealer queue cap of release 1.2*. Release 1.2's top (top-eco12-*,
+eco12-*) is recorded in *Release 1.2's top: the dealer cap as a functional
+ECO* (release12_top_eco.rst), with the picture gat_top_eco12.png of the
+base top's new cells. The
 three rows after them are the cap's review, recorded in *Review of release
 1.2's dealer cap* (dealer_cap_review.rst). The last three rows are release
 1.2 with the threshold of 228, recorded in *Dealer queue cap of release
