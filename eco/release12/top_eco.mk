@@ -111,6 +111,9 @@ $(ECO12_RTL)/files.f: $(ECO12_BUILD)/rtl.sha
 
 # Sign-off reads the RTL from the design file, so release 1.2's names the
 # patched copies and is otherwise the top's own.
+.PHONY: eco12-design
+eco12-design: $(ECO12_DESIGN)
+
 $(ECO12_DESIGN): $(ECO12_RTL)/files.f
 	python3 -c 'import json, sys; design = json.load(open("designs/gat_top.json")); \
 	  design["files"] = [line.strip() for line in open(sys.argv[1]) if line.strip()]; \
