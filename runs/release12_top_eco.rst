@@ -79,10 +79,13 @@ as room. The synth link of the equivalence chain found it::
 After the fix, and with the threshold of 228 that release 1.2 took after its
 review, base12 (top-eco12-base-6) missed by 61.3 ps after the ECO and met
 after one round of repair, 971 old cells changing their threshold voltage.
-final12 (top-eco12-final-2, at the threshold of 242) was still 15.3 ps
-short after one round, on ingress paths whose old cells were all at the
-fastest threshold already. The second round, from the routed and extracted
-result, took it to +6.0 ps.
+final12 starts from a top with 0.5 ps of setup slack on the flow's
+extraction, where base11 has 21.1 ps. At the threshold of 242
+(top-eco12-final-2) it was still 15.3 ps short after one round, on ingress
+paths whose old cells were all at the fastest threshold already, and a
+second round from the routed and extracted result took it to +6.0 ps. At
+228 (top-eco12-final-3) it missed by 91.9 ps after the ECO, 10.3 ps after
+the first round and met by 5.2 ps after the second.
 
 What the ECO changed and its timing
 -----------------------------------
@@ -116,16 +119,17 @@ Checks of the ECO
   *Release 1.2*): release 1.2's RTL against release 1.2's synthesized top,
   registers free and guided by the register table of release 1.2's own
   synthesis (2,967 points), then that netlist against the routed top,
-  6,210 registers paired by name (15,319 points), the tiles as boxes in
-  both. Five runs in a row of base12 each gave EQUIVALENT in both links
-  (table above). The chain fails on release 1.1's top: the route link with
+  6,210 registers paired by name (15,319 points; final12 6,750 and
+  16,399), the tiles as boxes in both. Five runs in a row of each revision
+  gave EQUIVALENT in both links, the longest in 17 s (table above). The chain fails on release 1.1's top: the route link with
   release 1.1's routed netlist gives INCONCLUSIVE, unmatched registers
   (exit 2), since it has no ``below_cap``, and the synth link with release
   1.1's synthesized top gives NOT-EQUIVALENT, the first difference at
   ``in_ready``.
 * Scan: the six flops are on chain 5, 2,926 flops in release 1.1 and 2,932
-  in base12, and ``make VARIANT=base12 scan-shift-top`` gives SCAN SHIFT
-  PASS through all seven chains.
+  in base12 (final: 2,929 and 2,935), and ``make VARIANT=base12
+  scan-shift-top`` and ``make final-scan-shift-top FINAL_VARIANT=final12``
+  give SCAN SHIFT PASS through all seven chains.
 * Sign-off's [frozen] table (signoff/gat_top_release12.toml) keeps outline,
   pins, pin order, ports and placement against release 1.1's routed top.
   ``--only frozen,slack,electrical`` on base12 passed frozen, 5 of 5 items,
@@ -148,5 +152,3 @@ What was not done
 * The top's flat timing with the tiles, its drop check and the other own
   checks of *lamone-gat project checks* were not run on release 1.2, and
   neither were the hand-off views.
-* The final revision's equivalence, scan shift and timing are given in the
-  tables only where its runs finished before this record.
