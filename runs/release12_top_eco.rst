@@ -131,9 +131,12 @@ Checks of the ECO
   scan-shift-top`` and ``make final-scan-shift-top FINAL_VARIANT=final12``
   give SCAN SHIFT PASS through all seven chains.
 * Sign-off's [frozen] table (signoff/gat_top_release12.toml) keeps outline,
-  pins, pin order, ports and placement against release 1.1's routed top.
-  ``--only frozen,slack,electrical`` on base12 passed frozen, 5 of 5 items,
-  with nothing listed under except.
+  pins, pin order, ports and placement against release 1.1's routed top,
+  and signoff/gat_top_final_release12.toml against final11. ``signoff run
+  --only frozen,slack,electrical`` passed all three on both revisions
+  (runs eco12-partial-base and eco12-partial-final), frozen with nothing
+  listed under except. Sign-off's worst setup was +7.8 ps in base12 and
+  +16.7 ps in final12, its worst hold +11.6 ps and +7.3 ps.
 
 Sign-off
 --------

@@ -91,6 +91,7 @@ top-eco12-base-6      top    routed ECO  +3.0        0          +9.9 FF   0     
 top-eco12-final-2     top    routed ECO  +6.0        0          +7.2 FF   0       0           ecccb40, two rounds, 242
 top-eco12-final-3     top    routed ECO  +5.2        0          +7.4 FF   0       0           ecccb40, 349 cells, 228
 eco12-partial-base    top    sign-off    +7.8 (so)              +11.6                         878425c, 3 checks pass
+eco12-partial-final   top    sign-off    +16.7 (so)             +7.3                          878425c, 3 checks pass
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
