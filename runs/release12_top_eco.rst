@@ -149,9 +149,10 @@ What was not done
 * The flow's own single-corner timing of base12 reads -0.3 ps of setup at
   SS (TNS -0.7 ps) where the ECO stage's two-corner session read +3.0 ps.
   Sign-off's figure above decides.
-* The threshold-voltage swaps add SLVT cells to the top, which its own
-  floorplan check counts against the 32% of the specification. That check
-  was not run on release 1.2.
+* The threshold-voltage swaps add SLVT cells to the top. Counted from the
+  DEFs, fill, taps and tiles apart, their share in base12 rose from 5.78% to
+  6.37%, far under the specification's 32%, but the project's floorplan
+  check, which holds that limit, was not run on release 1.2.
 * The top's flat timing with the tiles, its drop check and the other own
   checks of *lamone-gat project checks* were not run on release 1.2, and
   neither were the hand-off views.
