@@ -99,21 +99,31 @@ merge-final-records:
 
 # BASE AGAINST FINAL
 # The table of runs/revisions.rst, from the whole sign-off runs of both
-# revisions at both levels (scripts/compare_revisions.py).
+# revisions at both levels of the release (scripts/compare_revisions.py):
+# release 1.2's tops, and release 1.1's tiles, which release 1.2 carries.
 .PHONY: compare-revisions
 compare-revisions:
 	python3 scripts/compare_revisions.py runs/revisions.rst \
 	  gat_tile build/signoff/gat_tile-base11/report.json $(FINAL_WORK)/signoff/gat_tile-final11/report.json \
-	  gat_top build/signoff/gat_top-base11/report.json $(FINAL_WORK)/signoff/gat_top-final11/report.json
+	  gat_top build/signoff/gat_top-base12/report.json $(FINAL_WORK)/signoff/gat_top-final12/report.json
 
-# RELEASE 1.0 AGAINST RELEASE 1.1
-# The tables of runs/releases.rst, from release 1.0's figures (run
-# release-signoff-2, runs/release10_figures.json) and the whole runs of
-# release 1.1 at both levels of both revisions (scripts/compare_releases.py).
-.PHONY: compare-releases
+# RELEASES SIDE BY SIDE
+# The tables of runs/releases.rst (scripts/compare_releases.py): release
+# 1.0's figures (run release-signoff-2, runs/release10_figures.json), release
+# 1.1's (runs/release11_figures.json, written by make release11-figures from
+# release 1.1's whole runs), release 1.2's whole runs, and the least rates
+# of runs/rates.rst.
+.PHONY: compare-releases release11-figures
 compare-releases:
-	python3 scripts/compare_releases.py runs/releases.rst runs/release10_figures.json \
+	python3 scripts/compare_releases.py runs/releases.rst runs/rates.rst 1.2 \
+	  1.0=runs/release10_figures.json runs/release11_figures.json -- \
 	  gat_tile-base build/signoff/gat_tile-base11/report.json \
-	  gat_top-base build/signoff/gat_top-base11/report.json \
+	  gat_top-base build/signoff/gat_top-base12/report.json \
 	  gat_tile-final $(FINAL_WORK)/signoff/gat_tile-final11/report.json \
-	  gat_top-final $(FINAL_WORK)/signoff/gat_top-final11/report.json
+	  gat_top-final $(FINAL_WORK)/signoff/gat_top-final12/report.json
+
+RELEASE11_RUN ?= release-signoff-4
+release11-figures:
+	python3 scripts/compare_releases.py --extract runs/release11_figures.json 1.1 $(RELEASE11_RUN) \
+	  build/signoff/gat_tile-base11/report.json build/signoff/gat_top-base11/report.json \
+	  $(FINAL_WORK)/signoff/gat_tile-final11/report.json $(FINAL_WORK)/signoff/gat_top-final11/report.json

@@ -1,22 +1,26 @@
 #!/usr/bin/env python3
-"""Release 1.0 against release 1.1, from the sign-off runs' figures.
+"""Releases side by side, from the sign-off runs' figures.
 
-usage: compare_releases.py OUT.rst RELEASE10.json [NAME REPORT_1_1 ...]
-       compare_releases.py --extract RELEASE10.json RUN REPORT [REPORT ...]
+usage: compare_releases.py OUT.rst RATES.rst RELEASE [RELEASE=]FIGURES.json ... -- NAME REPORT [NAME REPORT ...]
+       compare_releases.py --extract FIGURES.json RELEASE RUN REPORT [REPORT ...]
 
 The first form writes one table for each level and revision: synthesized
 cells, placed cells, cell area, utilization by the specification's
 definition and by the sign-off command's, the worst setup and hold slack at
 SS and FF in each mode, power, static IR drop and the unit's four rates,
-with release 1.0's figures from RELEASE10.json and release 1.1's from each
-run's report.json. NAME is the run's name in RELEASE10.json, such as
-gat_tile-base. A figure that a report lacks is an error, never a blank.
+those of the committed case and the least over the cases of RATES.rst
+(make rates). Each FIGURES.json holds an earlier release's figures; the
+last release's come from each run's report.json. NAME is the run's name in
+the FIGURES files, such as gat_tile-base. A figure that a report lacks is
+an error, never a blank.
 
-The second form writes RELEASE10.json from release 1.0's reports, with the
-name of the run that made them.
+A FIGURES.json written before it named its release (release 1.0's) is
+given as 1.0=FIGURES.json. The second form writes FIGURES.json from a release's reports, with the name
+of the run that made them.
 """
 
 import json
+import re
 import sys
 
 RATES = [
@@ -40,6 +44,12 @@ ROWS = [
     ("static IR drop, worst net (%)", "ir_drop_pct", "{:.2f}", 1),
 ]
 
+ECO_KEYS = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
+
+
+def fail(message):
+    sys.exit(f"compare_releases: {message}")
+
 
 def with_derived(figures):
     figures = dict(figures)
@@ -49,16 +59,39 @@ def with_derived(figures):
     return figures
 
 
-def extract(out_path, run, reports):
-    runs = {"run": run, "figures": {}}
+def extract(out_path, release, run, reports):
+    runs = {"release": release, "run": run, "figures": {}}
     for path in reports:
         report = json.load(open(path))
         if report["verdict"] != "PASS":
-            sys.exit(f"compare_releases: {path} is {report['verdict']}, not PASS")
+            fail(f"{path} is {report['verdict']}, not PASS")
         runs["figures"][report["name"]] = report["figures"]
     with open(out_path, "w") as out:
         json.dump(runs, out, indent=1, sort_keys=True)
         out.write("\n")
+
+
+def least_rates(path):
+    """The least of each figure over the cases, by variant (base-1.2 and so
+    on), from the first table of make rates' record."""
+    lines = open(path).read().splitlines()
+    for index, line in enumerate(lines):
+        if line.startswith("figure ") and line.rstrip().endswith(" min"):
+            header = re.split(r"\s{2,}", line.strip())
+            variants = [column[:-len(" min")] for column in header[2:]]
+            least = {}
+            for row in lines[index + 2:]:
+                if row.startswith("="):
+                    break
+                cells = re.split(r"\s{2,}", row.strip())
+                if len(cells) != len(header):
+                    fail(f"{path}: cannot read the row '{row}'")
+                for variant, cell in zip(variants, cells[2:]):
+                    least[(variant, cells[0])] = float(cell.replace(",", ""))
+            if not least:
+                fail(f"{path}: the table of least rates is empty")
+            return least
+    fail(f"{path}: no table of least rates")
 
 
 def table(rows):
@@ -71,70 +104,108 @@ def table(rows):
     return lines
 
 
+def change(key, before, after):
+    if key.endswith("_ns"):
+        return "{:+.1f}".format(after - before)
+    if key.endswith("_pct"):
+        return "{:+.2f}".format(after - before)
+    return "{:+.1f}%".format(100.0 * (after - before) / before) if before else "--"
+
+
 def main():
     if len(sys.argv) > 1 and sys.argv[1] == "--extract":
-        if len(sys.argv) < 5:
+        if len(sys.argv) < 6:
             sys.exit(__doc__)
-        extract(sys.argv[2], sys.argv[3], sys.argv[4:])
+        extract(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
         return
-    if len(sys.argv) < 5 or (len(sys.argv) - 3) % 2:
+    if "--" not in sys.argv:
         sys.exit(__doc__)
-    out_path, release10_path, pairs = sys.argv[1], sys.argv[2], sys.argv[3:]
-    release10 = json.load(open(release10_path))
+    split = sys.argv.index("--")
+    heads, pairs = sys.argv[1:split], sys.argv[split + 1:]
+    if len(heads) < 4 or not pairs or len(pairs) % 2:
+        sys.exit(__doc__)
+    out_path, rates_path, current, figure_paths = heads[0], heads[1], heads[2], heads[3:]
+    earlier = []
+    for index, path in enumerate(figure_paths):
+        label, _, file_path = path.rpartition("=")
+        release = json.load(open(file_path))
+        release.setdefault("release", label)
+        if not release["release"]:
+            fail(f"{file_path} names no release: give it as RELEASE=FIGURES.json")
+        earlier.append(release)
+        figure_paths[index] = file_path
+    least = least_rates(rates_path)
+    releases = [release["release"] for release in earlier] + [current]
+    names = ", ".join(f"release {r}" for r in releases[:-1])
+    title = " against ".join(f"Release {r}" if i == 0 else f"release {r}" for i, r in enumerate(releases))
     lines = [
-        ".. generated by scripts/compare_releases.py from release 1.0's figures",
-        f".. ({release10_path}, run {release10['run']}) and the release 1.1 runs' report.json; do not edit",
+        f".. generated by scripts/compare_releases.py from {', '.join(figure_paths)}, {rates_path}",
+        f".. and the release {current} runs' report.json; do not edit",
         "",
-        "Release 1.0 against release 1.1",
-        "===============================",
+        title,
+        "=" * len(title),
         "",
-        f"Release 1.0's figures are from run {release10['run']}; release 1.1's from the runs named",
-        "under each table. The period is 909 ps.",
+        "The figures of " + ", ".join(f"release {r['release']} are from run {r['run']}" for r in earlier)
+        + f", and those of release {current} from the runs named under each table. The period is 909 ps.",
+        "The last column gives the change from the release before.",
         "",
     ]
     for index in range(0, len(pairs), 2):
         name, report_path = pairs[index:index + 2]
-        if name not in release10["figures"]:
-            sys.exit(f"compare_releases: no release 1.0 figures of {name}")
-        before = with_derived(release10["figures"][name])
+        revision = "final" if "final" in name else "base"
+        columns = []
+        for release in earlier:
+            if name not in release["figures"]:
+                fail(f"no release {release['release']} figures of {name}")
+            columns.append(with_derived(release["figures"][name]))
         report = json.load(open(report_path))
-        after = with_derived(report["figures"])
-        rows = [("figure", "release 1.0", "release 1.1", "change")]
+        columns.append(with_derived(report["figures"]))
+        rows = [("figure",) + tuple(f"release {r}" for r in releases) + ("change",)]
         entries = list(ROWS)
         if name.startswith("gat_top"):
             entries += [(label, key, "{:,.0f}", 1) for label, key in RATES]
         for label, key, form, scale in entries:
-            if key not in after:
-                sys.exit(f"compare_releases: release 1.1 of {name} has no figure {key}")
-            if key not in before and key.startswith("bench_"):
-                # Release 1.0's final top bench had no degree run.
-                rows.append((label, "not run", form.format(after[key] * scale), "--"))
-                continue
-            if key not in before:
-                sys.exit(f"compare_releases: release 1.0 of {name} has no figure {key}")
-            b, a = before[key] * scale, after[key] * scale
-            if key.endswith("_ns") or key.endswith("_pct"):
-                change = "{:+.2f}".format(a - b) if key.endswith("_pct") else "{:+.1f}".format(a - b)
-            else:
-                change = "{:+.1f}%".format(100.0 * (a - b) / b) if b else "--"
-            rows.append((label, form.format(b), form.format(a), change))
-        eco = [key for key in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")
-               if key in report["figures"]]
-        title = f"{name.split('-')[0]}, {'final' if 'final' in name else 'base'} revision"
-        lines += [title, "-" * len(title), ""] + table(rows) + [""]
-        lines.append(f"Release 1.1: run {report['name']}, {report['verdict']}.")
+            cells = []
+            for release, figures in zip(releases, columns):
+                if key in figures:
+                    cells.append(figures[key] * scale)
+                elif key.startswith("bench_") and release != current:
+                    # Release 1.0's final top bench had no degree run.
+                    cells.append(None)
+                else:
+                    fail(f"release {release} of {name} has no figure {key}")
+            shown = [form.format(cell) if cell is not None else "not run" for cell in cells]
+            before, after = cells[-2], cells[-1]
+            rows.append((label,) + tuple(shown) + (change(key, before, after) if before is not None else "--",))
+        if name.startswith("gat_top"):
+            for label, key in RATES:
+                cells = []
+                for release in releases:
+                    variant = f"{revision}-{release}"
+                    if (variant, key) not in least:
+                        fail(f"{rates_path} has no least {key} of {variant}")
+                    cells.append(least[(variant, key)])
+                rows.append((f"{label}, least of the cases (3)",) + tuple("{:,.0f}".format(c) for c in cells)
+                            + ("{:+.1f}%".format(100.0 * (cells[-1] - cells[-2]) / cells[-2]),))
+        heading = f"{name.split('-')[0]}, {revision} revision"
+        lines += [heading, "-" * len(heading), ""] + table(rows) + [""]
+        lines.append(f"Release {current}: run {report['name']}, {report['verdict']}.")
+        eco = [key for key in ECO_KEYS if key in report["figures"]]
         if eco:
-            lines.append("Against release 1.0's layout ([frozen]): "
+            lines.append(f"Against the layout that its ECO started from ([frozen]): "
                          + ", ".join(f"{key.replace('_', ' ')} {report['figures'][key]:,.0f}" for key in eco) + ".")
         lines.append("")
     lines += [
-        "(1) Sign-off's synthesized netlist. Release 1.1's is its RTL synthesized afresh, which",
-        "sign-off's equiv check compares with the ECO'd layout; the layout itself carries release",
-        "1.0's synthesized netlist and the ECO's cells, as the placed cells show.",
+        "(1) Sign-off's synthesized netlist, which is each release's RTL synthesized afresh and",
+        "which sign-off's equiv check compares with the layout. An ECO'd layout carries the",
+        "netlist of the release that it started from and the ECO's cells, as the placed cells show.",
         "",
         "(2) The specification's utilization is the cell area over the core less the macros",
         "(review finding R7); the sign-off command's figure counts otherwise and is given for",
         "reference only.",
+        "",
+        f"(3) The least over the committed case and the other generator seeds of {rates_path}",
+        "(make rates), each release on its RTL; the rows above are the committed case in the run.",
         "",
     ]
     with open(out_path, "w") as out:
