@@ -20,25 +20,36 @@
 # the script fails if any step did. With --record among SIGNOFF_FLAGS, the final revision's rows
 # of runs/signoff.csv are taken back from its copy at the end.
 #
-# Release 1.1 is signed off: VARIANT=base11 and FINAL_VARIANT=final11 make
-# each level's layout as release 1.0's routed layout with the ECO of the
-# specification's Edge choice (eco/release11/release11.mk), after the flow
-# has rebuilt release 1.0's layouts from its own RTL. eco-equiv-tile proves
-# each ECO'd tile equal to release 1.1's RTL. Last, each revision's hand-off
-# views are written from the layouts that its runs judged
+# Release 1.2 is signed off: VARIANT=base12 and FINAL_VARIANT=final12 make
+# each top as release 1.1's routed top with the ECO of the dealer's queue
+# cap (eco/release12/top_eco.mk), and each tile as release 1.1's, which is
+# release 1.0's routed tile with the ECO of the edge choice
+# (eco/release11/release11.mk); the flow first rebuilds release 1.0's
+# layouts from its own RTL. A tile step runs as release 1.1's variant
+# (STEP:VARIANT=base11), since that is the tile that release 1.2 carries.
+# eco-equiv-tile proves each ECO'd tile equal to release 1.1's RTL and
+# eco-equiv-top each ECO'd top equal to release 1.2's. Last, each revision's
+# hand-off views are written from the layouts that its runs judged
 # (build/handoff/VARIANT).
 set -u
 make_cmd=${MAKE:-make}
-export VARIANT=base11 FINAL_VARIANT=final11
+export VARIANT=base12 FINAL_VARIANT=final12
 log=build/signoff_all
 mkdir -p "$log"
 rm -f "$log"/*.log "$log"/status
 
-# steps STEP... : make each step in turn, whatever the one before gave.
+# steps STEP[:NAME=VALUE]... : make each step in turn, whatever the one
+# before gave, with the variable given after the colon.
 steps() {
-  for step in "$@"; do
+  for entry in "$@"; do
+    step=${entry%%:*}
+    settings=()
+    if [ "$entry" != "$step" ]; then
+      settings=("${entry#*:}")
+      step="$step-${entry##*=}"
+    fi
     start=$(date +%s)
-    if $make_cmd -k --no-print-directory "$step" > "$log/$step.log" 2>&1; then
+    if $make_cmd -k --no-print-directory "${entry%%:*}" "${settings[@]}" > "$log/$step.log" 2>&1; then
       result=pass
     else
       result=FAIL
@@ -54,12 +65,13 @@ steps finish-tile abstract-tile &
 steps final-tree &
 wait
 
-steps signoff-tile finish-top &
-steps final-finish-tile final-abstract-tile final-signoff-tile &
+steps signoff-tile:VARIANT=base11 finish-top &
+steps final-finish-tile final-abstract-tile final-signoff-tile:FINAL_VARIANT=final11 &
 wait
 
-steps signoff-top eco-equiv-tile scan-shift-tile scan-shift-top project-checks handoff &
-steps final-finish-top final-eco-equiv-tile final-scan-shift-tile final-scan-shift-top final-signoff-top final-project-checks final-handoff &
+steps signoff-top eco-equiv-tile:VARIANT=base11 eco-equiv-top scan-shift-tile scan-shift-top project-checks handoff &
+steps final-finish-top final-eco-equiv-tile:FINAL_VARIANT=final11 final-eco-equiv-top final-scan-shift-tile \
+  final-scan-shift-top final-signoff-top final-project-checks final-handoff &
 wait
 
 if [[ " ${SIGNOFF_FLAGS:-} " == *" --record "* ]]; then
