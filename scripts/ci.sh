@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Continuous-integration steps: function checks, the flow to GDS at both
 # levels, early sign-off, floorplan, routed and scan checks, equivalence of
-# the routed netlists, and release 1.1's ECO of the base tile.
+# the routed netlists, release 1.1's ECO of the base tile and release 1.2's
+# ECO of the base top.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -73,6 +74,20 @@ step top-route make finish-top
 step top-routed-check python3 scripts/routed_check.py gat_top build/gat_top/pnr/logs/asap7/gat_top/base
 step top-equivalence make equiv-top TOP_EQ_NETLIST=$TOP/6_final.v TOP_EQ_DIR=build/gat_top/equiv_routed
 step top-scan-shift make scan-shift-top TILE_SCAN_NETLIST=$TILE/6_final.v TOP_SCAN_NETLIST=$TOP/6_final.v
+
+# RELEASE 1.2 ECO OF THE TOP
+# The dealer cap's ECO on release 1.1's routed top above, its router and
+# slack check, the equivalence chain with release 1.2's RTL, the scan shift
+# simulation, and release 1.2's RTL through the sign-off command's function
+# checks.
+TOP12=build/gat_top/pnr/results/asap7/gat_top/base12
+step top-eco make VARIANT=base12 finish-top
+step top-eco-routed-check python3 scripts/routed_check.py gat_top build/gat_top/pnr/logs/asap7/gat_top/base12 --eco-log 5_5_eco.log
+step top-eco-equivalence make VARIANT=base12 eco-equiv-top
+step top-eco-scan-shift make scan-shift-top TILE_SCAN_NETLIST=$ECO/6_final.v TOP_SCAN_NETLIST=$TOP12/6_final.v \
+  SCAN_SIM_DIR=build/scan_shift_eco12
+step top12-function bash -c "make VARIANT=base12 build/eco12/base12/gat_top.json && signoff run signoff/gat_top_release12.toml \
+  --only lock,design,bench,coverage,mutants -j 4 --out $LOGS/gat_top12.function"
 
 echo
 if [ "$failed" -gt 0 ]; then
