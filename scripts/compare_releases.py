@@ -145,7 +145,9 @@ def main():
         title,
         "=" * len(title),
         "",
-        "The figures of " + ", ".join(f"release {r['release']} are from run {r['run']}" for r in earlier)
+        "The figures of " + ", those of ".join(f"release {r['release']} are from run {r['run']}" if i == 0
+                                                 else f"release {r['release']} from run {r['run']}"
+                                                 for i, r in enumerate(earlier))
         + f", and those of release {current} from the runs named under each table. The period is 909 ps.",
         "The last column gives the change from the release before.",
         "",
@@ -155,9 +157,11 @@ def main():
         revision = "final" if "final" in name else "base"
         columns = []
         for release in earlier:
-            if name not in release["figures"]:
+            # A run's name carries its variant (gat_tile-base11 for release 1.1).
+            runs = {re.sub(r"\d+$", "", run): figures for run, figures in release["figures"].items()}
+            if name not in runs:
                 fail(f"no release {release['release']} figures of {name}")
-            columns.append(with_derived(release["figures"][name]))
+            columns.append(with_derived(runs[name]))
         report = json.load(open(report_path))
         columns.append(with_derived(report["figures"]))
         rows = [("figure",) + tuple(f"release {r}" for r in releases) + ("change",)]
@@ -189,10 +193,15 @@ def main():
                             + ("{:+.1f}%".format(100.0 * (cells[-1] - cells[-2]) / cells[-2]),))
         heading = f"{name.split('-')[0]}, {revision} revision"
         lines += [heading, "-" * len(heading), ""] + table(rows) + [""]
-        lines.append(f"Release {current}: run {report['name']}, {report['verdict']}.")
+        carried = [release["release"] for release in earlier if report["name"] in release["figures"]]
+        if carried:
+            lines.append(f"Release {current} carries release {carried[-1]}'s layout: run {report['name']}, "
+                         f"{report['verdict']}.")
+        else:
+            lines.append(f"Release {current}: run {report['name']}, {report['verdict']}.")
         eco = [key for key in ECO_KEYS if key in report["figures"]]
         if eco:
-            lines.append(f"Against the layout that its ECO started from ([frozen]): "
+            lines.append("Its [frozen] table against the layout that it started from: "
                          + ", ".join(f"{key.replace('_', ' ')} {report['figures'][key]:,.0f}" for key in eco) + ".")
         lines.append("")
     lines += [
