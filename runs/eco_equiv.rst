@@ -105,6 +105,26 @@ passed (SIGNOFF PASS, 31 checks, on the tiles rebuilt by the ECO at this
 commit). The final revision's chain, with the hint, gave EQUIVALENT in
 45.2 s and 2.6 s (``make final-eco-equiv-tile FINAL_VARIANT=final11``).
 
+In a whole sign-off run
+-----------------------
+
+Run release-signoff-4 is ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit 064b8fa, with an empty build folder, on this
+15-core machine. It rebuilt release 1.0's layouts, made release 1.1's by the
+ECO and ran the chain as ``make signoff`` schedules it, each revision's
+beside the other revision's whole top run:
+
+==========  ==============  ==============  ==========  ============================
+revision    synth link (s)  route link (s)  verdict     beside
+==========  ==============  ==============  ==========  ============================
+base        36.8            6.4             EQUIVALENT  the final top's sign-off run
+final       86.0            4.6             EQUIVALENT  the base top's sign-off run
+==========  ==============  ==============  ==========  ============================
+
+The links held the points of the records above (base 2,063 and 22,775 with
+10,506 registers paired; final 2,141 and 25,329 with 11,770). The run's
+other steps are in *Runs*.
+
 Seen to fail
 ------------
 

@@ -70,6 +70,10 @@ release-3, base top   top    sign-off    +33.8 (so)  0          +11.6     0     
 release-3, fin. tile  tile   sign-off    +2.8 (so)   0          +8.3      0       0           54fdc68, PASS, release
 release-3, fin. top   top    sign-off    +18.1 (so)  0          +11.2     0       0           54fdc68, PASS, release
 eco-top-signoff-3     top    sign-off    +33.8 (so)  0          +11.6     0       0           dbebb46, PASS, load
+release-4, base tile  tile   sign-off    +13.1 (so)  0          +8.6      0       0           064b8fa, PASS, release
+release-4, base top   top    sign-off    +33.8 (so)  0          +11.6     0       0           064b8fa, PASS, release
+release-4, fin. tile  tile   sign-off    +2.8 (so)   0          +8.3      0       0           064b8fa, PASS, release
+release-4, fin. top   top    sign-off    +18.1 (so)  0          +11.2     0       0           064b8fa, PASS, release
 trace-degree64-1      top    bench       3,471 e/kc                                           5364e51, probe, 20 cases
 trace-prototypes-1    top    bench       3,557 e/kc                                           favored tile, prototype
 trace-prototypes-1    top    bench       3,522 e/kc                                           cap 256, prototype
@@ -126,3 +130,8 @@ three rows after them are the cap's review, recorded in *Review of release
 1.2's dealer cap* (dealer_cap_review.rst). The last three rows are release
 1.2 with the threshold of 228, recorded in *Dealer queue cap of release
 1.2*, section *Threshold of 228*, with run dealer-cap-mutants-2.
+
+release-4 is run release-signoff-4, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of 064b8fa (release 1.1), which ended with no failed
+step; its ECO proofs are recorded in *Release 1.1's ECO proof on every
+run*, section *In a whole sign-off run*.
