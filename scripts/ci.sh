@@ -37,7 +37,11 @@ judge() {
 
 # FUNCTION
 step tile-function judge signoff/gat_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$LOGS/gat_tile.function"
-step top-function judge signoff/gat_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$LOGS/gat_top.function"
+# The top's function is judged on release 1.2's RTL, rtl/ with the dealer
+# cap's patch (make's design file), since that is the release; release
+# 1.1's top RTL, which it contains, was judged by the release runs.
+step top-function bash -c "make VARIANT=base12 eco12-design && signoff run signoff/gat_top_release12.toml \
+  --only lock,design,bench,coverage,mutants -j 4 --out $LOGS/gat_top.function"
 
 # TILE FLOW
 # Synthesis, placement with scan stitched, the floorplan check and early
@@ -77,17 +81,14 @@ step top-scan-shift make scan-shift-top TILE_SCAN_NETLIST=$TILE/6_final.v TOP_SC
 
 # RELEASE 1.2 ECO OF THE TOP
 # The dealer cap's ECO on release 1.1's routed top above, its router and
-# slack check, the equivalence chain with release 1.2's RTL, the scan shift
-# simulation, and release 1.2's RTL through the sign-off command's function
-# checks.
+# slack check, the equivalence chain with release 1.2's RTL and the scan
+# shift simulation.
 TOP12=build/gat_top/pnr/results/asap7/gat_top/base12
 step top-eco make VARIANT=base12 finish-top
 step top-eco-routed-check python3 scripts/routed_check.py gat_top build/gat_top/pnr/logs/asap7/gat_top/base12 --eco-log 5_5_eco.log
 step top-eco-equivalence make VARIANT=base12 eco-equiv-top
 step top-eco-scan-shift make scan-shift-top TILE_SCAN_NETLIST=$ECO/6_final.v TOP_SCAN_NETLIST=$TOP12/6_final.v \
   SCAN_SIM_DIR=build/scan_shift_eco12
-step top12-function bash -c "make VARIANT=base12 build/eco12/base12/gat_top.json && signoff run signoff/gat_top_release12.toml \
-  --only lock,design,bench,coverage,mutants -j 4 --out $LOGS/gat_top12.function"
 
 echo
 if [ "$failed" -gt 0 ]; then
