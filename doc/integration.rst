@@ -83,7 +83,9 @@ revision's.
 Sign-off state
 ~~~~~~~~~~~~~~
 
-These notes describe release 1.1 (section *Release 1.1*). Run
+These notes describe release 1.1 (section *Release 1.1*) and the changes
+of release 1.2 (section *Release 1.2*), which is not yet signed off in a
+release run. Run
 release-signoff-3, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout of commit 54fdc68, rebuilt release 1.0's layouts, made release
 1.1's by the ECO and gave SIGNOFF PASS under the release bars at both
@@ -142,6 +144,53 @@ VARIANT=base11 handoff`` and ``make final-handoff FINAL_VARIANT=final11``
 write its views under build/handoff/base11/ and the final build folder's
 handoff/final11/. Each first rebuilds release 1.0's layouts from release
 1.0's RTL (eco/release10) and then runs the ECO on them.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the dealer's queue cap (*lamone-gat specification*,
+sections *Top ingress and dealer* and *Batch boundary*). While the tiles
+issue the batch that is being dealt, a source or edge beat goes only to a
+tile whose queued edges, as the dealer estimates them, are at most 228, so
+that the queues left at the batch's end beat are shorter and drain sooner.
+Nothing at the unit's ports changes, and software cannot tell it from
+release 1.1. The rates of the top bench, least over the committed case and
+19 other generator seeds of both revisions (runs/rates.rst, run
+rates-release12-2):
+
+==============================  ===========  ===========  ===========
+figure (edges a kcycle)         release 1.0  release 1.1  release 1.2
+==============================  ===========  ===========  ===========
+sources of 64 edges             3,442        3,471        3,514
+sources of 1 to 100 edges       3,454        3,504        3,510
+sources of 7 to 10 edges        3,395        3,510        3,529
+workload, base revision         3,560        3,634        3,629
+==============================  ===========  ===========  ===========
+
+The RTL of release 1.2 is rtl/ with eco/release12/dealer_cap.patch
+applied; make writes the patched copy to build/eco12/VARIANT/rtl. Its tiles
+are release 1.1's, unchanged, and its tops are release 1.1's routed tops
+with the cap added by a functional ECO (runs/release12_top_eco.rst): 283
+cells in the base top and 349 in the final top, no cell of release 1.1
+moved or removed, 971 and 836 of them changed in threshold voltage only.
+For a SoC that integrated release 1.1:
+
+===============================  ==============================================
+view                             in release 1.2
+===============================  ==============================================
+tile LEF, GDS, netlist, views    release 1.1's, byte for byte
+top outline, pins, tile places   release 1.1's
+top GDS, DEF, netlist,           new (the ECO's cells and wiring)
+parasitics, timing views
+scan chains                      the top's chain 5 six flops longer (2,932 in
+                                 the base top, 2,935 in the final top)
+===============================  ==============================================
+
+Release 1.2 is built as the variants ``base12`` and ``final12``: ``make
+VARIANT=base12 handoff`` and ``make final-handoff FINAL_VARIANT=final12``
+write its views under build/handoff/base12/ and the final build folder's
+handoff/final12/. Each first rebuilds release 1.1's layouts as above and
+then runs the top's ECO on them. Its sign-off state is given in the README.
 
 Clocks
 ------
