@@ -1,5 +1,5 @@
 Release 1.2's top: the dealer cap as a functional ECO
-====================================================
+=====================================================
 
 Release 1.2 adds the dealer's queue cap (*Dealer queue cap of release 1.2*,
 with its threshold of 228) to the top only. The tiles are release 1.1's and
@@ -141,7 +141,27 @@ Checks of the ECO
 Sign-off
 --------
 
-SIGNOFF_RESULT
+Whole runs of the sign-off command on both ECO'd tops, at commit 4816c07
+and with release 1.1's tiles judged by their own runs of release-signoff-4,
+gave SIGNOFF PASS (runs/release12_signoff_top.txt and
+runs/release12_signoff_top_final.txt):
+
+==============================  ==================  ==================
+figure                          base12              final12
+==============================  ==================  ==================
+run                             eco12-signoff-base  eco12-signoff-final
+checks passed                   30                  29
+setup, func, SS / FF (ps)       +7.8 / +169.0       +16.7 / +184.5
+hold, func, SS / FF (ps)        +31.6 / +11.6       +17.8 / +7.3
+[frozen]                        5 of 5 items        5 of 5 items
+power at the workload (mW)      578.4               584.9
+static IR drop, worst net (%)   1.85                1.87
+==============================  ==================  ==================
+
+Both ran beside each other and beside CI runs, so their times (drc alone
+took 107 and 98 minutes) are not those of a quiet machine. The top's base
+setup slack fell from release 1.1's +33.8 ps to +7.8 ps, on the cap's
+paths through the dealer (runs/releases.rst).
 
 What was not done
 -----------------

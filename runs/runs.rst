@@ -96,6 +96,8 @@ top-eco12-final-2     top    routed ECO  +6.0        0          +7.2 FF   0     
 top-eco12-final-3     top    routed ECO  +5.2        0          +7.4 FF   0       0           ecccb40, 349 cells, 228
 eco12-partial-base    top    sign-off    +7.8 (so)              +11.6                         878425c, 3 checks pass
 eco12-partial-final   top    sign-off    +16.7 (so)             +7.3                          878425c, 3 checks pass
+eco12-signoff-base    top    sign-off    +7.8 (so)   0          +11.6     0       0           4816c07, PASS, 1.2 base
+eco12-signoff-final   top    sign-off    +16.7 (so)  0          +7.3      0       0           4816c07, PASS, 1.2 final
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -135,3 +137,8 @@ release-4 is run release-signoff-4, ``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout of 064b8fa (release 1.1), which ended with no failed
 step; its ECO proofs are recorded in *Release 1.1's ECO proof on every
 run*, section *In a whole sign-off run*.
+
+eco12-signoff-base and eco12-signoff-final are whole sign-off runs of release
+1.2's two ECO'd tops on copies of release-signoff-4's databases, recorded in
+*Release 1.2's top: the dealer cap as a functional ECO*, section *Sign-off*
+(excerpts in release12_signoff_top.txt and release12_signoff_top_final.txt).
