@@ -116,8 +116,10 @@ interfaces, the results and the pipeline latency are release 1.0's. Only
 the rate under uniformly random destinations rises (the top bench's degree
 run, committed case: 3,494 to 3,523 edges a kcycle with sources of 7 to
 10 edges, 3,470 to 3,588 with sources of 1 to 100, 3,518 to 3,590 with
-sources of 64, and the workload 3,589 to 3,668). Software cannot tell the
-releases apart.
+sources of 64, and the workload 3,589 to 3,668). The bench divides a
+batch's edges by the cycles from the last result of the batch before to the
+batch's first result, with the batches back to back. Software cannot tell
+the releases apart.
 
 Both tiles of release 1.1 are release 1.0's routed tiles with 88 cells
 added by a functional ECO, and both tops are release 1.0's routed tops,
@@ -297,7 +299,9 @@ drive them from any clock or from none.
 After ``rst_n`` rises, each tile clears every row, total and score slot of
 its macros (128 ``clk`` cycles) before it takes traffic. STATUS [4] reads 1
 during the clear, and ``in_ready`` and ``out_valid`` stay 0 until it ends,
-so the load unit is held off by the stream protocol alone. What software
+so the load unit is held off by the stream protocol alone. ``in_ready``
+rises on the 138th ``clk`` edge after the pin rises, or the 139th when the
+synchronizer takes the pin an edge late. What software
 must do after each reset is given under *Programming the register block*.
 
 Port budgets
@@ -547,9 +551,10 @@ address         name          type  use
 Local registers answer with zero wait states. A core-bound write is posted
 into a held register and crosses to ``clk`` by a handshake. A further
 core-bound write waits with HREADYOUT low while the held register is busy,
-at most 12 ``hclk`` cycles. A read of SLOPE or REL_TABLE is answered at
-once from the block's own copy. STATUS [4:2] and the counters are shadow
-copies that the core refreshes at least once every 24 ``hclk`` cycles.
+at most 12 ``hclk`` cycles while ``clk`` is at least as fast as ``hclk``.
+A read of SLOPE or REL_TABLE is answered at once from the block's own copy.
+STATUS [4:2] and the counters are shadow copies that the core refreshes at
+least once every 24 ``hclk`` cycles.
 
 Start-up and after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

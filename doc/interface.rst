@@ -37,16 +37,22 @@ port                dir   width  meaning
 ``ahb_hrdata``      out   32     read data
 ``scan_en``         in    1      scan shift enable, also the clock gates' test enable
 ``scan_in``         in    7      chains 0-3 through the tiles, 4-5 top ``clk``, 6 ``hclk``
-``scan_out``        out   7      chain outputs
+``scan_out``        out   7      chain outputs, free while ``scan_en`` is 0
 ==================  ====  =====  ===============================================
 
 Ingress and egress
 ~~~~~~~~~~~~~~~~~~
 
 Both are valid/ready streams: a beat moves in a cycle in which valid and ready
-are both high. ``in_ready`` may depend only on registers. ``out_valid`` stays
+are both high. ``in_ready`` may depend only on registers. ``in_valid`` may
+fall, and ``in_data`` change, before the beat moves. ``out_valid`` stays
 high and ``out_data`` stable until the beat is taken. While the core is in
 reset or its tiles clear their macros, ``in_ready`` and ``out_valid`` are 0.
+
+``in_ready`` and ``out_valid`` fall on the second ``clk`` edge after
+``rst_n`` falls, or on the third when the pin falls just before an edge. An
+ingress beat that moves after the pin falls, up to that edge, is dropped
+with the reset, like every beat in flight.
 
 AHB-Lite
 ~~~~~~~~
@@ -201,7 +207,10 @@ addr    name          type  reset       meaning
 0x004   SCRATCH       RW    0           fabric-side scratch
 0x008   STATUS        RO    see below   [0] core in reset, [1] core-bound write
                                         pending, [2] sticky error, [3] batch in
-                                        progress, [4] tiles clearing
+                                        progress (1 from a batch boundary until
+                                        every tile has swept that batch and has
+                                        no score write pending), [4] tiles
+                                        clearing, [31:5] read 0
 0x010   SLOPE         RW    0x00003e4d  [15:0] LeakyReLU slope (BF16, 0.2)
 0x014   CONTROL       WO    0           [0] write 1 to clear the counters and
                                         the sticky error
@@ -258,10 +267,11 @@ a configuration write during a batch   applied by every tile at the next
                                        applied at the following one
 two core-bound writes back to back     the second waits (HREADYOUT low) until
                                        the first is acknowledged, at most 12
-                                       ``hclk`` cycles (in the final revision,
-                                       while the tiles clear after a core
-                                       reset, until the clear ends); both are
-                                       applied in order, and if both land
+                                       ``hclk`` cycles while ``clk`` is at
+                                       least as fast as ``hclk`` (in the final
+                                       revision, while the tiles clear after a
+                                       core reset, until the clear ends); both
+                                       are applied in order, and if both land
                                        before one boundary the later value is
                                        used
 writes to SLOPE and to REL_TABLE       each register's last value before the

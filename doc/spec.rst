@@ -144,9 +144,16 @@ kind    name          fields
 
 Unused bits are ignored. An edge count above the maximum is taken as the
 maximum. An edge beat before the first source beat after reset is dropped
-whole and counted as a bad beat. A score beat with tile 6 or 7, and a score
-beat that arrives after the first source beat of its batch, is dropped,
-counted and sets the sticky error bit.
+whole and counted once in BAD_BEATS. It sets no sticky error, and none of
+its edges is counted in EDGES or BAD_EDGES. A score beat with tile 6 or 7,
+and a score beat that arrives after the first source beat of its batch, is
+dropped, counted and sets the sticky error bit.
+
+A score beat that follows edge beats of its batch which continue the
+previous batch's source, and comes before the batch's first source beat, is
+taken and written with no count and no error. Each edge of the batch to one
+of the beat's rows takes either the new score or the slot's earlier one, and
+which is free.
 
 Crossbar payload (157 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,12 +220,13 @@ source score       dest score        bias               result
 =================  ================  =================  =========================
 
 The usable range of the bias follows from the exp step below. A logit of
-88.7228 or more (n >= 128) gives an infinite weight, and every lane of that
+88.722840 or more (n >= 128) gives an infinite weight, and every lane of that
 destination is then NaN; three edges at a logit of 88.0 already overflow
-the total, with the same result. A weight of +0 needs x <= -88.0297 at a
-slope of 1.0 and x <= -439.72 at the reset slope of 0.2, so a bias of
--infinity (c = -256) does not switch a relation off at the reset slope: with
-zero scores its weight is 5.53e-23. A gain of zero removes a relation's
+the total, with the same result. A weight of +0 comes from n <= -127, which
+is every x below -87.336546 at a slope of 1.0 and every x below -436.256754
+at the reset slope (``K_NEG`` = 2422804), so a bias of -infinity (c = -256)
+does not switch a relation off at the reset slope: with zero scores its
+weight is 5.53e-23. A gain of zero removes a relation's
 messages but leaves its weights in the total.
 
 Exp with LeakyReLU folded in
@@ -481,7 +489,9 @@ least rate, sources of 64 edges          3,471         3,514
 =======================================  ============  ============
 
 The rates are in edges a kcycle, the least of 20 cases in run
-rates-release12-2. The other figures are means over the same cases in run
+rates-release12-2. The top bench divides a batch's edges by the cycles from
+the last result of the batch before to the batch's first result, with the
+batches back to back. The other figures are means over the same cases in run
 trace-release12-1, which had a threshold of 242 (record *Dealer queue cap
 of release 1.2*). With 228 the mean queue at the end beat is 235 and the
 largest 250 (run trace-review-1). Release 1.2 meets 3,500 in every figure
@@ -773,7 +783,8 @@ AHB-Lite slave on ``hclk``, described in *lamone-gat interface*. A core-bound
 write is posted into a held register, which crosses to ``clk`` by a toggle
 request through a two-flop synchronizer, and is acknowledged the same way.
 While the held register is busy a further core-bound write waits with
-HREADYOUT low, at most 12 ``hclk`` cycles. The exception is the tiles' clear
+HREADYOUT low, at most 12 ``hclk`` cycles while ``clk`` is at least as fast
+as ``hclk``. The exception is the tiles' clear
 after a core reset (STATUS [4]): the core side keeps one configuration write
 that arrives then and sends it when the tiles are ready. At base a later
 write replaces the kept one, which serves SLOPE, the only configuration
@@ -799,6 +810,12 @@ Clocks and resets
 ``clk`` and ``hclk`` are asynchronous. The crossings are the reset pins, the
 core-bound handshake and the status handshake, all through ``gat_sync2``
 (two flops) behind a wrapper.
+
+Either clock may stop, and start again, while both reset pins are high, and
+the logic on the other clock carries on. A transfer that needs the stopped
+side waits for it. While ``clk`` is stopped a second core-bound write waits
+with HREADYOUT low, and STATUS [4:2] and the counters keep their last values.
+Both clocks must run while either reset pin is low.
 
 Each reset pin asserts asynchronously at its synchronizer (``gat_reset_sync``)
 and is released on the second clock edge after the pin rises. Its output is a
