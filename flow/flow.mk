@@ -152,8 +152,9 @@ endef
 # A variant named with 11 is release 1.1, whose routed layouts come from the
 # ECO stage on release 1.0's (eco/release11/release11.mk); one named with 12
 # is release 1.2, the ECO stage on release 1.1's top with release 1.1's
-# tile and its views (eco/release12/top_eco.mk).
-ifeq ($(filter %11 %12,$(VARIANT)),)
+# tile and its views (eco/release12/top_eco.mk), and one named with 13
+# release 1.3, the same on release 1.2's top (eco/release13/top_eco.mk).
+ifeq ($(filter %11 %12 %13,$(VARIANT)),)
 $(eval $(call later_stages,gat_tile,tile,$(TILE_RESULTS),$(TILE_STAMPS)))
 $(eval $(call later_stages,gat_top,top,$(TOP_RESULTS),$(TOP_STAMPS),$(TILE_RESULTS)/6_final.gds))
 endif
@@ -185,7 +186,7 @@ $(TILE_STAMPS)/abstract.sha: FORCE $(TILE_RESULTS)/6_final.gds
 
 abstract-tile: $(TILE_ABSTRACT)
 
-ifeq ($(filter %12,$(VARIANT)),)
+ifeq ($(filter %12 %13,$(VARIANT)),)
 $(TILE_ABSTRACT) &: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/6_final.gds
 	$(call flow_make,gat_tile,run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
 	  CORNERS= CORNER=WC ABSTRACT_CORNER=slow ABSTRACT_COVER=$(TILE_ABSTRACT_COVER) RUN_LOG_NAME_STEM=abstract_slow)

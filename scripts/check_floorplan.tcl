@@ -1,7 +1,7 @@
 set level $::env(CHECK_LEVEL)
 set variant $::env(CHECK_VARIANT)
-# Releases 1.1 and 1.2 (base11, final11, base12, final12) are held to their revision's targets.
-set revision [regsub {1[12]$} $variant {}]
+# Releases 1.1 to 1.3 (base11 to base13, final11 to final13) are held to their revision's targets.
+set revision [regsub {1[123]$} $variant {}]
 
 # TARGETS
 # Numbers from the specification: tile utilization, channel in front of a

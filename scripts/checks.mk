@@ -197,8 +197,8 @@ port-budgets:
 # reads, which must be the one that the generator gives for the layout.
 IR_TILE_LAYOUT = $(call latest_result,$(CHECK_TILE_VIEWS),$(PLACED_STAGES))
 IR_TOP_LAYOUT = $(call latest_result,$(CHECK_TOP_VIEWS),$(PLACED_STAGES))
-# Release 1.2 carries release 1.1's tile, judged by release 1.1's run.
-IR_TILE_POWER ?= build/signoff/gat_tile-$(VARIANT:%12=%11)/power/instances.tsv
+# Releases 1.2 and 1.3 carry release 1.1's tile, judged by release 1.1's run.
+IR_TILE_POWER ?= build/signoff/gat_tile-$(patsubst %13,%11,$(VARIANT:%12=%11))/power/instances.tsv
 IR_TOP_POWER ?= build/signoff/gat_top-$(VARIANT)/power/instances.tsv
 IR_DEFAULT_ACTIVITY ?= 0
 IR_LIMITS := signoff/gat_tile.limits.toml signoff/gat_top.limits.toml
@@ -208,10 +208,10 @@ IR_LIMITS := signoff/gat_tile.limits.toml signoff/gat_top.limits.toml
 # and VSS offset by half a pitch. The grid's straps are fixed from the
 # floorplan on, so the plan is drawn from the floorplan's DEF.
 BUMP_PLAN := signoff/gat_top_sources.toml
-# The tops of releases 1.1 and 1.2 keep release 1.0's floorplan and have
+# The tops of releases 1.1 to 1.3 keep release 1.0's floorplan and have
 # none of their own, so their plan is drawn from release 1.0's.
 BUMP_PLAN_DEF = $(firstword $(wildcard $(CHECK_TOP_VIEWS)/2_floorplan.def) \
-	build/gat_top/pnr/results/asap7/gat_top/$(patsubst %12,%,$(VARIANT:%11=%))/2_floorplan.def)
+	build/gat_top/pnr/results/asap7/gat_top/$(patsubst %13,%,$(patsubst %12,%,$(VARIANT:%11=%)))/2_floorplan.def)
 BUMP_PITCH := 40
 BUMP_PAD := 16
 bump_plan = python3 scripts/bump_plan.py --def $(BUMP_PLAN_DEF) --pitch $(1) --pad $(BUMP_PAD) --output $(2)

@@ -22,10 +22,15 @@ close $out
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 1
 
-# New registers of the ECO
+# New registers and cells of the ECO (ECO_CELLS, release 1.2's by default)
 set new_flops [get_cells -quiet {u_dealer.below_cap*}]
 if {[llength $new_flops]} {
   report_checks -path_delay max -to $new_flops -digits 1
   report_checks -path_delay min -to $new_flops -digits 1
-  report_checks -path_delay max -through [get_pins -quiet eco12_*/*] -digits 1
+}
+set eco_cells [expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : "eco12_*"}]
+set eco_pins [get_pins -quiet $eco_cells/*]
+if {[llength $eco_pins]} {
+  report_checks -path_delay max -through $eco_pins -digits 1
+  report_checks -path_delay min -through $eco_pins -digits 1
 }

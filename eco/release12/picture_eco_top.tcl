@@ -1,20 +1,22 @@
-# The ECO'd top around the dealer cap's cells, which are highlighted (cells
-# only). Highlighting needs the GUI: run with -gui under an offscreen Qt
-# platform.
+# The ECO'd top around an ECO's cells, which are highlighted (cells only):
+# ECO_CELLS and ECO_FLOPS name them, release 1.2's dealer cap by default.
+# Highlighting needs the GUI: run with -gui under an offscreen Qt platform.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
 
-select -type Inst -name "eco12_*" -highlight 0
-select -type Inst -name "u_dealer.below_cap*" -highlight 1
+set eco_cells [expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : "eco12_*"}]
+set eco_flops [expr {[info exists ::env(ECO_FLOPS)] ? $::env(ECO_FLOPS) : "u_dealer.below_cap*"}]
+select -type Inst -name $eco_cells -highlight 0
+select -type Inst -name $eco_flops -highlight 1
 
 # Area around the new cells
 set block [ord::get_db_block]
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
-  if {[string match eco12_* [$inst getName]] || [string match u_dealer.below_cap* [$inst getName]]} {
+  if {[string match $eco_cells [$inst getName]] || [string match $eco_flops [$inst getName]]} {
     lappend xs [lindex [$inst getLocation] 0]
     lappend ys [lindex [$inst getLocation] 1]
   }
