@@ -570,12 +570,14 @@ Start-up and after a core reset
    ends.
 
 During the tiles' clear (STATUS [4] at 1) the core side keeps one
-configuration write and sends it to the tiles when they are ready. At base
+configuration write and sends it to the tiles when they are ready. A fabric
+reset does not drop it. At base
 a later write replaces the kept one, which serves SLOPE, the only
 configuration register. In the final revision a later write is not taken
 until the kept one has been sent, so its HREADYOUT stays low until the
 clear ends, up to about 100 ``hclk`` cycles after ``rst_n`` rises. Every
-word written in that time reaches the tiles in order. Software that must
+word written in that time reaches the tiles in order, unless a fabric reset
+drops the one still waiting in the held register (STATUS [1] at 1). Software that must
 not stall the bus that long polls STATUS [4] before writing.
 
 Configuration at batch boundaries

@@ -292,8 +292,15 @@ a transfer while ``hrst_n`` is low     completed at once: HREADYOUT goes high
                                        reset's last cycle (edge -1, as counted
                                        under AHB-Lite above). A data phase in
                                        progress when ``hrst_n`` falls completes
-                                       the same way, and a core-bound write
-                                       pending then may or may not be applied
+                                       the same way. A write whose data phase
+                                       ends on the first ``hclk`` edge after
+                                       the fall (also on the second when the
+                                       block takes the fall an edge late) is
+                                       performed whole, as with the pin high,
+                                       or not at all where it would have
+                                       waited. A core-bound write performed
+                                       then, or pending as the pin falls,
+                                       reaches the core whole or not at all
 a transfer whose address phase comes   on edge 0: completed at once with OKAY.
 after ``hrst_n`` rises while the       A read returns the reset value, and a
 block's synchronized reset is still    write is performed after edge 2. On

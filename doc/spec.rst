@@ -786,7 +786,9 @@ While the held register is busy a further core-bound write waits with
 HREADYOUT low, at most 12 ``hclk`` cycles while ``clk`` is at least as fast
 as ``hclk``. The exception is the tiles' clear
 after a core reset (STATUS [4]): the core side keeps one configuration write
-that arrives then and sends it when the tiles are ready. At base a later
+that arrives then and sends it when the tiles are ready. Only a core reset
+clears the kept write and its send, and the core side takes no new word
+while it sees the fabric reset. At base a later
 write replaces the kept one, which serves SLOPE, the only configuration
 register. In the final revision a later write is not taken until the kept
 one has been sent: it stays in the held register, so the write after it
@@ -831,7 +833,12 @@ A reset of one domain alone:
   core is in reset. The slope and the relation table in the core are reset
   to their defaults and must be written again.
 * ``hrst_n``: the register block and its side of the handshakes reset. The
-  core logic keeps running. While the block's synchronizer output is low,
+  core logic keeps running with its configuration. Every flop of the block
+  takes its reset state from the synchronizer output's registered copy, and
+  only HREADYOUT and HRESP follow the output itself. The output's
+  asynchronous fall then reaches no flop but that copy, and a write whose
+  data phase ends as the pin falls is performed whole or not at all. While
+  the block's synchronizer output is low,
   which it is from the pin's fall, every AHB transfer completes at once with
   OKAY, as AHB requires of a slave in reset, and reads return the reset
   values. The last write to complete in that time is kept and performed as
