@@ -204,6 +204,15 @@ def main():
         port_nets.setdefault("anchor_" + patch_out, inst)
     fabric_anchor = port_nets.pop("anchor_hreadyout")
     port_nets.pop("anchor_hresp")
+
+    # error_second takes the rewired block's next state only while HREADY
+    # is low, so that an error's first cycle that the fall cuts short has no
+    # second.
+    error_second = plan.register("u_regs.error_second")
+    port_nets["error_first"] = top.pin(error_second, "D")
+    port_nets["hready"] = "ahb_hready"
+    new_output_nets["error_second_next"] = PREFIX + "error_second_next"
+    plan.rewire.append((error_second, "D", PREFIX + "error_second_next"))
     port_nets["sync_reset"] = plan.source("u_fabric_reset_sync.stage2", False, fabric_anchor)
     port_nets["regs_reset"] = plan.source("regs_rst_n", False, fabric_anchor)
     port_nets["phase_valid_n"] = plan.source("u_regs.phase_valid", False, fabric_anchor)

@@ -7,8 +7,11 @@ module gat_regs_reset_patch (
   input  logic error_second_n,
   input  logic ready_regs,             // HREADYOUT as the rewired block gives it
   input  logic resp_regs,              // HRESP likewise
+  input  logic error_first,            // error_second's D as the rewired block gives it
+  input  logic hready,
   output logic hreadyout,
   output logic hresp,
+  output logic error_second_next,
 
   // CORE SIDE
   input  logic core_reset,             // the core side's reset, inverted
@@ -25,13 +28,15 @@ module gat_regs_reset_patch (
   // RESPONSE
   // The rewired block sees no settling cycle, so its wait is added here,
   // and the response is forced to a completed OKAY while the output is low.
+  // An error's first cycle cut short that way is not followed by a second.
   logic phase_valid;
   logic error_second;
 
-  assign phase_valid  = !phase_valid_n;
-  assign error_second = !error_second_n;
-  assign hreadyout    = sync_reset || (ready_regs && !(phase_valid && regs_reset));
-  assign hresp        = resp_regs && (error_second ? !regs_reset : !sync_reset);
+  assign phase_valid       = !phase_valid_n;
+  assign error_second      = !error_second_n;
+  assign hreadyout         = sync_reset || (ready_regs && !(phase_valid && regs_reset));
+  assign hresp             = resp_regs && (error_second || !sync_reset);
+  assign error_second_next = error_first && !hready;
 
   // KEPT CONFIGURATION WRITE
   logic pending;

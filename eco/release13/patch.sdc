@@ -5,8 +5,13 @@ create_clock -name hclk -period 1250
 # block's HREADYOUT and HRESP settle about 400 ps after the edge in release
 # 1.2's routed top, the flop outputs within 150 ps.
 set_input_delay -clock hclk 150 [get_ports {sync_reset regs_reset phase_valid_n error_second_n}]
-set_input_delay -clock hclk 400 [get_ports {ready_regs resp_regs}]
+set_input_delay -clock hclk 400 [get_ports {ready_regs resp_regs error_first}]
 set_output_delay -clock hclk 700 [get_ports {hreadyout hresp}]
+
+# HREADY comes in through the AHB input budget, and error_second_next ends
+# at a flop's D.
+set_input_delay -clock hclk 625 [get_ports hready]
+set_output_delay -clock hclk 100 [get_ports error_second_next]
 
 # CORE SIDE
 create_clock -name clk -period 909

@@ -33,16 +33,20 @@
    assign deferred_live    = active && !deferred_age[2];
    assign deferred_drop    = deferred_live && (deferred_bad || (deferred_core && core_in_reset));
    assign deferred_wait    = deferred_live && !deferred_drop && deferred_core && busy;
-@@ -207,8 +211,10 @@
+@@ -204,11 +208,13 @@
+   assign perform     = phase_valid && active && !deferred_live && !error_second && !error_first
+                        && !wait_write;
+ 
++  // An error's first cycle that the falling output cuts short completes
++  // (HREADY high) as OKAY, and no second cycle follows it.
    always_ff @(posedge hclk)
-     error_second <= error_first;
+-    error_second <= error_first;
++    error_second <= error_first && !ahb_hready;
  
 -  assign ahb_hreadyout = !(held || error_first || wait_write);
 -  assign ahb_hresp     = error_first || (phase_valid && error_second);
-+  // An error's first cycle that the falling output cuts short completes as
-+  // OKAY, and its second cycle does not follow.
 +  assign ahb_hreadyout = quiet || !(held || error_first || wait_write);
-+  assign ahb_hresp     = (rst_sync_n && error_first) || (rst_n && phase_valid && error_second);
++  assign ahb_hresp     = (rst_sync_n && error_first) || (phase_valid && error_second);
  
    // LOCAL REGISTERS
    logic              write_any;
