@@ -105,6 +105,7 @@ TOP_SDC := $(TOP_SYNTH)/gat_top.sdc
 -include eco/release11/release11.mk
 -include eco/release12/release12.mk
 -include eco/release12/top_eco.mk
+include tests/fabric_reset/fabric_reset.mk
 
 # The flow's floorplan stamps hash the netlists, so these come first.
 $(TILE_STAMPS)/floorplan.sha: $(TILE_NETLIST) $(TILE_SDC)
