@@ -11,7 +11,7 @@ FABRIC_RESET_PATCHES_final12 := eco/final.patch eco/release12/dealer_cap.patch
 FABRIC_RESET_PATCHES_base13 := $(FABRIC_RESET_PATCHES_base12) eco/release13/regs_reset.patch
 FABRIC_RESET_PATCHES_final13 := $(FABRIC_RESET_PATCHES_final12) eco/release13/regs_reset_final.patch
 
-.PHONY: fabric-reset-tests fabric-reset-release12 fabric-reset-cone-gates fabric-reset-cone-netlist
+.PHONY: fabric-reset-tests fabric-reset-release12 fabric-reset-cone-gates fabric-reset-cone-netlist fabric-reset-late-fall
 
 $(FABRIC_RESET)/%/tree: FORCE
 	@rm -rf $@ && mkdir -p $@
@@ -98,3 +98,31 @@ FABRIC_RESET_TILE_LIBERTY ?= build/gat_tile/pnr/results/asap7/gat_tile/$(VARIANT
 fabric-reset-cone-netlist:
 	python3 tests/fabric_reset/reset_cone.py --netlist $(FABRIC_RESET_NETLIST) --box-liberty $(FABRIC_RESET_TILE_LIBERTY) \
 	  --work $(FABRIC_RESET)/netlist
+
+# LATE FALL
+# hrst_n falls 25 ps before an hclk edge, and regs_rst_n is forced to take
+# the fall an edge late, as a flop that samples the falling synchronizer
+# output may (and, in the write run, the core's copy of the fabric reset a
+# clk edge late). Each run is made again with +late=0, where no flop is
+# late, and must pass there. The late runs that fail stand as misses in
+# runs/fabric_reset_tests.rst. The bench does not emulate the flops of
+# release 1.2 that resolve apart in this window.
+FABRIC_RESET_LATE_TREE ?= $(FABRIC_RESET_BASE)
+FABRIC_RESET_LATE := $(FABRIC_RESET)/late_fall
+
+fabric-reset-late-fall: build/bench/icg_model.v $(FABRIC_RESET_LATE_TREE)
+	@rm -rf $(FABRIC_RESET_LATE) && mkdir -p $(FABRIC_RESET_LATE)
+	@tree=$(FABRIC_RESET_LATE_TREE); \
+	verilator --binary --timing --public-flat-rw -Wno-fatal -j 4 --top-module gat_top_late_fall_tb -Mdir $(FABRIC_RESET_LATE) \
+	  -o Vgat_top_late_fall_tb $$tree/rtl/gat_pkg.sv $$(ls $$tree/rtl/*.sv | grep -v '/gat_pkg\.sv$$') \
+	  $$tree/rtl/models/*.v build/bench/icg_model.v tb/gat_top_late_fall_tb.sv > $(FABRIC_RESET_LATE)/build.log 2>&1 \
+	  || { tail -20 $(FABRIC_RESET_LATE)/build.log; echo "FAIL: the late fall bench does not build"; exit 1; }
+	@status=0; \
+	for run in error write read; do \
+	  for late in 1 0; do \
+	    log=$(FABRIC_RESET_LATE)/$${run}_late$$late.log; \
+	    timeout 60 $(FABRIC_RESET_LATE)/Vgat_top_late_fall_tb +run=$$run +late=$$late > $$log 2>&1 || status=1; \
+	    grep -E '^(ERROR|PASS|FAIL)' $$log || { echo "FAIL late_fall $$run: no verdict ($$log)"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
