@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Continuous-integration steps: function checks, the flow to GDS at both
 # levels, early sign-off, floorplan, routed and scan checks, equivalence of
-# the routed netlists, release 1.1's ECO of the base tile and release 1.2's
-# ECO of the base top.
+# the routed netlists, release 1.1's ECO of the base tile and the ECOs of
+# releases 1.2 and 1.3 of the base top.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -37,10 +37,10 @@ judge() {
 
 # FUNCTION
 step tile-function judge signoff/gat_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$LOGS/gat_tile.function"
-# The top's function is judged on release 1.2's RTL, rtl/ with the dealer
-# cap's patch (make's design file), since that is the release; release
-# 1.1's top RTL, which it contains, was judged by the release runs.
-step top-function bash -c "make VARIANT=base12 eco12-design && signoff run signoff/gat_top_release12.toml \
+# The top's function is judged on release 1.3's RTL, rtl/ with the dealer
+# cap's patch and the register block's (make's design file), since that is
+# the release; the earlier releases' top RTL was judged by their runs.
+step top-function bash -c "make VARIANT=base13 eco13-design && signoff run signoff/gat_top_release13.toml \
   --only lock,design,bench,coverage,mutants -j 4 --out $LOGS/gat_top.function"
 
 # TILE FLOW
@@ -89,6 +89,25 @@ step top-eco-routed-check python3 scripts/routed_check.py gat_top build/gat_top/
 step top-eco-equivalence make VARIANT=base12 eco-equiv-top
 step top-eco-scan-shift make scan-shift-top TILE_SCAN_NETLIST=$ECO/6_final.v TOP_SCAN_NETLIST=$TOP12/6_final.v \
   SCAN_SIM_DIR=build/scan_shift_eco12
+
+# RELEASE 1.3 ECO OF THE TOP
+# The register block's ECO on release 1.2's routed top above, with the same
+# checks.
+TOP13=build/gat_top/pnr/results/asap7/gat_top/base13
+step top-eco13 make VARIANT=base13 finish-top
+step top-eco13-routed-check python3 scripts/routed_check.py gat_top build/gat_top/pnr/logs/asap7/gat_top/base13 --eco-log 5_5_eco.log
+step top-eco13-equivalence make VARIANT=base13 eco-equiv-top
+step top-eco13-scan-shift make scan-shift-top TILE_SCAN_NETLIST=$ECO/6_final.v TOP_SCAN_NETLIST=$TOP13/6_final.v \
+  SCAN_SIM_DIR=build/scan_shift_eco13
+
+# FABRIC RESET TESTS
+# The register block's reset tests on release 1.3's RTL of both revisions,
+# the cone check on its own small netlists and on the routed top above, and
+# the late fall bench.
+step fabric-reset-tests make fabric-reset-tests
+step fabric-reset-cone-gates make fabric-reset-cone-gates
+step fabric-reset-cone-routed make VARIANT=base13 fabric-reset-cone-netlist
+step fabric-reset-late-fall make fabric-reset-late-fall
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -20,20 +20,22 @@
 # the script fails if any step did. With --record among SIGNOFF_FLAGS, the final revision's rows
 # of runs/signoff.csv are taken back from its copy at the end.
 #
-# Release 1.2 is signed off: VARIANT=base12 and FINAL_VARIANT=final12 make
-# each top as release 1.1's routed top with the ECO of the dealer's queue
-# cap (eco/release12/top_eco.mk), and each tile as release 1.1's, which is
-# release 1.0's routed tile with the ECO of the edge choice
-# (eco/release11/release11.mk); the flow first rebuilds release 1.0's
-# layouts from its own RTL. A tile step runs as release 1.1's variant
-# (STEP:VARIANT=base11), since that is the tile that release 1.2 carries.
-# eco-equiv-tile proves each ECO'd tile equal to release 1.1's RTL and
-# eco-equiv-top each ECO'd top equal to release 1.2's. Last, each revision's
-# hand-off views are written from the layouts that its runs judged
-# (build/handoff/VARIANT).
+# Release 1.3 is signed off: VARIANT=base13 and FINAL_VARIANT=final13 make
+# each top as release 1.2's routed top with the ECO of the register block's
+# resets (eco/release13/top_eco.mk), release 1.2's being release 1.1's
+# routed top with the ECO of the dealer's queue cap (eco/release12), and
+# each tile as release 1.1's, which is release 1.0's routed tile with the
+# ECO of the edge choice (eco/release11/release11.mk); the flow first
+# rebuilds release 1.0's layouts from its own RTL. A tile step runs as
+# release 1.1's variant (STEP:VARIANT=base11), since that is the tile that
+# release 1.3 carries. eco-equiv-tile proves each ECO'd tile equal to
+# release 1.1's RTL and eco-equiv-top each ECO'd top equal to release 1.3's,
+# and fabric-reset-tests runs the register block's reset tests on release
+# 1.3's RTL of each revision. Last, each revision's hand-off views are
+# written from the layouts that its runs judged (build/handoff/VARIANT).
 set -u
 make_cmd=${MAKE:-make}
-export VARIANT=base12 FINAL_VARIANT=final12
+export VARIANT=base13 FINAL_VARIANT=final13
 log=build/signoff_all
 mkdir -p "$log"
 rm -f "$log"/*.log "$log"/status
@@ -69,8 +71,10 @@ steps signoff-tile:VARIANT=base11 finish-top &
 steps final-finish-tile final-abstract-tile final-signoff-tile:FINAL_VARIANT=final11 &
 wait
 
-steps signoff-top eco-equiv-tile:VARIANT=base11 eco-equiv-top scan-shift-tile scan-shift-top project-checks handoff &
-steps final-finish-top final-eco-equiv-tile:FINAL_VARIANT=final11 final-eco-equiv-top final-scan-shift-tile \
+steps signoff-top eco-equiv-tile:VARIANT=base11 eco-equiv-top scan-shift-tile scan-shift-top project-checks \
+  fabric-reset-tests fabric-reset-late-fall fabric-reset-cone-netlist handoff &
+steps final-finish-top final-eco-equiv-tile:FINAL_VARIANT=final11 final-eco-equiv-top final-fabric-reset-cone-netlist \
+  final-scan-shift-tile \
   final-scan-shift-top final-signoff-top final-project-checks final-handoff &
 wait
 

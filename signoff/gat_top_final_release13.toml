@@ -141,3 +141,5 @@ reason = "held words, stable from their toggle until the acknowledge returns and
 [frozen]
 start = "build/gat_top/pnr/results/asap7/gat_top/$start/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement"]
+except = ["_28833_", "_44637_", "_44638_", "_44645_", "_44646_", "rebuffer7656", "rebuffer7657"]
+reason = "the cells of release 1.2 that the ECO left without a load (the kept write's old next-state gates and the held word enable's buffers and inverters, eco/release13/eco_plan_top.py) are removed, and no other cell moves or goes"

@@ -78,10 +78,13 @@ module gat_top_late_fall_tb;
   // Every word that the core sends to the tiles after the pin falls.
   bit fallen;
   int words_sent;
+  int words_torn;
 
   always @(posedge clk)
     if (fallen && dut.cfg_valid === 1'b1) begin
       words_sent++;
+      if (dut.cfg_data !== SLOPE_WORD)
+        words_torn++;
       $display("%0.3f ns: the core sends %h to the tiles", $realtime, dut.cfg_data);
     end
 
@@ -112,6 +115,7 @@ module gat_top_late_fall_tb;
     errors = 0;
     fallen = 1'b0;
     words_sent = 0;
+    words_torn = 0;
     in_valid = 1'b0;
     in_data = '0;
     ahb_hsel = 1'b0;
@@ -161,9 +165,12 @@ module gat_top_late_fall_tb;
       end
 
       // A SLOPE write whose address phase comes on the edge after the fall
-      // is not performed. The core's copy of the fabric reset takes the fall
-      // a clk edge late here, as its synchronizer may: the force holds it
-      // over the edge on which it would fall and the next.
+      // ends its data phase on the second edge after it. With every flop on
+      // time it is not performed. With regs_rst_n late it is performed
+      // whole, and reaches the tiles whole or not at all; the core's copy
+      // of the fabric reset takes the fall a clk edge late here, as its
+      // synchronizer may: the force holds it over the edge on which it would
+      // fall and the next.
       "write": begin
         @(negedge hclk);
         ahb_hsel = 1'b1;
@@ -190,14 +197,19 @@ module gat_top_late_fall_tb;
         end
         repeat (40)
           @(posedge clk);
-        if (words_sent != 0) begin
+        if (!late && words_sent != 0) begin
           $display("ERROR: a write made while hrst_n is low reaches the tiles");
+          errors++;
+        end
+        if (words_sent > 1 || words_torn != 0) begin
+          $display("ERROR: %0d words reach the tiles, %0d of them not the word written", words_sent, words_torn);
           errors++;
         end
       end
 
       // SCRATCH holds a word, and a read of it completes on the third edge
-      // after the fall, which must return the reset value.
+      // after the fall, which must return the reset value; with regs_rst_n
+      // late, on the fourth.
       "read": begin
         @(negedge hclk);
         ahb_hsel = 1'b1;
@@ -223,11 +235,20 @@ module gat_top_late_fall_tb;
         ahb_hwrite = 1'b0;
         @(posedge hclk);
         @(negedge hclk);
-        ahb_hsel = 1'b0;
-        ahb_htrans = 2'd0;
+        if (!late) begin
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'd0;
+        end
         @(posedge hclk);
+        if (late) begin
+          @(negedge hclk);
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'd0;
+          @(posedge hclk);
+        end
         if (ahb_hrdata !== 32'h0) begin
-          $display("ERROR %0.3f ns: SCRATCH reads %h on the third edge after the fall", $realtime, ahb_hrdata);
+          $display("ERROR %0.3f ns: SCRATCH reads %h on the %s edge after the fall", $realtime, ahb_hrdata,
+                   late ? "fourth" : "third");
           errors++;
         end
       end
