@@ -194,6 +194,34 @@ write its views under build/handoff/base12/ and the final build folder's
 handoff/final12/. Each first rebuilds release 1.1's layouts as above and
 then runs the top's ECO on them. Its sign-off state is given in the README.
 
+Release 1.3
+-----------
+
+Release 1.3 mends two faults of the register block around a fabric reset,
+in both revisions. A configuration write that the core side kept during
+the tiles' clear was lost when ``hrst_n`` pulsed before the clear ended,
+although software had seen STATUS [1] at 0. And the synchronizer output,
+which falls asynchronously with the pin, reached the D and enable inputs
+of the held word through logic, so that a write whose data phase ended as
+the pin fell could load in part and reach the core as a value that
+software never wrote. Now only a core reset clears the kept write, and
+every flop of the block takes its reset state from the output's
+registered copy (*Start-up and after a core reset*; *lamone-gat
+interface*, *Where requests meet*). Nothing else at the ports changes.
+
+The RTL of release 1.3 is rtl/ with eco/release12/dealer_cap.patch and
+eco/release13/regs_reset.patch applied (regs_reset_final.patch in the
+final revision); make writes the patched copy to build/eco13/VARIANT/rtl.
+Its tiles are release 1.1's, unchanged, and its tops are release 1.2's
+routed tops changed by a functional ECO (runs/release13_top_eco.rst): 16
+cells added and 10 removed in the base top, 14 added and 7 removed in the
+final top, no other cell of release 1.2 moved or resized. The tile views,
+the top's outline, pins and tile places and the scan chains are release
+1.2's. Release 1.3 is built as the variants ``base13`` and ``final13``:
+``make VARIANT=base13 handoff`` and ``make final-handoff
+FINAL_VARIANT=final13`` write its views. Each first rebuilds release 1.2's
+layouts and then runs the top's ECO on them.
+
 Clocks
 ------
 

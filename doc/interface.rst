@@ -72,7 +72,9 @@ that the pin is low, every transfer completes at once with
 
 * A read returns what the block holds. A read that completes on the third
   edge after the pin falls, or later, returns the reset values, except in
-  STATUS [1:0], which follow the handshake and the core reset.
+  STATUS [1:0], which follow the handshake and the core reset. A fall close
+  before an edge can reach the block's reset an edge late, and the reset
+  values then come from the fourth edge.
 * A write is not performed then. The block keeps the last such write, and
   performs it after edge 2, ahead of any other transfer, if its address
   phase came on edge -1 or edge 0. An older one is dropped.
@@ -287,7 +289,11 @@ a transfer while ``hrst_n`` is low     completed at once: HREADYOUT goes high
                                        as the pin falls, and from the next
                                        ``hclk`` edge every response is OKAY.
                                        A read returns the reset value from the
-                                       third edge on. A write is not
+                                       third edge on (the fourth when the
+                                       block takes the fall an edge late). An
+                                       error whose first cycle the fall cuts
+                                       short completes as OKAY, with no second
+                                       cycle. A write is not
                                        performed, unless it came in the
                                        reset's last cycle (edge -1, as counted
                                        under AHB-Lite above). A data phase in

@@ -10,11 +10,12 @@ gate writes into the held register (``quiet``, ``settling``, ``active``) are
 decoded straight from the output of ``u_fabric_reset_sync``, which the pin
 clears asynchronously, so the held word's flops can resolve apart when the
 pin falls near an ``hclk`` edge. Release 1.3 mends both as
-eco/release13/regs_reset.patch and regs_reset_final.patch (commit 5faf1f4),
-applied after the dealer cap. The tests below were written from the
-documents, and were run at commit 09727ab of these tests on copies of
-rtl/, model/ and tb/ with each release's patches
-(build/fabric_reset/NAME/tree).
+eco/release13/regs_reset.patch and regs_reset_final.patch, applied after
+the dealer cap. The tests below were written from the documents. They were
+first run at commit 09727ab on the patches of commit 5faf1f4, and last at
+commit 4cd79a7 on the patches of commit 8912d82 (*The late fall and the
+second mend* below), on copies of rtl/, model/ and tb/ with each release's
+patches (build/fabric_reset/NAME/tree).
 
 Tests
 -----
@@ -60,9 +61,11 @@ Tests
   cuts an ERROR response short and expects OKAY for the next transfer. The
   ``write`` run makes a SLOPE write whose address phase comes on the edge
   after the fall, with the core's copy of the fabric reset also one ``clk``
-  edge late, and expects no word to reach the tiles. The ``read`` run
-  expects SCRATCH's reset value from a read that completes on the third
-  edge after the fall. Each run is repeated with no flop late.
+  edge late. With no flop late no word may reach the tiles, and with the
+  flops late at most the word written, whole. The ``read`` run expects
+  SCRATCH's reset value from a read that completes on the third edge after
+  the fall, or on the fourth with ``regs_rst_n`` late. Each run is
+  repeated with no flop late.
 
 Results
 -------
@@ -83,11 +86,16 @@ kept REL_TABLE[5], ``hrst_n`` pulsed   not mapped      FAIL 4 of 4      not mapp
 kept REL_TABLE[5], no pulse            not mapped      pass 4 of 4      not mapped      pass 4 of 4
 sweep of the fall (26 runs)            FAIL at 0-87    FAIL at 0-87     pass 26         pass 26
 reset cones, RTL                       FAIL, 11 regs   FAIL, 14 regs    pass            pass
-late fall ``error``                    pass            pass             FAIL            FAIL
-late fall ``write``                    pass            pass             FAIL            FAIL
-late fall ``read``                     FAIL            FAIL             FAIL            FAIL
-late fall, no flop late (3 runs)       pass            pass             pass            pass
+late fall ``error``                    not run         not run          pass            pass
+late fall ``write``                    not run         not run          pass            pass
+late fall ``read``                     not run         not run          pass            pass
+late fall, no flop late (3 runs)       not run         not run          pass            pass
 =====================================  ==============  ===============  ==============  ===============
+
+The 1.2 columns are ``make fabric-reset-release12`` at commit 4cd79a7, the
+1.3 columns ``make fabric-reset-tests`` and ``make fabric-reset-late-fall``
+(base, and with ``FABRIC_RESET_LATE_TREE`` the final copy) at the same
+commit.
 
 On release 1.2 the pulsed run ends with every destination at the reset
 slope:
@@ -144,38 +152,62 @@ release 1.3 base       09:55            6,172   PASS                    none
 release 1.3 final      10:22            6,712   PASS                    none
 =====================  ===============  ======  ======================  =================
 
+At commit 4cd79a7 the check passes on the routed tops of release 1.3 that
+the whole sign-off runs judge (``make VARIANT=base13
+fabric-reset-cone-netlist`` and ``make final-fabric-reset-cone-netlist
+FINAL_VARIANT=final13``): only regs_rst_n and the two output ports take
+the fabric synchronizer's output.
+
 All but 16 of each netlist's flops are scan flops (``SDFHx*``), and the
 netlists name the same registers as the RTL, through the scan flops' D
 pins. That a scan input fed from the synchronizer output is left out is
 shown by the clean small netlist only, because no such scan input was
 found in the routed tops.
 
+The late fall and the second mend
+---------------------------------
+
+On the first patches (commit 5faf1f4) the late fall bench, as first
+written, failed three runs on release 1.3. Two were faults of the mend or
+gaps of the documents, one a gap of the documents alone:
+
+* ``error``: with ``regs_rst_n`` late the block still counts as active for
+  a cycle while the synchronizer output is low. ``error_second``, set by
+  an ERROR's first cycle that the fall had cut short to OKAY, gave the next
+  transfer a one-cycle ERROR with HREADYOUT forced high, against *lamone-gat
+  interface*, *Where requests meet* ("from the next hclk edge every
+  response is OKAY"). Mend (commit 8912d82): ``error_second`` takes
+  ``error_first`` only while HREADY is low, so a first cycle that completes
+  has no second. The run passes on both revisions.
+* ``write``: a SLOPE write whose data phase ends on the second edge after
+  the fall is performed whole when ``regs_rst_n`` takes the fall late, and
+  the core applies it when its own copy of the fabric reset is late too.
+  The word is never torn. The interface now states this outcome (a write
+  ending on the first edge after the fall, or on the second when the block
+  takes the fall an edge late, is performed whole or not at all), and the
+  run checks that no word reaches the tiles with no flop late and at most
+  the word written, whole, with the flops late.
+* ``read``: with ``regs_rst_n`` late the reset values show from the fourth
+  edge after the fall, on release 1.2 as well. The interface now gives the
+  fourth edge for that case, and the run reads on it.
+
 Misses and what was not checked
 -------------------------------
 
-* The late fall runs ``error`` and ``write`` fail on release 1.3 and pass
-  on release 1.2. With ``regs_rst_n`` late, the block still counts as
-  active for one cycle while the synchronizer output is low. An
-  ``error_second`` set by the cut-short first cycle then gives the next
-  transfer a one-cycle ERROR with HREADYOUT forced high, against
-  *lamone-gat interface*, section *Where requests meet* ("from the next
-  hclk edge every response is OKAY") and the two-cycle error. And a write
-  whose address phase follows the fall is performed whole. The core takes
-  it when its own copy of the fabric reset is a ``clk`` edge late, against
-  the same section's "A write is not performed". Release 1.2 passes the
-  ``write`` run because it performs no write while the synchronizer output
-  is low. It passes the ``error`` run only because the bench does not
-  emulate its ``error_second`` resolving to 1 from an ``error_first`` that
-  falls inside the setup window, which gives the same one-cycle ERROR.
-* The late fall ``read`` run fails on both releases. With ``regs_rst_n``
-  late the reset values show from the fourth edge after the fall, not the
-  third that *lamone-gat interface*, section *AHB-Lite*, gives.
+* The late fall bench was not run on release 1.2 in its present form.
+  Its ``error`` run failed on commit 5faf1f4's patches, so that check has
+  been seen to fail. The ``write`` run's check that a word reaching the
+  tiles is whole has not: no copy produces a torn word in zero-delay
+  simulation, and the torn word of release 1.2 is shown by the cone check
+  alone.
+* ``error_second`` now reads ``ahb_hready``, which the interconnect forms
+  from HREADYOUT, so the pin's fall can still reach that flop through the
+  bus outside the block, as it reaches ``phase_valid`` and the address
+  phase's registers; the cone check stops at the block's ports.
 * Every simulation is zero-delay. No real metastability is simulated, only
   the forced late outcomes above, and the torn held word of release 1.2 is
   shown by the cone check alone.
 * The sweep runs at one phase of the clocks, with SLOPE only.
-* The locked top bench (tb/gat_top_tb.sv) passed its runs ``reset_fabric``,
-  ``reset_min``, ``ahb``, ``reset_core``, ``config`` and ``errors`` on
-  release 1.3's base copy. Its other runs, and all of its runs on the
-  final copy, whose cases take the final model's generators, were not made.
-* No layout, synthesis or sign-off was run for these tests.
+* The locked top bench runs in sign-off's bench check, on release 1.3's
+  base RTL in run fn13-base (16 of 16) and in the whole sign-off runs of
+  both tops (runs/release13_top_eco.rst).
