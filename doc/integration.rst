@@ -84,8 +84,10 @@ Sign-off state
 ~~~~~~~~~~~~~~
 
 These notes describe release 1.1 (section *Release 1.1*) and the changes
-of release 1.2 (section *Release 1.2*), which is not yet signed off in a
-release run. Run
+of releases 1.2 and 1.3 (sections *Release 1.2* and *Release 1.3*), which
+have not been through a release run. Release 1.3's tops give SIGNOFF PASS
+in whole runs of their own (eco13-signoff-base and eco13-signoff-final,
+runs/release13_top_eco.rst). Run
 release-signoff-3, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout of commit 54fdc68, rebuilt release 1.0's layouts, made release
 1.1's by the ECO and gave SIGNOFF PASS under the release bars at both
@@ -213,8 +215,8 @@ The RTL of release 1.3 is rtl/ with eco/release12/dealer_cap.patch and
 eco/release13/regs_reset.patch applied (regs_reset_final.patch in the
 final revision); make writes the patched copy to build/eco13/VARIANT/rtl.
 Its tiles are release 1.1's, unchanged, and its tops are release 1.2's
-routed tops changed by a functional ECO (runs/release13_top_eco.rst): 16
-cells added and 10 removed in the base top, 14 added and 7 removed in the
+routed tops changed by a functional ECO (runs/release13_top_eco.rst): 18
+cells added and 10 removed in the base top, 16 added and 7 removed in the
 final top, no other cell of release 1.2 moved or resized. The tile views,
 the top's outline, pins and tile places and the scan chains are release
 1.2's. Release 1.3 is built as the variants ``base13`` and ``final13``:

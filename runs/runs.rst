@@ -98,6 +98,13 @@ eco12-partial-base    top    sign-off    +7.8 (so)              +11.6           
 eco12-partial-final   top    sign-off    +16.7 (so)             +7.3                          878425c, 3 checks pass
 eco12-signoff-base    top    sign-off    +7.8 (so)   0          +11.6     0       0           4816c07, PASS, 1.2 base
 eco12-signoff-final   top    sign-off    +16.7 (so)  0          +7.3      0       0           4816c07, PASS, 1.2 final
+fn13-base             top    function                                                         5faf1f4, 5 checks pass
+top-eco13-base-1      top    routed ECO  +3.0        0          +9.9 FF   0       0           23ca1fc, 16 added, 10 gone
+top-eco13-final-1     top    routed ECO  +5.2        0          +7.4 FF   0       0           23ca1fc, 13 added, 7 gone
+top-eco13-base-2      top    routed ECO  +3.0        0          +9.9 FF   0       0           8912d82, 18 added, 10 gone
+top-eco13-final-2     top    routed ECO  +6.4        0          +11.1 FF  0       0           8912d82, 16 added, 7 gone
+eco13-signoff-base    top    sign-off    +7.6 (so)   0          +11.6     0       0           3deec50, PASS, 1.3 base
+eco13-signoff-final   top    sign-off    +20.8 (so)  0          +11.2     0       0           3deec50, PASS, 1.3 final
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -127,7 +134,11 @@ from dealer-synth-1, and the broken caps of runs dealer-cap-mutants-1 and
 dealer-cap-alone-1) are recorded in *Dealer queue cap of release 1.2*. Release 1.2's top (top-eco12-*,
 eco12-*) is recorded in *Release 1.2's top: the dealer cap as a functional
 ECO* (release12_top_eco.rst), with the picture gat_top_eco12.png of the
-base top's new cells. The
+base top's new cells. Release 1.3's top (top-eco13-*, eco13-*, and
+fn13-base, sign-off's function checks on release 1.3's base RTL) is
+recorded in *Release 1.3's top: the register block's resets as a
+functional ECO* (release13_top_eco.rst), with the picture gat_top_eco13.png,
+and its tests in *Fabric reset tests of the register block*. The
 three rows after them are the cap's review, recorded in *Review of release
 1.2's dealer cap* (dealer_cap_review.rst). The last three rows are release
 1.2 with the threshold of 228, recorded in *Dealer queue cap of release

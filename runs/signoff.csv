@@ -87,6 +87,37 @@ gat_top-base11,setup_slack_ns,0.033795
 gat_top-base11,synth_cells,22956
 gat_top-base11,timed_endpoints,30156
 gat_top-base11,wire_length_um,732053
+gat_top-base13,bench_batch_edges_per_kcycle,3260
+gat_top-base13,bench_cycles,23585
+gat_top-base13,bench_dealer_batch_edges_per_kcycle,2400
+gat_top-base13,bench_dealer_edges_per_kcycle,3575
+gat_top-base13,bench_dealer_turnaround_cycles,823
+gat_top-base13,bench_degree64_batch_edges_per_kcycle,2436
+gat_top-base13,bench_degree64_edges_per_kcycle,3614
+gat_top-base13,bench_degree64_turnaround_cycles,823
+gat_top-base13,bench_edges_per_kcycle,3660
+gat_top-base13,bench_hot_batch_edges_per_kcycle,1840
+gat_top-base13,bench_hot_edges_per_kcycle,2810
+gat_top-base13,bench_hot_turnaround_cycles,823
+gat_top-base13,bench_mixed_batch_edges_per_kcycle,2389
+gat_top-base13,bench_mixed_edges_per_kcycle,3552
+gat_top-base13,bench_mixed_turnaround_cycles,823
+gat_top-base13,bench_power_from_ns,7635.1
+gat_top-base13,bench_power_to_ns,21336.5
+gat_top-base13,bench_turnaround_cycles,823
+gat_top-base13,cell_area_um2,4912.76
+gat_top-base13,core_area_um2,132096
+gat_top-base13,die_area_um2,132096
+gat_top-base13,excepted_endpoints,832
+gat_top-base13,exceptions,14
+gat_top-base13,hold_slack_ns,0.01156
+gat_top-base13,max_delays_ns,0.909
+gat_top-base13,period_ns,0.909
+gat_top-base13,power_mw,578.408
+gat_top-base13,setup_slack_ns,0.007581
+gat_top-base13,synth_cells,23249
+gat_top-base13,timed_endpoints,30180
+gat_top-base13,wire_length_um,736450
 gat_tile-final,bench_edges_per_kcycle,1000
 gat_tile-final,cell_area_um2,10128.8
 gat_tile-final,core_area_um2,16040.3
@@ -160,3 +191,30 @@ gat_top-final11,setup_slack_ns,0.01815
 gat_top-final11,synth_cells,24841
 gat_top-final11,timed_endpoints,32616
 gat_top-final11,wire_length_um,772112
+gat_top-final13,bench_batch_edges_per_kcycle,3257
+gat_top-final13,bench_clear_write_wait_hcycles,92
+gat_top-final13,bench_cycles,23829
+gat_top-final13,bench_dealer_batch_edges_per_kcycle,2400
+gat_top-final13,bench_dealer_edges_per_kcycle,3575
+gat_top-final13,bench_dealer_turnaround_cycles,823
+gat_top-final13,bench_degree64_batch_edges_per_kcycle,2436
+gat_top-final13,bench_degree64_edges_per_kcycle,3614
+gat_top-final13,bench_degree64_turnaround_cycles,823
+gat_top-final13,bench_edges_per_kcycle,3656
+gat_top-final13,bench_mixed_batch_edges_per_kcycle,2389
+gat_top-final13,bench_mixed_edges_per_kcycle,3552
+gat_top-final13,bench_mixed_turnaround_cycles,823
+gat_top-final13,bench_turnaround_cycles,823
+gat_top-final13,cell_area_um2,5204.72
+gat_top-final13,core_area_um2,132096
+gat_top-final13,die_area_um2,132096
+gat_top-final13,excepted_endpoints,852
+gat_top-final13,exceptions,14
+gat_top-final13,hold_slack_ns,0.011174
+gat_top-final13,max_delays_ns,0.909
+gat_top-final13,period_ns,0.909
+gat_top-final13,power_mw,584.8
+gat_top-final13,setup_slack_ns,0.020763
+gat_top-final13,synth_cells,25134
+gat_top-final13,timed_endpoints,32640
+gat_top-final13,wire_length_um,777494
