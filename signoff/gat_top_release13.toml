@@ -138,3 +138,5 @@ reason = "held words, stable from their toggle until the acknowledge returns and
 [frozen]
 start = "build/gat_top/pnr/results/asap7/gat_top/$start/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement"]
+except = ["_26695_", "_41389_", "_41390_", "_41491_", "_41492_", "rebuffer1350", "rebuffer6653", "rebuffer9053", "rebuffer9653", "rebuffer9654"]
+reason = "the cells of release 1.2 that the ECO left without a load (the kept write's old next-state gates and the held word enable's buffers and inverters, eco/release13/eco_plan_top.py) are removed, and no other cell moves or goes"
