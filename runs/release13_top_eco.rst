@@ -129,8 +129,10 @@ Checks of the ECO
 Sign-off
 --------
 
-Whole runs of the sign-off command on both ECO'd tops, at commit 3deec50
-(with the pending list's wording of commit 76bb979) and with ``--record``,
+Whole runs of the sign-off command on both ECO'd tops, with ``--record``,
+on the sources of commit 93823c4 (run from the working tree at 3deec50,
+whose base [frozen] exceptions and pending wording were committed in
+76bb979 and 93823c4),
 gave SIGNOFF PASS (runs/release13_signoff_top.txt and
 runs/release13_signoff_top_final.txt). Release 1.1's tiles were judged by
 their own whole runs on the same build, both SIGNOFF PASS (gat_tile-base11,

@@ -103,8 +103,8 @@ top-eco13-base-1      top    routed ECO  +3.0        0          +9.9 FF   0     
 top-eco13-final-1     top    routed ECO  +5.2        0          +7.4 FF   0       0           23ca1fc, 13 added, 7 gone
 top-eco13-base-2      top    routed ECO  +3.0        0          +9.9 FF   0       0           8912d82, 18 added, 10 gone
 top-eco13-final-2     top    routed ECO  +6.4        0          +11.1 FF  0       0           8912d82, 16 added, 7 gone
-eco13-signoff-base    top    sign-off    +7.6 (so)   0          +11.6     0       0           3deec50, PASS, 1.3 base
-eco13-signoff-final   top    sign-off    +20.8 (so)  0          +11.2     0       0           3deec50, PASS, 1.3 final
+eco13-signoff-base    top    sign-off    +7.6 (so)   0          +11.6     0       0           93823c4, PASS, 1.3 base
+eco13-signoff-final   top    sign-off    +20.8 (so)  0          +11.2     0       0           93823c4, PASS, 1.3 final
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
