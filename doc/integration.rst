@@ -209,7 +209,10 @@ the pin fell could load in part and reach the core as a value that
 software never wrote. Now only a core reset clears the kept write, and
 every flop of the block takes its reset state from the output's
 registered copy (*Start-up and after a core reset*; *lamone-gat
-interface*, *Where requests meet*). Nothing else at the ports changes.
+interface*, *Where requests meet*). At the bus, a write whose data phase
+ends on the first ``hclk`` edge after ``hrst_n`` falls (also on the second
+when the block takes the fall an edge late) is now performed as with the
+pin high, unless it would have waited; release 1.2 performed no write then.
 
 The RTL of release 1.3 is rtl/ with eco/release12/dealer_cap.patch and
 eco/release13/regs_reset.patch applied (regs_reset_final.patch in the
@@ -652,10 +655,13 @@ Read-back after each reset
   brings the core's counts, which ``hrst_n`` does not clear.
 * While ``hrst_n`` is low every transfer completes at once with OKAY, and a
   read from the third ``hclk`` edge after the pin falls returns the reset
-  value. A write is not performed, except the last one whose address phase
-  came on the last cycle of the reset or the first ``hclk`` edge after the
-  pin rises, which is performed as the block leaves reset. *lamone-gat
-  interface*, section *AHB-Lite*, counts the edges.
+  value. A write is not performed, except one whose data phase ends on the
+  first ``hclk`` edge after the pin falls (the second when the block takes
+  the fall an edge late), which is performed as with the pin high unless it
+  would have waited, and the last one whose address phase came on the last
+  cycle of the reset or the first ``hclk`` edge after the pin rises, which
+  is performed as the block leaves reset. *lamone-gat interface*, section
+  *AHB-Lite*, counts the edges.
 
 Hand-off views
 --------------

@@ -75,13 +75,17 @@ that the pin is low, every transfer completes at once with
   STATUS [1:0], which follow the handshake and the core reset. A fall close
   before an edge can reach the block's reset an edge late, and the reset
   values then come from the fourth edge.
-* A write is not performed then. The block keeps the last such write, and
+* A write is not performed then, except one whose data phase ends on the
+  first edge after the pin falls (also on the second when the block takes
+  the fall an edge late), which is performed as with the pin high unless it
+  would have waited. Of the later writes the block keeps the last, and
   performs it after edge 2, ahead of any other transfer, if its address
   phase came on edge -1 or edge 0. An older one is dropped.
 
 Edge -1 is the last cycle of the reset, in which AHB-Lite requires the
 master to drive IDLE, so a write made there against that rule may be
-performed. A write whose address phase came on edge -2 or earlier never is.
+performed. A write whose address phase came on edge -2 or earlier is never
+performed as the block leaves reset.
 A kept write is performed as a bus write would be. A core-bound one goes
 through the handshake, and one to a bad address or size, or a core-bound one
 while the core is in reset, is dropped with no error, because OKAY was
@@ -288,25 +292,26 @@ a core-bound write pending when        the write is dropped; the next access
 a transfer while ``hrst_n`` is low     completed at once: HREADYOUT goes high
                                        as the pin falls, and from the next
                                        ``hclk`` edge every response is OKAY.
+                                       A data phase in progress when
+                                       ``hrst_n`` falls completes at once.
                                        A read returns the reset value from the
                                        third edge on (the fourth when the
                                        block takes the fall an edge late). An
                                        error whose first cycle the fall cuts
                                        short completes as OKAY, with no second
-                                       cycle. A write is not
-                                       performed, unless it came in the
-                                       reset's last cycle (edge -1, as counted
-                                       under AHB-Lite above). A data phase in
-                                       progress when ``hrst_n`` falls completes
-                                       the same way. A write whose data phase
-                                       ends on the first ``hclk`` edge after
-                                       the fall (also on the second when the
-                                       block takes the fall an edge late) is
+                                       cycle. A write whose data phase ends on
+                                       the first ``hclk`` edge after the fall
+                                       (also on the second when the block
+                                       takes the fall an edge late) is
                                        performed whole, as with the pin high,
                                        or not at all where it would have
                                        waited. A core-bound write performed
                                        then, or pending as the pin falls,
-                                       reaches the core whole or not at all
+                                       reaches the core whole or not at all.
+                                       A later write is not performed, unless
+                                       it came in the reset's last cycle
+                                       (edge -1, as counted under AHB-Lite
+                                       above)
 a transfer whose address phase comes   on edge 0: completed at once with OKAY.
 after ``hrst_n`` rises while the       A read returns the reset value, and a
 block's synchronized reset is still    write is performed after edge 2. On
