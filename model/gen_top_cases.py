@@ -342,6 +342,13 @@ def case_starve(rnd):
     case.add(plain_batch(rnd, uniform_dests(rnd, 1000), [20] * 50))
     case.add(starved_batch(rnd, 1, 2000, 60))
     case.add(plain_batch(rnd, uniform_dests(rnd, 1000), [20] * 50))
+    # Sources of one edge each, all to one tile, dealt while the tiles still
+    # issue and sweep the batch before. Each takes a record credit and almost
+    # no edge room, so every tile's source queue fills and the dealer waits
+    # for the batch's batch_go. Its 16 score beats do not hold the ingress
+    # as a full batch's 96 would.
+    tile = rnd.randrange(DESTS // ROWS)
+    case.add(plain_batch(rnd, [tile * ROWS + rnd.randrange(ROWS) for _ in range(600)], [1] * 600))
     return case
 
 
