@@ -107,6 +107,7 @@ TOP_SDC := $(TOP_SYNTH)/gat_top.sdc
 -include eco/release12/top_eco.mk
 -include eco/release13/top_eco.mk
 include tests/fabric_reset/fabric_reset.mk
+include tests/dealer_mutants/dealer_mutants.mk
 
 # The flow's floorplan stamps hash the netlists, so these come first.
 $(TILE_STAMPS)/floorplan.sha: $(TILE_NETLIST) $(TILE_SDC)
