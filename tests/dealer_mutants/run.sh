@@ -33,13 +33,14 @@ done
 
 # BUILD
 # The RTL's assertions are left out, so a fault must show at the ports, as
-# in sign-off's mutant runs.
+# in sign-off's mutant runs. The probe only prints the record credits.
 mkdir -p build/bench
-make --no-print-directory -s build/bench/icg_model.v
+make --no-print-directory -s build/bench/icg_model.v > /dev/null || { echo "FAIL: no clock gate model for $name on $release"; exit 1; }
 files=$(python3 -c 'import json; d = json.load(open("designs/gat_top.json")); print(" ".join(d["files"]))')
 bench=$(python3 -c 'import json; d = json.load(open("designs/gat_top.json")); print(" ".join(d["bench"]["files"]))')
 verilator --binary --timing --no-assert -Wno-fatal -j "${BUILD_JOBS:-4}" --top-module gat_top_tb -Mdir build/bench/gat_top \
-  -o Vgat_top_tb $files rtl/models/*.v build/bench/icg_model.v $bench > build/bench/build.log 2>&1 \
+  -o Vgat_top_tb $files rtl/models/*.v build/bench/icg_model.v tests/dealer_mutants/gat_record_credit_probe.sv $bench \
+  > build/bench/build.log 2>&1 \
   || { tail -20 build/bench/build.log; echo "FAIL: $name does not build on $release"; exit 1; }
 
 # RUNS
@@ -56,6 +57,7 @@ for test in "${tests[@]}"; do
     [ $code = 124 ] && echo "$name $release $test: fails (time limit)" || echo "$name $release $test: fails"
     caught=1
   fi
+  grep '^- record credits' "$log" || echo "- record credits: no probe line"
   grep -E '%Error|ERROR' "$log" | cut -c 1-160 | head -n 3
 done
 if [ "$name" = intact ]; then
