@@ -972,3 +972,93 @@ What is open
   dealer-cap-review`` does, and counts the capped beats that leave a tile
   above 256 (*lamone-gat design review*, D1), which the checkers would
   pass. With the threshold of 228 it found none (run dealer-cap-review-2).
+
+Dealer faults
+-------------
+
+A fault of the dealer must show at the top's ports, as sign-off's mutant
+runs see it, without the RTL's assertions and without the checkers above.
+Each patch in ``tests/dealer_mutants`` changes one line of
+``rtl/gat_dealer.sv``. ``make dealer-mutants`` runs
+``tests/dealer_mutants/run.sh`` for the intact dealer and for each patch,
+on release 1.3's RTL (rtl/ with the dealer cap's and the register block's
+patches) and on rtl/ as it stands. The script builds the top bench in a
+copy of HEAD under build/scratch and runs ``starve``. A probe bound into
+the dealer prints each tile's least record credit and the records dealt to
+a tile with none, and checks nothing. The target fails unless the intact
+dealer passes on both RTLs and every patch fails on both.
+
+===============  ===================================  ===============================================
+patch            change                               first failure in ``starve``
+===============  ===================================  ===============================================
+``need_record``  a source beat needs no record        "batch 5 destination 128: lane 0 got 3f50 want
+                 credit (``need_record`` is 0 for a   [3f56,3f56] ..." at 8,749 ns on release 1.3
+                 source beat)                         (8,748 ns on rtl/), with 6 records dealt to a
+                                                      tile with none
+===============  ===================================  ===============================================
+
+Only the last batch of ``starve`` (batch 5) reaches this fault. It holds
+600 sources of one edge each, all to tile 1, and follows a batch of 50
+sources, so the dealer deals its records while the tiles still issue and
+sweep that batch.
+Each source takes a record credit but only one of the edge queue's 512
+places, and every tile's 64 record credits are used up before the batch's
+``batch_go``. The intact dealer then waits for credits. With the fault the
+tile with the lowest estimate takes a 65th record, which overwrites a
+queued one, and the batch's results are wrong from destination 128, the
+first row of tile 1, on.
+
+The least record credit of each run on release 1.3's RTL, over all six
+tiles (run record-credits-1, ``tests/dealer_mutants/run.sh release13 none``
+with the twelve runs at commit 8d64de9, 60 s):
+
+==============  =====  =================
+run             least  tiles 0 to 5
+==============  =====  =================
+workload        40     41 42 42 40 41 42
+ahb             43     49 48 43 50 50 48
+config          38     42 43 42 38 40 41
+degree          5      7 7 11 5 9 6
+egress          21     21 30 31 34 32 32
+errors          52     57 55 52 57 59 57
+hot             31     32 38 36 34 38 31
+reset_core      44     48 46 50 49 48 44
+reset_fabric    30     31 35 37 30 30 36
+reset_min       60     62 63 62 63 60 62
+special         58     59 58 59 59 59 59
+starve          0      0 0 0 0 0 0
+==============  =====  =================
+
+Sources of one edge spread over all 768 destinations do not use the
+credits up. In a trial with the last batch's destinations drawn from all
+tiles (run record-credits-trial-1, the generator changed in a scratch copy)
+the least credit was 19: the batch's 96 score beats come ahead of its
+sources and each waits for its tile's score credit, so the dealer had
+dealt 266 of its records at the batch's ``batch_go``, against 390 with the
+committed batch.
+
+The batch lengthens the ``starve`` run from 8,970 to 10,420 cycles, from
+2.29 to 2.66 G instructions of the simulator's build (callgrind), and from
+about 1.2 to 1.3 s (medians of ten runs beside other work).
+
+Runs of the fault test, at commit 8d64de9:
+
+* Run dealer-mutants-1 (``make dealer-mutants BUILD_JOBS=2``, 197 s): the
+  intact dealer passes ``starve`` on release 1.3's RTL and on rtl/, and
+  ``need_record`` fails it on both as in the table.
+* The final revision with release 1.3's patches (a copy of
+  ``build/fabric_reset/final13/tree``, built by hand with the final
+  revision's cases): the intact dealer passes ``starve`` and
+  ``need_record`` fails it at destination 128. ``make dealer-mutants``
+  does not build the final revision.
+* ``make final-bench-top``: all twelve runs of the final revision's list
+  pass, ``starve`` included, with the final cases generated afresh.
+* ``signoff run signoff/gat_top_release13.toml --only bench -j 4`` after
+  ``make VARIANT=base13 eco13-design``: bench passes, 16 of 16 items, all
+  twelve runs in 32 s with the build, and the rate figures are those of
+  run eco13-signoff-base.
+
+Not run: sign-off's coverage and mutant checks with the new batch (the
+top's mutant check took 47 to 62 minutes with eight jobs in the whole
+runs), and the count tables of the edge choice and dealer cap checkers
+above, whose ``starve`` rows still count five batches.

@@ -805,7 +805,10 @@ The cases below held. Each names the test that covers it.
        cap.
      - holds
      - None needed.
-     - case:credits_under_cap, case:credits; broken cap ``cap_yields``
+     - case:credits_under_cap, case:credits; broken cap ``cap_yields``;
+       top:starve, whose last batch of one-edge sources uses up every
+       tile's record credits before its ``batch_go`` (fails with the
+       dealer fault of ``make dealer-mutants``)
    * - D9
      - Liveness. Every tile above 228 and a beat waiting. While capping,
        every queued edge belongs to the issuing batch and drains, and the
