@@ -64,7 +64,7 @@ $(TOP_STAMPS)/finish.sha: FORCE $(TILE_RESULTS)/6_final.gds
 	$(call content_stamp,$(addprefix $(ECO13_START_TOP)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) \
 	  $(ECO13_START_SYNTH) $(TILE_STAMPS)/finish.sha $(ECO13_INPUTS))
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/finish.sha
+$(TOP_RESULTS)/5_5_eco.odb: $(TOP_STAMPS)/finish.sha
 	mkdir -p $(ECO13_BUILD)/patch
 	echo $(ECO13_DIR)/gat_regs_reset_patch.sv > $(ECO13_BUILD)/patch/files.f
 	$(call synthesize,gat_regs_reset_patch,$(ECO13_BUILD)/patch/files.f,$(ECO13_DIR)/patch.sdc,$(ECO13_BUILD)/patch,-)
@@ -78,6 +78,23 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/finish.sha
 	$(call flow_make,gat_top,run RUN_SCRIPT=$(FLOW_ROOT)/eco/release12/eco_top.tcl RUN_LOG_NAME_STEM=5_5_eco \
 	  ECO_START=$(abspath $(ECO13_START_TOP))/6_final.odb ECO_PLAN=$(abspath $(ECO13_BUILD))/plan.tcl \
 	  LAMONE_ECO_SETTINGS=$(ECO_TOOL_SETTINGS))
+	mv $(TOP_RESULTS)/5_route.odb $@
+
+# TILE EDGES
+# The tile's rails and their via stacks reach past its outline, which its
+# abstract does not show: they become obstructions of the top, and the nets
+# routed too close to them are routed again (edge_repair.tcl).
+ECO13_EDGE_INPUTS := $(addprefix $(ECO13_DIR)/,tile_edges.py edge_repair.tcl)
+
+$(TOP_STAMPS)/edges.sha: FORCE $(TOP_RESULTS)/5_5_eco.odb
+	$(call content_stamp,$(TOP_RESULTS)/5_5_eco.odb $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/gat_tile.lef \
+	  $(ECO13_EDGE_INPUTS))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/edges.sha
+	python3 $(ECO13_DIR)/tile_edges.py $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/gat_tile.lef \
+	  -o $(ECO13_BUILD)/tile_edges.tcl
+	$(call flow_make,gat_top,run RUN_SCRIPT=$(FLOW_ROOT)/$(ECO13_DIR)/edge_repair.tcl RUN_LOG_NAME_STEM=5_6_edges \
+	  EDGE_START=$(abspath $(TOP_RESULTS))/5_5_eco.odb EDGE_SHAPES=$(abspath $(ECO13_BUILD))/tile_edges.tcl)
 
 $(TOP_STAMPS)/eco_finish.sha: FORCE $(TOP_RESULTS)/5_route.odb
 	$(call content_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(FINISH_SCRIPTS) eco/release12/eco_record_top.py)
