@@ -4,7 +4,7 @@ lamone-gat project checks
 Sign-off judges each level of lamone-gat on its own: the tile with its
 layout, the top with six tiles as macros timed by the tile's views. Some
 targets of the design fall between the levels or outside what sign-off
-measures. Five short checks of the project's own cover them, run by make from
+measures. Six short checks of the project's own cover them, run by make from
 ``scripts/checks.mk``:
 
 =====================  ======================================================
@@ -18,6 +18,9 @@ target                 checks
 ``clock-check-top``    the same for the top, with each tile's arrival
 ``port-budgets``       the tile's views hold the tile's port budgets
 ``ir-total``           tile and top static IR drop add up to at most 3%
+``metal-gaps-tile``    no two shapes on M1 to M3 closer than 18 nm, over the
+                       tile's whole GDS
+``metal-gaps-top``     the same over the top's whole GDS, tiles included
 =====================  ======================================================
 
 Every target prints its figures and ends with a PASS or FAIL line, and exits
@@ -1062,3 +1065,45 @@ Not run: sign-off's coverage and mutant checks with the new batch (the
 top's mutant check took 47 to 62 minutes with eight jobs in the whole
 runs), and the count tables of the edge choice and dealer cap checkers
 above, whose ``starve`` rows still count five batches.
+
+Metal gaps
+----------
+
+Every spacing rule of the kit on M1, M2 and M3 asks for 18 nm between two
+shapes at least, and for 25 to 31 nm where short edges face each other.
+Sign-off's drc runs the flow's KLayout deck, whose rules M1.S.1, M2.S.1
+and M3.S.1 skip any pair of shapes where either has an edge of 36 nm or
+less. A gap under 18 nm between the enclosure of one via and the end of
+another via stack therefore passes it. On the top it also reads only a
+sample of the windows (275 of 1,372). ``metal-gaps-tile`` and
+``metal-gaps-top`` run ``scripts/drc/metal_gaps.drc`` in KLayout on the
+level's whole GDS, through the tiles and cells, and fail on any two shapes
+of M1, M2 or M3 closer than 18 nm, measured in any direction, whatever the
+lengths of their edges. ``scripts/metal_gaps.py`` runs it, prints the first
+20 markers, and fails where KLayout fails or its report is missing or does
+not parse. ``BAD=1`` adds two M3 line ends 14 nm apart to a copy of the GDS.
+
+The check does not measure the larger spacings at short edges (25 nm from
+a line end, 27 and 31 nm between short edges). Written as plain edge
+checks they flagged 4,114 pairs on M3 in the tile, laid by the router to
+its own end-of-line rule, which counts a line end only within 12.5 nm of
+its side. Those spacings are left to the router's rules and to sign-off's
+deck.
+
+Runs at commit b13edcd and with the edge repair of release 1.3's top
+(run metal-gaps-1, 8 threads, 3.5 minutes for the top and 1.5 for the
+tile):
+
+==============================================  ============================================
+layout                                          markers
+==============================================  ============================================
+release 1.3's base top, commit b13edcd          4 on M3: gaps of 14 nm at (108.33, 103.16)
+                                                and (415.74, 103.16) um, two each
+release 1.3's base top, with the edge repair    none
+release 1.1's base tile (release 1.3's tile)    none
+the repaired top with ``BAD=1``                 1 on M3 at (1.000, 1.050) um, the added pair
+==============================================  ============================================
+
+The two gaps lie where a via of the top stands 14 nm above a via stack of
+a tile's rail, which reaches 17 nm past the tile's outline, at the edge
+that faces the spine (*Tile edges of release 1.3's top*).

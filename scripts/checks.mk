@@ -13,9 +13,11 @@ SPEC := doc/spec.rst
 # Wire values before extraction are the flow's own.
 CHECK_RC_ENV := PLATFORM_DIR=$(ASAP7) CHECK_RC=flow/scripts/set_rc.tcl
 
-.PHONY: project-checks xcheck-tile xcheck-top flat-timing clock-check-tile clock-check-top port-budgets ir-total
+.PHONY: project-checks xcheck-tile xcheck-top flat-timing clock-check-tile clock-check-top port-budgets ir-total \
+	metal-gaps-tile metal-gaps-top
 
-project-checks: xcheck-tile xcheck-top flat-timing clock-check-tile clock-check-top port-budgets ir-total
+project-checks: xcheck-tile xcheck-top flat-timing clock-check-tile clock-check-top port-budgets ir-total \
+	metal-gaps-tile metal-gaps-top
 
 # Liberty of a corner (SS, TT or FF) with the register files, which have a
 # typical view only.
@@ -246,3 +248,17 @@ ir-total:
 	$(call ir_level,gat_top,$(IR_TOP_LAYOUT),$(CHECK_TILE_VIEWS)/gat_tile_typical.lib,$(IR_TOP_POWER)); \
 	IR_LEVEL=total IR_LIMITS="$(IR_LIMITS)" IR_TILE_RESULT=$(CHECKS)/ir/gat_tile.txt IR_TOP_RESULT=$(CHECKS)/ir/gat_top.txt \
 	  tclsh scripts/ir_drop.tcl
+
+# METAL GAPS
+# Every gap under 18 nm on M1 to M3 over the whole die. Sign-off's deck
+# passes such a gap where either shape has an edge of 36 nm or less, and
+# reads a sample of the top's windows. BAD=1 adds two M3 line ends 14 nm
+# apart to a copy of the GDS.
+metal_gaps = python3 scripts/metal_gaps.py $(1) $(2) $(CHECKS)/metal_gaps/$(2)-$(VARIANT)$(if $(filter 1,$(BAD)),-bad) \
+	--threads $(CHECK_THREADS) $(if $(filter 1,$(BAD)),--bad)
+
+metal-gaps-tile:
+	$(call metal_gaps,$(CHECK_TILE_VIEWS)/6_final.gds,gat_tile)
+
+metal-gaps-top:
+	$(call metal_gaps,$(CHECK_TOP_VIEWS)/6_final.gds,gat_top)
