@@ -2,7 +2,8 @@
 # Continuous-integration steps: function checks, the flow to GDS at both
 # levels, early sign-off, floorplan, routed and scan checks, equivalence of
 # the routed netlists, release 1.1's ECO of the base tile and the ECOs of
-# releases 1.2 and 1.3 of the base top.
+# releases 1.2 and 1.3 of the base top, and the metal gap check of release
+# 1.3's layouts.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,6 +43,9 @@ step tile-function judge signoff/gat_tile.toml --only lock,design,bench,coverage
 # the release; the earlier releases' top RTL was judged by their runs.
 step top-function bash -c "make VARIANT=base13 eco13-design && signoff run signoff/gat_top_release13.toml \
   --only lock,design,bench,coverage,mutants -j 4 --out $LOGS/gat_top.function"
+# The dealer's faults of tests/dealer_mutants, each of which the top bench
+# must catch at the ports.
+step dealer-mutants make dealer-mutants
 
 # TILE FLOW
 # Synthesis, placement with scan stitched, the floorplan check and early
@@ -67,6 +71,7 @@ step tile-eco make VARIANT=base11 finish-tile
 step tile-eco-routed-check python3 scripts/routed_check.py gat_tile build/gat_tile/pnr/logs/asap7/gat_tile/base11 --eco-log 5_5_eco.log
 step tile-eco-equivalence make VARIANT=base11 eco-equiv-tile
 step tile-eco-scan-shift make scan-shift-tile TILE_SCAN_NETLIST=$ECO/6_final.v SCAN_SIM_DIR=build/scan_shift_eco
+step tile-eco-metal-gaps make VARIANT=base11 metal-gaps-tile
 
 # TOP FLOW
 TOP=build/gat_top/pnr/results/asap7/gat_top/base
@@ -91,14 +96,16 @@ step top-eco-scan-shift make scan-shift-top TILE_SCAN_NETLIST=$ECO/6_final.v TOP
   SCAN_SIM_DIR=build/scan_shift_eco12
 
 # RELEASE 1.3 ECO OF THE TOP
-# The register block's ECO on release 1.2's routed top above, with the same
-# checks.
+# The register block's ECO on release 1.2's routed top above and the repair
+# at the tiles' edges, with the same checks, and every metal gap under 18 nm
+# on M1 to M3 over the whole die.
 TOP13=build/gat_top/pnr/results/asap7/gat_top/base13
 step top-eco13 make VARIANT=base13 finish-top
 step top-eco13-routed-check python3 scripts/routed_check.py gat_top build/gat_top/pnr/logs/asap7/gat_top/base13 --eco-log 5_5_eco.log
 step top-eco13-equivalence make VARIANT=base13 eco-equiv-top
 step top-eco13-scan-shift make scan-shift-top TILE_SCAN_NETLIST=$ECO/6_final.v TOP_SCAN_NETLIST=$TOP13/6_final.v \
   SCAN_SIM_DIR=build/scan_shift_eco13
+step top-eco13-metal-gaps make VARIANT=base13 metal-gaps-top
 
 # FABRIC RESET TESTS
 # The register block's reset tests on release 1.3's RTL of both revisions,
