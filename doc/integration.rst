@@ -693,7 +693,10 @@ parasitics and the functional SDC without its driver lines, so that no arc
 carries the driver's delay. The tile's views state its clock tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The abstract keeps the
 tile's shapes within 1 um of its edge and closes the rest as obstruction,
-cut back around every signal pin by the M5 end-of-line keep-out. The SPEF
+cut back around every signal pin by the M5 end-of-line keep-out. It stops
+at the outline, while the tile's rails on its two long edges and their via
+stacks reach past it, by up to 17 nm on M3 and 23 nm on M5. Release 1.3's
+top routes clear of them (*Tile edges of release 1.3's top*). The SPEF
 is the flow's own extraction.
 
 Note that both SDCs take the reference of their port delays from the
@@ -706,6 +709,7 @@ layout.
 
 Known limitations
 -----------------
+
 
 * The register files are the kit's stand-in macros, six
   ``fakeregfile_128x64`` (partial sums, total, edge queue) and three
@@ -727,6 +731,13 @@ Known limitations
   lvs traces metal and vias to the cells' pins and extracts no device, and
   its drc runs on a sample of windows (36 of 176 at the tile, 275 of 1,372
   at the top in run base-signoff-1).
+* The top's GDS reaches past its outline along its lower and upper edges,
+  where the tiles' outer rows put their rails, cells and via stacks half
+  outside (up to 23 nm on M5, 17 nm on M3 and 22 nm on the gate cut
+  layer), and the top's M9 straps reach 9 nm past (release 1.3's base
+  top, run edge-repair-1). An abstract of the top
+  cut at the outline does not show them, so a SoC's routing beside those
+  edges must keep its spacing from the GDS's shapes.
 * The unit reaches 3,494 edges a kcycle with sources of 7 to 10 edges,
   against its 3,500 (top testbench ``degree`` run, release-signoff-1),
   while uniformly random destinations reach 3,589 (``workload`` run, the
