@@ -1061,10 +1061,12 @@ Runs of the fault test, at commit 8d64de9:
   twelve runs in 32 s with the build, and the rate figures are those of
   run eco13-signoff-base.
 
-Not run: sign-off's coverage and mutant checks with the new batch (the
-top's mutant check took 47 to 62 minutes with eight jobs in the whole
-runs), and the count tables of the edge choice and dealer cap checkers
-above, whose ``starve`` rows still count five batches.
+Sign-off's bench, coverage and mutant checks of release 1.3's top ran with
+the new batch in CI's ``top-function`` step from a clean checkout of commit
+870654e (run ci-local-1, four jobs, 864 s): bench 16 of 16, coverage 3 of
+3 and mutants 2 of 2 items passed. ``make dealer-mutants`` passed in the
+same run (252 s). Not run: the count tables of the edge choice and dealer
+cap checkers above, whose ``starve`` rows still count five batches.
 
 Metal gaps
 ----------
@@ -1090,18 +1092,19 @@ its own end-of-line rule, which counts a line end only within 12.5 nm of
 its side. Those spacings are left to the router's rules and to sign-off's
 deck.
 
-Runs at commit b13edcd and with the edge repair of release 1.3's top
-(run metal-gaps-1, 8 threads, 3.5 minutes for the top and 1.5 for the
-tile):
+Runs on the layouts of commit b13edcd and on release 1.3's repaired tops
+(run metal-gaps-1, about 3.5 minutes for a top and 2 for a tile with four
+to eight threads):
 
 ==============================================  ============================================
 layout                                          markers
 ==============================================  ============================================
 release 1.3's base top, commit b13edcd          4 on M3: gaps of 14 nm at (108.33, 103.16)
                                                 and (415.74, 103.16) um, two each
-release 1.3's base top, with the edge repair    none
-release 1.1's base tile (release 1.3's tile)    none
-the repaired top with ``BAD=1``                 1 on M3 at (1.000, 1.050) um, the added pair
+the base tops of releases 1.0 to 1.2            the same 4
+release 1.3's base and final tops, repaired     none
+release 1.1's base and final tiles              none
+the repaired base top with ``BAD=1``            1 on M3 at (1.000, 1.050) um, the added pair
 ==============================================  ============================================
 
 The two gaps lie where a via of the top stands 14 nm above a via stack of
