@@ -105,6 +105,13 @@ top-eco13-base-2      top    routed ECO  +3.0        0          +9.9 FF   0     
 top-eco13-final-2     top    routed ECO  +6.4        0          +11.1 FF  0       0           8912d82, 16 added, 7 gone
 eco13-signoff-base    top    sign-off    +7.6 (so)   0          +11.6     0       0           93823c4, PASS, 1.3 base
 eco13-signoff-final   top    sign-off    +20.8 (so)  0          +11.2     0       0           93823c4, PASS, 1.3 final
+dealer-mutants-1      top    bench       1/1 caught                                           8d64de9, need_record
+metal-gaps-1          top    GDS check                                            4 M3 gaps   b13edcd, 1.3 base, own check
+edge-repair-base-1    top    routed ECO  -0.4        -0.8       +10.0 FF  0       0           870654e, 2 nets again
+edge-repair-final-1   top    routed ECO  +5.7        0          +11.1 FF  0       0           870654e, 2 nets again
+edges-signoff-base    top    sign-off    +7.6 (so)   0          +11.6     0       0           870654e, PASS, 1.3 base
+edges-signoff-final   top    sign-off    +20.8 (so)  0          +11.2     0       0           870654e, PASS, 1.3 final
+ci-local-1            all    CI          38 pass                                              870654e, 57 minutes
 ====================  =====  ==========  ==========  =========  ========  ======  ==========  =========================
 
 Routed rows give the flow's figures after the routed ECO, on its own
@@ -143,6 +150,18 @@ three rows after them are the cap's review, recorded in *Review of release
 1.2's dealer cap* (dealer_cap_review.rst). The last three rows are release
 1.2 with the threshold of 228, recorded in *Dealer queue cap of release
 1.2*, section *Threshold of 228*, with run dealer-cap-mutants-2.
+
+dealer-mutants-1 is the dealer fault test, recorded in *lamone-gat project
+checks*, section *Dealer faults*. The rows from metal-gaps-1 to
+edges-signoff-final are the repair at the tiles' edges in release 1.3's
+tops, recorded in *Tile edges of release 1.3's top*
+(release13_tile_edges.rst), with the picture gat_top_edge13.png and the
+excerpts release13_edges_signoff_top.txt and
+release13_edges_signoff_top_final.txt; metal-gaps-1 counts the project's
+metal gap check's markers before the repair (none after it), and the two
+edge-repair rows give the flow's figures extracted with the fill in
+place, the same before and after the stage. ci-local-1 is ``.ci/run``
+from a clean checkout with an empty HOME.
 
 release-4 is run release-signoff-4, ``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout of 064b8fa (release 1.1), which ended with no failed

@@ -217,4 +217,4 @@ gat_top-final13,power_mw,584.8
 gat_top-final13,setup_slack_ns,0.020763
 gat_top-final13,synth_cells,25134
 gat_top-final13,timed_endpoints,32640
-gat_top-final13,wire_length_um,777494
+gat_top-final13,wire_length_um,777493
