@@ -54,8 +54,9 @@ $(filter-out $(TILE_RESULTS)/6_final.gds,$(addprefix $(TILE_RESULTS)/,$(ECO13_TI
 
 # TOP
 # The patch is synthesized alone and planned against release 1.2's routed
-# top; release 1.2's ECO stage then edits, legalizes and routes it, and the
-# flow's finishing stage writes the database, netlist, parasitics and GDS.
+# top; release 1.2's ECO stage then edits, legalizes and routes it, the
+# repair at the tiles' edges follows, and the flow's finishing stage writes
+# the database, netlist, parasitics and GDS.
 # The same edits on release 1.2's synthesized top give release 1.3's
 # synthesized top ($(ECO13_BUILD)/gat_top.v).
 $(TOP_STAMPS)/finish.sha: FORCE $(TILE_RESULTS)/6_final.gds
